@@ -1,0 +1,210 @@
+Daydream-DDS specification
+==========================
+
+Daydream-DDS is the deformable depthwise sampler of an automotive perception NPU. For each output pixel it reads nine learned offsets, samples the activation strip bilinearly at the nine displaced kernel taps, multiplies each sample by an INT8 kernel tap, adds an INT32 bias and requantizes the eight channels to INT8. It is one flat ASAP7 macro, `dds`, clocked at 1.47 GHz (680 ps) at the SS corner, with 19 SRAMs. The ports, streams and registers are given in the Daydream-DDS interface; this page gives the function, the pipeline, the clocking and the physical plan.
+
+The sizing parameter is `SAMPLE_LANES` (S) in `rtl/dds_pkg.sv`, the number of samples granted per cycle. It may be 1, 2 or 3. Peak throughput is one eight-channel output pixel every 9 / S cycles.
+
+Arithmetic
+----------
+
+All arithmetic is exact two's complement. Let W and H be the input width and height, s the stride, and Wo, Ho the output size as the interface gives them.
+
+Sample position
+~~~~~~~~~~~~~~~
+
+For output pixel (xo, yo) and tap t = 3 ky + kx, with offset entry (dy, dx) in Q11.4:
+
+1. Clamp each offset to -128 to +128 (plus or minus 8.0 pixels): d' = min(max(d, -128), 128).
+2. Form the position in sixteenths of a pixel: px = 16 (s xo + kx - 1) + dx', py = 16 (s yo + ky - 1) + dy'.
+3. Split it: x0 = floor(px / 16), fx = px mod 16 (0 to 15), and likewise y0, fy.
+
+The four corners and their weights are:
+
+====== ============ ========================
+Corner Pixel        Weight
+====== ============ ========================
+0      (x0, y0)     (16 - fx) (16 - fy)
+1      (x0+1, y0)   fx (16 - fy)
+2      (x0, y0+1)   (16 - fx) fy
+3      (x0+1, y0+1) fx fy
+====== ============ ========================
+
+The weights are 0 to 256 and sum to 256. A corner is active when it lies in the image (0 <= x < W and 0 <= y < H) and its weight is not zero. An inactive corner requests no bank and contributes zero. A sample whose four corners are all inactive still passes through the pipeline and contributes zero.
+
+Interpolation
+~~~~~~~~~~~~~
+
+For each channel, v = sum over active corners of weight x a, where a is the corner pixel's INT8 value. v is exact, in units of 1/256, and lies in -32,768 to 32,512, so it fits 16 signed bits.
+
+Accumulation
+~~~~~~~~~~~~
+
+For each channel c, acc = bias[c] + sum over the nine taps of v_t x k[t][c], with k the INT8 kernel tap. The products are 24 bits. The accumulator is 32 bits and wraps modulo 2^32; the nine products alone reach at most 9 x 32,768 x 128, well inside that, so only an extreme bias can wrap. The bias is in the accumulator's units (activation x kernel / 256).
+
+Requantization
+~~~~~~~~~~~~~~
+
+With scale m (unsigned 16 bits) and shift n (0 to 63) of channel c:
+
+1. p = acc x m, exact in 48 signed bits.
+2. r = floor((p + 2^(n-1)) / 2^n) for n > 0, and r = p for n = 0. This rounds half up.
+3. The result is r saturated to -128 to 127.
+
+Datapath
+--------
+
+Sequencer and issue order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer walks the output image row by row. In each row it takes the pixels in groups of G = max(2, S) neighbours, from xo = 0; the last group of a row may be short. Within a group it issues the samples tap by tap, and within a tap pixel by pixel: pixel p tap 0, pixel p+1 tap 0, pixel p tap 1, and so on. Up to S samples leave the sequencer per cycle. The group's offsets are read into a prefetch register before its first sample is issued, and the next group's offsets are read while a group is issued.
+
+A pixel's first sample is issued only when an accumulator slot and an output FIFO credit are free. There are 2G accumulator slots. There are 4G FIFO credits and entries (eight at S = 2), so a credit covers a pixel from its first issue to its transfer at the east port.
+
+Coordinate unit
+~~~~~~~~~~~~~~~
+
+Each issued sample passes a coordinate unit, one for each of the S issue positions, which clamps the offsets and forms the corners, banks, addresses and weights. The unit is pipelined over two stages and holds no state.
+
+Pixel (x, y) of the strip is held in bank (x mod 4) + 4 (y mod 4), at address 16 ((y div 4) mod 8) + (x div 4). The four corners of a sample therefore always lie in four different banks.
+
+Window and bank arbiter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples from the coordinate unit enter a window of eight entries, in issue order. Each cycle the arbiter grants up to S entries, oldest first. An entry is granted when:
+
+- none of its active corners needs a bank that an older entry granted in the same cycle reads at another address (the same bank at the same address is shared, since one read feeds both through the crossbar), and
+- it does not hold a pixel's last sample in issue order, or every older entry in the window is granted in the same cycle.
+
+The second rule makes pixels complete in issue order, so no result waits after its grant. Granted entries leave the window in the grant cycle, and new samples take the free entries in that cycle. The loop from window contents through the grant to the window's next contents is one cycle.
+
+Pipeline after the grant
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline after the grant never stalls. Edge 0 is the clock edge that ends the grant cycle.
+
+====== ============ =======================================================================
+Edge   Unit         Work
+====== ============ =======================================================================
+0      arbiter      grant register: the granted samples' corners, weights, tap and slot
+1      banks        per-bank address and read enable selected from the grant register and
+                    sampled by the SRAM, with no register between
+2      bank outputs SRAM data registered at the bank pins
+3      crossbar     16 bank words to 4S corner slots, registered
+4      interpolator four products of weight and pixel per channel
+5      interpolator the exact sum v
+6      MAC lane     products v x k
+7      MAC lane     accumulation into the pixel's slot; a pixel's last sample moves the
+                    sum to the requantizer and reloads the slot with the bias
+8      requantizer  lower and upper partial products of acc x m
+9      requantizer  the product p with the rounding half added
+10     requantizer  shift and saturation
+11     output       result written to the output FIFO, whose head is the `out_data` register
+====== ============ =======================================================================
+
+With `out_ready` high since the grant, a pixel reaches `out_data` at edge 11, against the limit of 13. RTL assertions hold every pixel to exactly 11 edges from its last grant to the FIFO write, and to at most 13 edges to `out_data` whenever `out_ready` has been high since that grant.
+
+Rolling buffer
+~~~~~~~~~~~~~~
+
+The sixteen banks hold 32 input rows of up to 64 pixels, row y at rows y mod 32 of the strip. The activation writer counts complete rows, and a row counts once its last beat has reached the banks. Two rules keep writes and reads apart:
+
+- The sequencer starts output row r only when input rows 0 to min(H - 1, s r + 10) are complete and the row's offsets are buffered.
+- The writer accepts input row i only when i <= s r_old + 22, where r_old is the output row of the oldest pixel whose samples have not all been read from the banks. Every sample of row r_old or later reads rows s r_old - 9 or higher, so row i - 32 is no longer needed.
+
+With offsets clamped to plus or minus 8 an output row reads input rows s r - 9 to s r + 10, so the writer can run twelve rows ahead of the sequencer's needs. The writer writes two banks per beat through a pipelined bus with a register stage in the middle of the bank array.
+
+Offsets and parameters
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two 256 x 128 offset buffers hold one output row each, in turn. The offset ingest writes row r into buffer r mod 2 while the sequencer reads row r - 1 from the other, and waits when both are in use. At a job's start the core reads the group's four parameter words, one a cycle, into parameter registers that feed the MAC lanes and the requantizer.
+
+Job control
+~~~~~~~~~~~
+
+A job starts when the core takes a start from the slave. In its first cycle the core copies W, H, s and the group from the slave's start snapshot. The parameter read follows, and issue begins once it is done. The job ends at the transfer of its last result pixel; the core then signals completion and is ready for the next start.
+
+Clocking
+--------
+
+`clk` (680 ps) and `axi_clk` (1360 ps) come from one root outside the block. `axi_clk` is `clk` divided by two, and their rising edges are aligned at the pins. Both clocks are created on their ports and timed together, so every crossing is a register-to-register path with one `clk` period from launch to capture in both directions. The block has no synchronizer.
+
+Only levels and toggles cross. A `clk` register samples every `axi_clk` signal twice, and an `axi_clk` register sees only every second `clk` cycle, so an event crosses as a toggle: the sender inverts a register, and the receiver compares it with its own copy. Because every event is a toggle, the core needs no phase detector; this refines the plan, which named one.
+
+============== ================ =====================================================================
+Crossing       Direction        Form
+============== ================ =====================================================================
+start          slave to core    toggle, with the W, H, s and group snapshot held while it is pending
+start taken    core to slave    toggle; the slave then clears its pending start
+done           core to slave    toggle
+busy           core to slave    level
+core in reset  core to slave    level, high from the reset pin register through the tree's release
+slave in reset slave to core    level, high from the reset pin register through the tree's release
+counters       core to slave    JOB_CYCLES and JOB_PIXELS, read as levels
+============== ================ =====================================================================
+
+While either domain is in reset, and in the cycle after, a receiver loads its copy of each toggle from the sender instead of raising an event. A reset of one domain alone therefore never creates or loses an event in the other, whatever the number of earlier events. A start that the slave accepts stays pending there until the core's start-taken toggle returns. If the slave sees the core in reset while a start is pending, it drops the start and sets ABORTED.
+
+Resets
+------
+
+Each reset is registered at its pin and fanned out by a pipelined tree of two more stages, and acts on its own domain alone. The port handshake registers take their reset from the pin register and are released only when every tree stage has left reset. The lags are listed in the interface. The minimum lengths, 16 `clk` cycles for `rst_n` and 8 `axi_clk` cycles for `axi_rst_n`, cover the tree, the core-in-reset level's crossing to the slave, and the pipeline.
+
+Clock gates
+-----------
+
+Clock gates are instances of `dds_icg` around ICGx1_ASAP7_75t_R, with the test enable on `scan_en`. They gate each lane's interpolator and MAC registers, the parameter registers, the output FIFO's data and the register file. A gate whose registers have reset values is also enabled while its domain's reset is asserted, because the resets are synchronous. FIFO pointers and valid bits stay on the ungated clock.
+
+Test
+----
+
+Scan is inserted in the layout flow. Every register becomes an SDFHx1 scan flop, which has only QN, so the chains invert. There are 16 chains of about equal length: chains 0 to 14 hold `clk` registers and chain 15 holds `axi_clk` registers. Chain n runs from `scan_in[n]` to `scan_out[n]`. In shift mode `scan_en` is high, both clocks run at 5 ns and every clock gate is open. In the RTL the scan outputs are tied low and the scan inputs are unread.
+
+Memories
+--------
+
+============== ================== ===== ==============================================
+Wrapper        Kit macro          Count Contents
+============== ================== ===== ==============================================
+dds_bank_ram   fakeregfile_128x64 16    activation strip, one read and one write port
+dds_offset_ram fakeram_256x128    2     one output row of offsets each
+dds_param_ram  fakeram7_64x256    1     16 channel groups of four words
+============== ================== ===== ==============================================
+
+A read takes one cycle. The kit has one typical Liberty view of each macro, so SRAM timing and power figures are estimates, and sign-off derates these instances by 10%.
+
+Physical plan
+-------------
+
+The outline is a 2:1 rectangle, long side east-west, sized at 63% utilization of the core by the first synthesis. Streams enter on the west edge and leave on the east edge. The AXI4-Lite, clock, reset and scan pins lie on the south edge of the west quarter, so that no pin sits over a macro.
+
+- West quarter: the stream inputs and their registers. The two offset buffers near the north-west corner, as a mirrored pair whose pins face a shared channel open to the south. The sequencer and coordinate units east of them, and the AXI4-Lite slave and register file in the south-west.
+- Middle: the sixteen banks in two rows of eight, one flush with the north edge and one with the south edge. In each row the banks stand in pairs, a mirrored bank and a plain one with their pin edges facing a shared vertical channel. The channels open on a central east-west street that holds the window and arbiter at its west end and the crossbar along it.
+- East: interpolators, MAC lanes, requantizer and output FIFO, with the parameter memory flush with the north-east corner, pins facing west.
+
+Signals use M2 to M7. The power grid has M1 and M2 followpins, straps on M5 and M6, and a mesh on M8 and M9 with the supply pins on M9. A macro grid joins the SRAMs' M4 supply pins. Static IR drop is judged at the typical corner with 1.2 mW per 128 x 64 bank and 2.5 mW per other SRAM, and may not exceed 2% on either rail.
+
+Timing budget
+-------------
+
+======================= ========== ==============================================================
+Item                    Value      Note
+======================= ========== ==============================================================
+clk period              680 ps     SS, 0.63 V, 100 C
+axi_clk period          1360 ps
+setup uncertainty       20 ps
+hold uncertainty        8 ps
+derate                  5%         cells and nets, early and late; 10% on SRAMs
+west port budget        270 ps     inputs and outputs
+east port budget        305 ps     inputs and outputs
+AXI4-Lite budget        750 ps     inputs and outputs
+port driver             BUFx2      BUFx2_ASAP7_75t_R on every input, clocks included
+port load               4 / 10 fF  4 fF on west outputs, 10 fF on east and south outputs
+======================= ========== ==============================================================
+
+Port budgets count from the mean clock arrival at the registers, so a neighbour must be timed with the same clock insertion at its side of the boundary.
+
+Vt
+--
+
+Synthesis maps with RVT and LVT. SLVT is allowed only where repair needs it and is held to 28% of cells or less after every stage. The recovery ECO on the closed database swaps cells with setup slack to RVT until RVT reaches 35% of cells; setup is then checked at SS and hold at SS and FF.
