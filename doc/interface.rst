@@ -103,6 +103,10 @@ Word Bits      Contents
 
 Kernel taps are signed INT8. Parameter beats are accepted at any time while the core is out of reset, except in the five cycles at the start of a job in which the job's group is read into the core. `prm_ready` is low in those cycles. A job uses the parameter words as they were at its start, so a parameter write during a job, to any address, does not change that job.
 
+The five cycles follow the job's first cycle, in which the core takes the start. A parameter word whose high half is accepted in that first cycle is written before the read, so it belongs to the job.
+
+Because `prm_ready` is a register, it cannot depend on the tag of the beat that is presented in the same cycle. While a beat waits, `prm_ready` follows the rules for that beat's tag. After a transfer, and while no beat is presented, `prm_ready` is high only if a beat of any tag would be accepted. During a job, with an offset buffer free, beats of either type are therefore accepted every cycle. Between jobs, where an offset beat would wait, each beat waits one cycle first, so parameter beats pass at most every second cycle.
+
 Result stream
 -------------
 
@@ -137,14 +141,14 @@ STATUS fields:
 ============= =========================================================================================
 Field         Meaning
 ============= =========================================================================================
-BUSY          a start is pending in the slave, or the core is running a job
+BUSY          a start is pending in the slave, or the core is running a job. BUSY reads 0 while CORE_RESET is high
 DONE          set when a job has sent its last result pixel
 ABORTED       set when a core reset drops a running job or a pending start
 START_IGNORED set when START is written while BUSY is high
 CORE_RESET    the core is in reset, including the lag of its reset tree
 ============= =========================================================================================
 
-JOB_CYCLES counts core cycles from the job's start in the core to the transfer of its last pixel, and stops there. JOB_PIXELS counts the job's transferred pixels. Both are cleared when the next job starts in the core and by `rst_n`. They are core registers that the slave reads directly.
+JOB_CYCLES counts core cycles from the job's start in the core to the transfer of its last pixel, and stops there. It wraps at 2^32. JOB_PIXELS counts the job's transferred pixels in bits 16:0. Both are cleared when the next job starts in the core and by `rst_n`. They are core registers that the slave reads directly.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -164,6 +168,7 @@ Case                                             Outcome
 Read and write of one register at one edge       the read returns the value before the write
 START while BUSY                                 ignored, START_IGNORED is set, the running job is unchanged
 START at the edge that a job ends in the core    the job end is seen first: BUSY stays high for the new job, DONE is set
+START while CORE_RESET is high                   the start is dropped and ABORTED is set
 CONFIG written while BUSY                        stored for the next job; the running job keeps its copy
 W1C of DONE at the edge that sets DONE           DONE ends set
 Core reset with a start pending                  the start is dropped and ABORTED is set

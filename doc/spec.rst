@@ -51,6 +51,8 @@ With scale m (unsigned 16 bits) and shift n (0 to 63) of channel c:
 2. r = floor((p + 2^(n-1)) / 2^n) for n > 0, and r = p for n = 0. This rounds half up.
 3. The result is r saturated to -128 to 127.
 
+The requantizer forms r as floor(p / 2^n) plus bit n - 1 of p, which gives the same value. It takes a shift above 48 as 48, because every product then rounds to zero.
+
 Datapath
 --------
 
@@ -74,9 +76,10 @@ Window and bank arbiter
 Samples from the coordinate unit enter a window of eight entries, in issue order. Each cycle the arbiter grants up to S entries, oldest first. An entry is granted when:
 
 - none of its active corners needs a bank that an older entry granted in the same cycle reads at another address (the same bank at the same address is shared, since one read feeds both through the crossbar), and
-- it does not hold a pixel's last sample in issue order, or every older entry in the window is granted in the same cycle.
+- it does not hold a pixel's last sample in issue order, or every older entry in the window is granted in the same cycle, and
+- it does not hold a pixel's last sample, or no older entry in the window holds one.
 
-The second rule makes pixels complete in issue order, so no result waits after its grant. Granted entries leave the window in the grant cycle, and new samples take the free entries in that cycle. The loop from window contents through the grant to the window's next contents is one cycle.
+The second rule makes pixels complete in issue order, so no result waits after its grant. The third lets at most one pixel complete per cycle, so one requantizer and one FIFO write port serve every lane. Granted entries leave the window at the end of the grant cycle, and new samples take the entries that are free at its start, so a granted entry takes a new sample from the next cycle on. The loop from window contents through the grant to the window's next contents is one cycle.
 
 Pipeline after the grant
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -92,13 +95,13 @@ Edge   Unit         Work
 2      bank outputs SRAM data registered at the bank pins
 3      crossbar     16 bank words to 4S corner slots, registered
 4      interpolator four products of weight and pixel per channel
-5      interpolator the exact sum v
+5      interpolator the exact sum v, and the sample's kernel tap selected
 6      MAC lane     products v x k
 7      MAC lane     accumulation into the pixel's slot; a pixel's last sample moves the
                     sum to the requantizer and reloads the slot with the bias
-8      requantizer  lower and upper partial products of acc x m
-9      requantizer  the product p with the rounding half added
-10     requantizer  shift and saturation
+8      requantizer  four partial products of acc x m, each 16 x 8 bits
+9      requantizer  the product p
+10     requantizer  shift, rounding and saturation
 11     output       result written to the output FIFO, whose head is the `out_data` register
 ====== ============ =======================================================================
 
@@ -119,6 +122,21 @@ Offsets and parameters
 
 Two 256 x 128 offset buffers hold one output row each, in turn. The offset ingest writes row r into buffer r mod 2 while the sequencer reads row r - 1 from the other, and waits when both are in use. At a job's start the core reads the group's four parameter words, one a cycle, into parameter registers that feed the MAC lanes and the requantizer.
 
+Issue path structure
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer reads a group's offsets into the prefetch register one 128-bit word a cycle, from the word that holds the group's first entry to the word that holds its last. A word shared by two groups is read once for each. The reads start once the prefetch register is free and the group's row is buffered. The group moves from the prefetch register into the active group register at the end of the cycle in which the previous group issues its last sample, or as soon as its last word arrives if that is later. The sequencer releases a row's offset buffer in the cycle that reads the row's last word, so the ingest can refill it while the row's last groups are issued.
+
+In each cycle the sequencer issues up to S consecutive samples of one group, so the last samples of a group and the first of the next never leave together. Accumulator slots are handed out in turn, in pixel order. Because pixels complete in order, a count of free slots is enough to track them.
+
+The issue register, the two stages of the coordinate units and the window input move together. They advance in every cycle that starts with a free window entry for each sample in the last coordinate stage, and hold otherwise. This condition comes from registers alone, which keeps the hold out of the arbiter's loop. The coordinate unit gives an inactive corner a weight of zero.
+
+The window keeps its entries in fixed places. When a sample is written into a free entry, its age and its collisions with every other entry are found and stored in two triangular matrices of 28 bits, so the loop compares no banks or addresses. A one-hot register marks the oldest entry, which is always granted on lane 0. Each further lane takes the oldest remaining entry that collides with no entry granted in the cycle and passes the rules on last samples.
+
+An activation beat accepted at edge T is held in the port register, reaches the write register in the middle of the bank array at edge T + 1, and is written into its two banks at edge T + 2. When W is odd, the upper pixel of a row's last beat is not written. The writer counts a row at edge T + 2 of its last beat, the edge that writes it. The row start rule therefore needs no allowance for the write pipeline, because the first read of a newly started row reaches the banks at least six edges later. The sequencer counts r_old from the grant register, where each last sample retires one pixel in raster order. The banks read a granted sample one edge after the grant, and a write that the new r_old admits reaches the banks at least four edges after it.
+
+The parameter registers of each of the four words sit behind a clock gate of their own, which opens only in the cycle that loads that word. They have no reset, because nothing reads them before the read at the job's start is done.
+
 Job control
 ~~~~~~~~~~~
 
@@ -138,6 +156,7 @@ start          slave to core    toggle, with the W, H, s and group snapshot held
 start taken    core to slave    toggle; the slave then clears its pending start
 done           core to slave    toggle
 busy           core to slave    level
+job end        core to slave    the condition of a job's last transfer, read by the START decision alone
 core in reset  core to slave    level, high from the reset pin register through the tree's release
 slave in reset slave to core    level, high from the reset pin register through the tree's release
 counters       core to slave    JOB_CYCLES and JOB_PIXELS, read as levels
@@ -145,15 +164,17 @@ counters       core to slave    JOB_CYCLES and JOB_PIXELS, read as levels
 
 While either domain is in reset, and in the cycle after, a receiver loads its copy of each toggle from the sender instead of raising an event. A reset of one domain alone therefore never creates or loses an event in the other, whatever the number of earlier events. A start that the slave accepts stays pending there until the core's start-taken toggle returns. If the slave sees the core in reset while a start is pending, it drops the start and sets ABORTED.
 
+A receiver compares the sender's register with its copy directly, with no register between, so it sees an event at its first edge after the sender's. The slave also takes the core's job-end condition directly, so a START that takes effect at the `clk` edge of a job's last transfer sees the job end first. That path starts at `out_ready` and ends at the slave's START registers within one `clk` period. The slave passes the core-in-reset level through a register of its own before it uses the level for the copy rule. The core's toggles return to their reset values at `clk` edge 3 of a core reset, which the slave cannot see before that register is set. A toggle that changed just before the reset therefore still raises its event. The core ends a job at the edge of its last transfer, and `out_valid` is low from `clk` edge 1 of a core reset, so every job either raises DONE or is dropped with ABORTED. AWREADY, WREADY and the START and ABORTED decisions take the level directly. STATUS is read from registers alone, with the busy and in-reset levels registered in the slave, so a read never shows BUSY low before DONE or ABORTED is set.
+
 Resets
 ------
 
-Each reset is registered at its pin and fanned out by a pipelined tree of two more stages, and acts on its own domain alone. The port handshake registers take their reset from the pin register and are released only when every tree stage has left reset. The lags are listed in the interface. The minimum lengths, 16 `clk` cycles for `rst_n` and 8 `axi_clk` cycles for `axi_rst_n`, cover the tree, the core-in-reset level's crossing to the slave, and the pipeline.
+Each reset is registered at its pin and fanned out by a pipelined tree of two more stages, and acts on its own domain alone. The port handshake registers take their reset from the pin register and are released only when every tree stage has left reset. The tree's in-reset level is a register that rises at edge 1 and falls at the edge at which the leaves first let the logic run, edge 3 after the first edge that samples the pin high. The lags are listed in the interface. The minimum lengths, 16 `clk` cycles for `rst_n` and 8 `axi_clk` cycles for `axi_rst_n`, cover the tree, the core-in-reset level's crossing to the slave, and the pipeline.
 
 Clock gates
 -----------
 
-Clock gates are instances of `dds_icg` around ICGx1_ASAP7_75t_R, with the test enable on `scan_en`. They gate each lane's interpolator and MAC registers, the parameter registers, the output FIFO's data and the register file. A gate whose registers have reset values is also enabled while its domain's reset is asserted, because the resets are synchronous. FIFO pointers and valid bits stay on the ungated clock.
+Clock gates are instances of `dds_icg` around ICGx1_ASAP7_75t_R, with the test enable on `scan_en`. They gate each lane's interpolator and MAC registers, the parameter registers, the output FIFO's data and the register file. A gate whose registers have reset values is also enabled while its domain's reset is asserted, because the resets are synchronous. FIFO pointers and valid bits stay on the ungated clock. The valid bits of the interpolator and MAC stages also stay on the ungated clock, and each stage's gate is enabled by the valid of the stage before it. An accumulator slot is enabled when a lane hits it or the bias is loaded.
 
 Test
 ----
@@ -187,22 +208,32 @@ Signals use M2 to M7. The power grid has M1 and M2 followpins, straps on M5 and 
 Timing budget
 -------------
 
-======================= ========== ==============================================================
-Item                    Value      Note
-======================= ========== ==============================================================
-clk period              680 ps     SS, 0.63 V, 100 C
+Budgets are the outside delays on each port, counted from the mean clock arrival and given for inputs and outputs alike. The minimum delay is 0 on every port.
+
+======================= ============ ==========================================================================================
+Item                    Value        Note
+======================= ============ ==========================================================================================
+clk period              680 ps       SS, 0.63 V, 100 C
 axi_clk period          1360 ps
+shift period            5000 ps      both clocks in shift mode
 setup uncertainty       20 ps
 hold uncertainty        8 ps
-derate                  5%         cells and nets, early and late; 10% on SRAMs
-west port budget        270 ps     inputs and outputs
-east port budget        305 ps     inputs and outputs
-AXI4-Lite budget        750 ps     inputs and outputs
-port driver             BUFx2      BUFx2_ASAP7_75t_R on every input, clocks included
-port load               4 / 10 fF  4 fF on west outputs, 10 fF on east and south outputs
-======================= ========== ==============================================================
+derate                  5%           cells and nets, early and late; 10% on SRAMs
+west port budget        270 ps       inputs and outputs
+east port budget        305 ps       inputs and outputs
+AXI4-Lite budget        750 ps       inputs and outputs
+rst_n budget            340 ps       half a `clk` period, because the reset is driven by a `clk` register in the NPU's reset controller
+axi_rst_n budget        680 ps       half an `axi_clk` period, for the same reason on the configuration clock
+scan budget, shift      2500 ps      half the shift period, because the tester launches and captures on the shift clock
+scan budget, functional 340 / 680 ps half the period of the chain's clock (340 ps for chains 0 to 14, 680 ps for chain 15),
+                                     which keeps the idle scan ports timed without limiting the functional paths
+port driver             BUFx2        BUFx2_ASAP7_75t_R on every input, clocks included
+port load               4 / 10 fF    4 fF on west outputs, 10 fF on east and south outputs
+======================= ============ ==========================================================================================
 
-Port budgets count from the mean clock arrival at the registers, so a neighbour must be timed with the same clock insertion at its side of the boundary.
+In shift mode `scan_en` is held high, and the stream, AXI4-Lite and reset ports keep their functional budgets, because the neighbours drive them the same way at either clock.
+
+Port budgets count from this block's mean clock arrival at its port registers, at each corner. An abutting unit must therefore launch and capture its boundary signals with the same clock insertion at its own registers. This is an integration requirement: at each of the SS, TT and FF corners, the neighbour's insertion at its boundary registers must lie within 30 ps of this block's mean arrival at its port registers, the same skew that is allowed at the port registers themselves. With this block's tree planned at about 300 ps of insertion, a neighbour with 100 ps would launch its data about 200 ps before the input registers here see the same edge, so the data would change within their hold window and hold would fail by about 200 ps.
 
 Vt
 --
