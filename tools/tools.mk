@@ -1,0 +1,18 @@
+# Tool commands
+
+# Synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_SCRIPT = $(CURDIR)/tools/synth.tcl
+SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Place and route, which the flow runs as its OpenROAD
+PNR_TOOL = /usr/local/bin/laypnr
+PNR_CMD = $(PNR_TOOL) -no_init -exit
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL)
+
+# Simulation and equivalence
+SIM_TOOL = poppy
+EQUIV_TOOL = eqcheck
+
+# Version lines for the run records
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
