@@ -1,0 +1,99 @@
+# Daydream-DDS layout settings
+
+# Design and kit
+export FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG)))
+export PLATFORM = asap7
+export DESIGN_NAME = dds
+export DESIGN_NICKNAME = dds
+export NUM_CORES = 8
+
+# The first Vt gives flops, clock buffers, taps and fill
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Macros
+MACRO_NAMES = fakeregfile_128x64 fakeram_256x128 fakeram7_64x256
+MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# The kit ships no GDS for these macros
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/dds.v
+export SDC_FILE = $(FUNC_SDC)
+export FUNC_SDC
+
+# Cells barred in layout
+# The list is set with override, because the platform assigns its own after this file. Scan flops
+# stay free, so that repair can size them, while falling-edge and non-scan flops stay out.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFF* DHL* DLL*
+
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+
+# SLVT budget
+# Every repair leaves SLVT under this share of cells, below the specification's 28%, so that later
+# stages have room. Cells with more setup slack than the margin (ps) go back to LVT.
+export VT_SLVT_BUDGET = 24
+export VT_SWAP_MARGIN = 20
+
+# Hold margin
+# The margin (ps) covers the gap between the flow's parasitics and sign-off's extraction.
+export HOLD_SLACK_MARGIN = 5
+
+# Signal layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Synthesis
+SYNTH_LIB_FILES = $(foreach lib,$(WC_NLDM_LIB_FILES),$(if $(findstring _SLVT_,$(lib)),,$(lib))) $(MACRO_LIBS)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Floorplan
+export FLOOR_UTILIZATION = 63
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_PLACE_HALO = 1.08 1.08
+
+# Leave sizing to placement
+# The repair that the floorplan step runs without placement swaps thousands of cells to faster Vt on
+# guessed wires, and timing-driven placement removes its buffers anyway.
+export REMOVE_ABC_BUFFERS = 1
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
