@@ -310,6 +310,7 @@ package dds_bench_pkg;
       job.received = 0;
       job.row0_last_edge = -1;
       job.last_edge = -1;
+      job.transfer_edge.delete();
       foreach (job.expected[i]) begin
         item.job = 32'(job.id);
         item.index = 32'(i);
@@ -562,8 +563,67 @@ package dds_bench_pkg;
       list.push_back(make_job(5, 40, 1, 13, OFFSETS_RANDOM));
       list.push_back(make_job(3, 70, 2, 14, OFFSETS_MIXED));
       run_sequence(list);
+      list.delete();
+
       bus.act_valid_percent = 100;
       bus.prm_valid_percent = 100;
+      check_row_wait();
+      check_first_latency();
+    endtask
+
+    // Output row r waits for input rows 0 to r + 10, so with input rows 0 to 127 alone output row 118 must wait
+    task check_row_wait();
+      dds_job job;
+      int beats;
+      int waited = 0;
+      note("input rows past 128, with the source paused after row 127");
+      job = make_job(2, 136, 1, 15, OFFSETS_RANDOM);
+      beats = 128 * ((job.width + 1) / 2);
+      push_group(job.id, job.group, job.params);
+      job.params_end = bus.prm_pushed;
+      foreach (job.offset_words[i]) push_parameter(job.id, TAG_OFFSET, job.offset_words[i]);
+      for (int i = 0; i < beats; i++) push_activation(job.id, job.act_beats[i]);
+      start_job(job);
+      while (job.received < 118 * job.out_width && waited < 20000) begin
+        clk_step();
+        waited++;
+      end
+      clk_step(200);
+      if (job.received != 118 * job.out_width)
+        fail($sformatf("%0d result pixels with input rows 0 to 127 alone, expected the %0d of output rows 0 to 117",
+                       job.received, 118 * job.out_width));
+      for (int i = beats; i < job.act_beats.size(); i++) push_activation(job.id, job.act_beats[i]);
+      finish_job(job);
+    endtask
+
+    // The first group reads its offsets once row 0 is buffered, and the offset stream brings one word a cycle, so
+    // each extra word of row 0 delays the first result by exactly one cycle.
+    task check_first_latency();
+      dds_job job;
+      dds_job zero;
+      longint lag;
+      longint first_lag;
+      note("first-result latency against the words of offset row 0 (Wo 3, 4 and 5)");
+      for (int width = 3; width <= 5; width++) begin
+        job = make_job(width, 1, 1, 2, OFFSETS_ZERO);
+        run_job(job);
+        lag = job.transfer_edge[0] - job.start_edge - (9 * job.out_width + 3) / 4;
+        if (width == 3) first_lag = lag;
+        else if (lag != first_lag)
+          fail($sformatf("Wo %0d: first result %0d cycles after START, %0d off the Wo 3 latency plus a cycle a word",
+                         job.out_width, job.transfer_edge[0] - job.start_edge, lag - first_lag));
+      end
+
+      // Samples issued together share one bank word, so the first group is granted as in the zero field
+      note("paired field: the first group completes at the edges of the zero field");
+      zero = make_job(GROUP, 6, 1, 2, OFFSETS_ZERO);
+      run_job(zero);
+      job = make_job(GROUP, 6, 1, 2, OFFSETS_PAIRED);
+      run_job(job);
+      for (int p = 0; p < GROUP; p++)
+        if (job.transfer_edge[p] - job.start_edge != zero.transfer_edge[p] - zero.start_edge)
+          fail($sformatf("paired field: pixel %0d transferred %0d cycles after START, the zero field %0d", p,
+                         job.transfer_edge[p] - job.start_edge, zero.transfer_edge[p] - zero.start_edge));
     endtask
 
     task test_arith();
@@ -1056,6 +1116,24 @@ package dds_bench_pkg;
         poll_status(32'h4, 32'h1, 32'h0, 20, status);
         if (status !== 32'h4) fail($sformatf("STATUS %h after a core reset %0d cycles into a job", status, delay * 7));
         write_register(ADDR_STATUS, 32'h4);
+      end
+
+      // The clash field keeps the window nearly full, and eight successive reset cycles find every kind of
+      // entry in it
+      note("core resets with the window full, each followed at once by a new job");
+      for (int delay = 0; delay < 8; delay++) begin
+        job = make_job(24, 20, 1, 1, OFFSETS_CLASH);
+        submit(job);
+        start_job(job);
+        while (job.received < 120) clk_step();
+        clk_step(delay);
+        core_reset(16);
+        settle(20);
+        poll_status(32'h4, 32'h1, 32'h0, 20, status);
+        if (status !== 32'h4) fail($sformatf("STATUS %h after a core reset with the window full", status));
+        write_register(ADDR_STATUS, 32'h4);
+        run_job(make_job(6, 4, 1, 1));
+        jobs_run++;
       end
 
       note("idle core resets after odd and even numbers of jobs");
@@ -1571,6 +1649,11 @@ package dds_bench_pkg;
         $display("%s: %0d%%", names[c], figure);
         if (figure < least) least = figure;
         if (figure < 60) fail($sformatf("%s sustains %0d%% of peak, below 60%%", names[c], figure));
+
+        // The reference model puts both fields within a point of full rate at S = 1 and 2, so a case well below
+        // that has lost grant or issue slots
+        if (LANES <= 2 && figure < 95)
+          fail($sformatf("%s sustains %0d%% of peak, below 95%% at S = %0d", names[c], figure, LANES));
       end
       $display("FIGURE sustained_pct %0d", least);
     endtask

@@ -293,6 +293,7 @@ interface dds_tb_if;
       fail($sformatf("job %0d pixel %0d (x %0d, y %0d): expected %h, got %h", item.job, item.index,
                      int'(item.index) % job.out_width, int'(item.index) / job.out_width, item.data, out_data));
     job.received++;
+    job.transfer_edge.push_back(clk_edge);
     if (int'(item.index) == job.out_width - 1) job.row0_last_edge = clk_edge;
     if (int'(item.index) == job.pixel_count() - 1) job.last_edge = clk_edge;
   endfunction

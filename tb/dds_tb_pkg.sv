@@ -4,6 +4,7 @@
 package dds_tb_pkg;
 
   localparam int LANES = dds_pkg::SAMPLE_LANES;
+  localparam int GROUP = (LANES > 2) ? LANES : 2;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // Register map
@@ -67,7 +68,9 @@ package dds_tb_pkg;
     OFFSETS_OUTWARD,
     OFFSETS_SMOOTH,
     OFFSETS_DILATED,
-    OFFSETS_MIXED
+    OFFSETS_MIXED,
+    OFFSETS_PAIRED,
+    OFFSETS_CLASH
   } offset_mode_t;
 
   typedef enum int {
@@ -235,6 +238,7 @@ package dds_tb_pkg;
     longint start_edge;
     longint row0_last_edge;
     longint last_edge;
+    longint transfer_edge[$];
     int received;
 
     function new(int id, int width, int height, int stride, int group);
@@ -276,6 +280,35 @@ package dds_tb_pkg;
       endcase
     endfunction
 
+    // Every pixel of a group reads the same whole pixel at a tap, and the taps alternate between two rows four
+    // apart. Samples issued together share one bank word, while neighbours in issue order from different taps
+    // read one bank at two addresses.
+    function int paired_offset(int axis, int xo, int yo, int t);
+      int row;
+      if (axis == 1) return 16 * (stride * (xo - xo % GROUP) - (stride * xo + t % 3 - 1));
+      row = (stride * yo + 4 < height) ? stride * yo + 4 * (t % 2) : stride * yo - 4 * (t % 2);
+      return 16 * (row - (stride * yo + t / 3 - 1));
+    endfunction
+
+    // Every sample reads one whole pixel of bank 0. Along the issue order the samples step through eight
+    // addresses of a 3 x 3 grid of pixels four apart, so eight neighbours in issue order read eight addresses of
+    // one bank.
+    function int clash_offset(int axis, int xo, int yo, int t);
+      int step;
+      int first;
+      int target;
+      step = (9 * (xo - xo % GROUP) + GROUP * t + xo % GROUP) % 8;
+      if (step >= 4) step++;
+      if (axis == 1) begin
+        first = stride * (xo - xo % GROUP + GROUP - 1) + 1 - 8;
+        target = (((first + 3) >>> 2) <<< 2) + 4 * (step % 3);
+        return 16 * (target - (stride * xo + t % 3 - 1));
+      end
+      first = stride * yo + 1 - 8;
+      target = (((first + 3) >>> 2) <<< 2) + 4 * (step / 3);
+      return 16 * (target - (stride * yo + t / 3 - 1));
+    endfunction
+
     function int pick_offset(random_source rng, offset_mode_t mode, int axis, int xo, int yo, int t,
                              real phase);
       int kernel_step;
@@ -296,6 +329,8 @@ package dds_tb_pkg;
           return int'(16.0 * field);
         end
         OFFSETS_DILATED: return 48 * kernel_step + 8;
+        OFFSETS_PAIRED: return paired_offset(axis, xo, yo, t);
+        OFFSETS_CLASH: return clash_offset(axis, xo, yo, t);
         default: begin
           case (rng.range(0, 5))
             0: return rng.range(-160, 160);
