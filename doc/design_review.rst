@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed twice by reading the requirements and the plan alone, looking for faults in ordinary operation, at limits, on errors and at mode changes, and against the budgets. Each finding below was worked through to a failing case. The first round (DR-1 to DR-10) changed the plan before any design work. The second round (DR-11 to DR-14) came after the plan was fixed and was taken into the specification and the tests. The last column names the testbench run, assertion or flow run that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Stride 1, S = 2, a constant field spreading the taps four pixels apart. All nine taps of a pixel use banks 0, 1, 4 and 5 at nine addresses, and the same tap of the next pixel is nine samples behind, outside the eight-entry window. One grant per cycle gives 50% of peak against 60%.
+     - high
+     - Taps of G = max(2, S) neighbouring pixels are issued interleaved from a prefetch register, with 2G accumulator slots. The reference model shows the 50% case only where every corner requests its bank, and 85% or more with interleaving at S = 1 to 3.
+     - bench run ``test=workload`` (smooth and dilation-4 fields at both strides); model figures
+   * - DR-2
+     - W = 30 at stride 1 gives 270 offsets per row, 67.5 words. Word 67 holds taps of two rows, so every second row reads its offsets two taps late.
+     - high
+     - Each output row starts on a new offset word and pads its last word, ceil(9 Wo / 4) words a row.
+     - bench runs at output widths that are not multiples of 4, odd and even, at both strides
+   * - DR-3
+     - A start written while ``rst_n`` is low, or just after, gets OKAY, reaches core registers held in reset and is lost. The host waits for ever.
+     - high
+     - While the core is in reset, counting the tree's lag, the slave holds AWREADY and WREADY low and still serves reads. A job dropped by ``rst_n`` shows as ABORTED.
+     - bench core-reset run: a start attempted in every cycle of a minimum-length core reset and in the first cycles after it
+   * - DR-4
+     - Synchronous reset behind a clock gate whose enable is low leaves the register file stale after ``axi_rst_n``, and the output FIFO with entries and ``out_valid`` high through ``rst_n``.
+     - high
+     - Every gate whose registers have reset values is enabled while its domain's reset is asserted. FIFO pointers and valid bits stay on the ungated clock.
+     - bench reset runs in mid-traffic with the east port stalled; four-state simulation after reset
+   * - DR-5
+     - A one-cycle core event raised between two ``axi_clk`` edges is never seen by the slave, and a one-cycle slave strobe is seen twice by the core. Timing analysis passes both.
+     - medium
+     - Only levels and toggles cross. Every event is a toggle, so no phase detector is needed.
+     - bench crossing run: every crossing in both ``clk`` phases
+   * - DR-6
+     - With an address register in the bank channel, the SRAM samples at edge 2 and the result reaches ``out_data`` at edge 14 against 13.
+     - medium
+     - The grant register drives the SRAM pins through the per-bank select, with no register between. The latency is 11 edges.
+     - RTL latency assertions; placed timing of the grant-to-SRAM path in the run record
+   * - DR-7
+     - A reset tree of depth d keeps the stream readies high for d+1 edges after ``rst_n`` falls, and can raise ``act_ready`` before the writer leaves reset, so beats are lost. BVALID and RVALID stay high during ``axi_rst_n``.
+     - medium
+     - Port handshake registers take their reset from the pin register and are released only after every tree stage. The interface gives the lags in edges.
+     - bench reset runs, checking the ports edge by edge and an access in the first cycle after each reset
+   * - DR-8
+     - The south bank row covers the middle of the south edge, so the AXI4-Lite slave would land in the crossbar street with about 150 south pins over macros.
+     - medium
+     - The slave and register file sit in the south-west, and the south pins on the south edge of the west quarter.
+     - floorplan check in CI (pin sides, no pin over a macro); layout picture
+   * - DR-9
+     - Two offset buffers side by side, both mirrored, put one buffer's pins against the other's obstruction.
+     - low
+     - The two buffers are a mirrored pair facing a shared channel open to the south.
+     - floorplan check of macro orientation; global route without overflow at the channel
+   * - DR-10
+     - With ``out_ready`` low for 20 cycles, a pixel reaches ``out_data`` 18 cycles after its last grant, so a plain 13-cycle assertion fires under ordinary backpressure.
+     - low
+     - The assertions hold exactly 11 edges from the last grant to the FIFO write, and at most 13 to ``out_data`` only while ``out_ready`` has been high since the grant.
+     - the RTL assertions, with the bench's backpressure runs
+   * - DR-11
+     - After one job, ``rst_n`` alone is pulsed. The core's copy of the start toggle returns to 0 while the slave's toggle stays 1, so the core starts a job that nobody asked for. ``axi_rst_n`` alone gives the same with a default configuration, and the done toggle reports an aborted job as done. After an even number of jobs nothing shows.
+     - high
+     - While either domain is in reset, and in the cycle after, each receiver loads its copy of a toggle from the sender without raising an event.
+     - bench reset runs after an odd and an even number of jobs, each reset alone
+   * - DR-12
+     - Port budgets count from the clock pins while the block's insertion is about 300 ps, and nothing obliges the neighbours to match it. A fetch unit with 100 ps insertion launches 200 ps early and breaks hold on a short input path.
+     - medium
+     - Port budgets count from the mean clock arrival at the port registers, and the specification makes the neighbours' insertion an integration requirement within the allowed skew.
+     - sign-off port budgets and port skew; integration notes
+   * - DR-13
+     - Offsets of the next job arrive while a job with another width runs. If a free buffer takes them, two rows of the new job are stored as one; if they wait, parameters behind them wait too and a host that waits for the parameters hangs.
+     - medium
+     - Offset and activation beats are accepted only while their job runs and only up to its last beat. A job's parameters must precede its offsets on the stream.
+     - bench runs with beats presented before their job starts
+   * - DR-14
+     - A start accepted by the slave as the core enters reset reaches the core after its registers are in reset, so it is lost with OKAY and no ABORTED, and the host polls for ever.
+     - medium
+     - A start stays pending in the slave until the core's start-taken toggle returns. If the slave sees the core in reset first, it drops the start and sets ABORTED.
+     - bench core-reset run with a start in every cycle around the reset
