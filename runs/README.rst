@@ -1,0 +1,189 @@
+Daydream-DDS runs
+=================
+
+The flow has run at full size on two versions of the RTL, both at S = 2. The first full RTL synthesized to 78,144 cells, and the later RTL to 90,116. ``build/`` now holds run 007, the later RTL from synthesis to the final database, with a sign-off timing, electrical and layout run on its DEF. The earlier runs are no longer in ``build/``, and their figures are those noted when they ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 12 9 9 9 9 7 11 14
+
+   * - Run
+     - Netlist and change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - RVT / LVT / SLVT
+   * - 001
+     - first full RTL, 78,144 cells
+     - synthesis
+     - n/r
+     - n/r
+     - n/r
+     -
+     -
+     - n/r
+     - n/r
+   * - 002
+     - bank pins on M5 tracks
+     - routing
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 1,723
+     - n/r
+     - n/r
+   * - 002
+     - pin edges between M5 tracks
+     - routing
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 18
+     - n/r
+     - n/r
+   * - 002
+     - 0.2 um gap between back-to-back banks
+     - routing
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - n/r
+   * - 003
+     - SRAM clock pins on shared leaves, trees unbalanced
+     - clock tree
+     - n/r
+     - n/r
+     - failing
+     -
+     -
+     - n/r
+     - n/r
+   * - 004
+     - no SLVT budget
+     - clock tree
+     - n/r
+     - n/r
+     - n/r
+     -
+     -
+     - n/r
+     - SLVT 28.4%
+   * - 005
+     - first power grid
+     - final
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - 006
+     - port buffers free to repair
+     - sign-off
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+   * - 007
+     - later RTL, 90,116 cells
+     - synthesis
+     - −281.9
+     - n/r
+     -
+     -
+     -
+     - 20,695
+     - 52.4 / 47.6 / 0
+   * - 007
+     -
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - 21,831
+     - 52.6 / 47.4 / 0
+   * - 007
+     -
+     - placement
+     - −2.1
+     - −5.7
+     - −0.7
+     -
+     -
+     - 22,259
+     - 46.2 / 38.4 / 15.4
+   * - 007
+     -
+     - clock tree
+     - −40.2
+     - −2,898
+     - +1.6
+     -
+     -
+     - 21,893
+     - 45.3 / 38.4 / 16.3
+   * - 007
+     -
+     - routing
+     - −0.4
+     - −0.4
+     - +2.9
+     - 167
+     - 0
+     - 22,062
+     - 44.4 / 36.4 / 19.2
+   * - 007
+     -
+     - sign-off timing on the final DEF
+     - +5.8
+     - 0
+     - +6.0
+     -
+     - 0
+     - 21,913
+     - 44.4 / 36.4 / 19.2
+
+WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
+
+Each run that decided something has a record under its number:
+
+- Run 001: first synthesis
+- Run 002: bank pin DRC
+- Run 003: SRAM clock pins and clock balance
+- Run 004: SLVT budget
+- Run 005: power grid
+- Run 006: port buffers
+
+Run 007
+-------
+
+Run 007 meets setup and hold at sign-off, at SS, TT and FF in both modes, with +5.8 ps of setup slack (``out_ready`` to ``out_fifo.out_data[10]``) and +6.0 ps of hold slack at FF. The flow's report after routing, with the flow's extraction, still shows −0.4 ps on ``g_interp[0].interp.out_value[15]``. The floorplan check measures 63.4% utilization at the floorplan. The global router ended with an overflow of 167 tracks, 165 of them on M6, and the detailed router cleared every violation.
+
+===================== ========
+Stage                 Time (s)
+===================== ========
+synthesis             15
+floorplan             6
+power grid            2
+placement             41
+clock tree            20
+routing               92
+final                 24
+===================== ========
+
+Not run on run 007: static IR drop at the typical corner, power, DRC and LVS of the GDS, gate-level simulation of the routed netlist, and the whole sign-off run. The sign-off runs in ``build/signoff/`` found 26 nets of the routed layout with no or partial parasitics, eleven of them ``scan_out`` bits.
