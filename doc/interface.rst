@@ -101,11 +101,23 @@ Word Bits      Contents
 3    255:0     biases, signed 32-bit. Channel c is in bits 32c+31 to 32c
 ==== ========= ======================================================================
 
-Kernel taps are signed INT8. Parameter beats are accepted at any time while the core is out of reset, except in the five cycles at the start of a job in which the job's group is read into the core. `prm_ready` is low in those cycles. A job uses the parameter words as they were at its start, so a parameter write during a job, to any address, does not change that job.
+Kernel taps are signed INT8. Parameter beats are accepted at any time while the core is out of reset, except while the job's group is read into the core at the start of a job. A job uses the parameter words as they were at its start, so a parameter write during a job, to any address, does not change that job.
 
-The five cycles follow the job's first cycle, in which the core takes the start. A parameter word whose high half is accepted in that first cycle is written before the read, so it belongs to the job.
+A job's start edge is the `clk` edge at which the core takes the start, the first `clk` edge after the `axi_clk` edge at which the START write takes effect. `prm_ready` is low after each of the five `clk` edges that follow the start edge, while the group is read, so no beat is accepted at the second to sixth edges after the start edge. A parameter word whose high half is accepted at the first edge after the start edge, or earlier, is written before the read and belongs to the job.
 
-Because `prm_ready` is a register, it cannot depend on the tag of the beat that is presented in the same cycle. While a beat waits, `prm_ready` follows the rules for that beat's tag. After a transfer, and while no beat is presented, `prm_ready` is high only if a beat of any tag would be accepted. During a job, with an offset buffer free, beats of either type are therefore accepted every cycle. Between jobs, where an offset beat would wait, each beat waits one cycle first, so parameter beats pass at most every second cycle.
+`prm_ready` is a register, so it cannot depend on the tag of the beat that is presented in the same cycle. After each `clk` edge it is set by the first row of this table that matches the cycle before the edge.
+
+================================================= ======================================================
+Cycle before the edge                             `prm_ready` after the edge
+================================================= ======================================================
+the edge is one of the five after a start edge    low
+a beat is presented and not accepted              high if a beat of that tag would be accepted
+an offset beat is accepted                        high if the job's next offset word would be accepted
+a parameter beat is accepted, or no beat is       high if an offset word would be accepted
+presented
+================================================= ======================================================
+
+An offset word is accepted while a job runs, up to the job's last offset word, when the buffer for the word's row is free. During a job with an offset buffer free, beats of either type are therefore accepted every cycle. Wherever no offset word would be accepted (between jobs, after the job's last offset word, or while the next row's buffer is busy), `prm_ready` is low for one cycle after every parameter transfer, and a beat presented in that cycle is accepted in the cycle after it. Parameter beats then pass at most every second cycle. A parameter beat accepted at a start edge is followed by six cycles with `prm_ready` low.
 
 Result stream
 -------------
@@ -148,14 +160,16 @@ START_IGNORED set when START is written while BUSY is high
 CORE_RESET    the core is in reset, including the lag of its reset tree
 ============= =========================================================================================
 
-JOB_CYCLES counts core cycles from the job's start in the core to the transfer of its last pixel, and stops there. It wraps at 2^32. JOB_PIXELS counts the job's transferred pixels in bits 16:0. Both are cleared when the next job starts in the core and by `rst_n`. They are core registers that the slave reads directly.
+A job's end edge is the `clk` edge after its last transfer at the east port, because the core registers each transfer before it counts it. DONE is set at the first `axi_clk` edge after the end edge, and BUSY falls at the same edge unless a start is pending.
+
+JOB_CYCLES is cleared at the job's start edge and counts each later `clk` edge up to and including the edge of the job's last transfer, where it stops. It ends at the number of `clk` cycles from the start edge to the last transfer, which is one less than the number from the `axi_clk` edge at which the START write takes effect. It wraps at 2^32. JOB_PIXELS counts the job's transferred pixels in bits 16:0. Both are cleared at the next start edge and by `rst_n`. They are core registers that the slave reads directly.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 AWREADY and WREADY are independent, so address and data may arrive in either order or together. Each is high while its holding register is empty, no write response is waiting and the core is not in reset (CORE_RESET low). A write takes effect at the edge that raises BVALID, which is the first edge at which both address and data are held. BVALID stays high until BREADY, and no new address or data is accepted until then.
 
-ARREADY is high while no read response is waiting. The register is read at the accepting edge, and RVALID rises there. Reads are served while the core is in reset, so a host can poll STATUS.
+ARREADY is high while no read response is waiting. The register is read at the accepting edge, and RVALID rises there. The read returns the values that the registers hold just before that edge, so a field or count that changes at the accepting edge shows only in the next read. Reads are served while the core is in reset, so a host can poll STATUS.
 
 Responses are OKAY (0) for every mapped address, read-only registers included (a write to them is ignored). An unmapped address gives SLVERR (2), reads return 0 and writes have no effect.
 
@@ -171,9 +185,11 @@ START at the edge that a job ends in the core    the job end is seen first: BUSY
 START while CORE_RESET is high                   the start is dropped and ABORTED is set
 CONFIG written while BUSY                        stored for the next job; the running job keeps its copy
 W1C of DONE at the edge that sets DONE           DONE ends set
+STATUS read at the edge that sets DONE           the read returns BUSY high and DONE low for that job, and the next read shows DONE
 Core reset with a start pending                  the start is dropped and ABORTED is set
 Core reset during a job                          the job is dropped and ABORTED is set when the core reset is seen
 Configuration reset during a job                 the job goes on with its copy; DONE is set if it ends after the reset
+Both resets overlapping during a job             the job is dropped, and afterwards BUSY, DONE and ABORTED read 0, so no flag records it
 Parameter beat during a job's parameter read     waits, `prm_ready` low
 Parameter write to the running job's group       stored; the running job keeps the parameters read at its start
 Offset beat between jobs or past the job's rows  waits, `prm_ready` low, until the next job starts

@@ -140,7 +140,7 @@ The parameter registers of each of the four words sit behind a clock gate of the
 Job control
 ~~~~~~~~~~~
 
-A job starts when the core takes a start from the slave. In its first cycle the core copies W, H, s and the group from the slave's start snapshot. The parameter read follows, and issue begins once it is done. The job ends at the transfer of its last result pixel; the core then signals completion and is ready for the next start.
+A job starts when the core takes a start from the slave, at the job's start edge. At that edge the core copies W, H, s and the group from the slave's start snapshot and clears the job counters. The parameter read follows, and issue begins once it is done. The core registers each transfer at the east port before it counts it, so the job ends at the `clk` edge after the transfer of its last result pixel, its end edge. The core then signals completion and is ready for the next start. The interface gives both edges as the ports see them.
 
 Clocking
 --------
@@ -156,7 +156,7 @@ start          slave to core    toggle, with the W, H, s and group snapshot held
 start taken    core to slave    toggle; the slave then clears its pending start
 done           core to slave    toggle
 busy           core to slave    level
-job end        core to slave    the condition of a job's last transfer, read by the START decision alone
+job end        core to slave    the condition that ends a job, read by the START decision alone
 core in reset  core to slave    level, high from the reset pin register through the tree's release
 slave in reset slave to core    level, high from the reset pin register through the tree's release
 counters       core to slave    JOB_CYCLES and JOB_PIXELS, read as levels
@@ -164,12 +164,14 @@ counters       core to slave    JOB_CYCLES and JOB_PIXELS, read as levels
 
 While either domain is in reset, and in the cycle after, a receiver loads its copy of each toggle from the sender instead of raising an event. A reset of one domain alone therefore never creates or loses an event in the other, whatever the number of earlier events. A start that the slave accepts stays pending there until the core's start-taken toggle returns. If the slave sees the core in reset while a start is pending, it drops the start and sets ABORTED.
 
-A receiver compares the sender's register with its copy directly, with no register between, so it sees an event at its first edge after the sender's. The slave also takes the core's job-end condition directly, so a START that takes effect at the `clk` edge of a job's last transfer sees the job end first. That path starts at `out_ready` and ends at the slave's START registers within one `clk` period. The slave passes the core-in-reset level through a register of its own before it uses the level for the copy rule. The core's toggles return to their reset values at `clk` edge 3 of a core reset, which the slave cannot see before that register is set. A toggle that changed just before the reset therefore still raises its event. The core ends a job at the edge of its last transfer, and `out_valid` is low from `clk` edge 1 of a core reset, so every job either raises DONE or is dropped with ABORTED. AWREADY, WREADY and the START and ABORTED decisions take the level directly. STATUS is read from registers alone, with the busy and in-reset levels registered in the slave, so a read never shows BUSY low before DONE or ABORTED is set.
+A receiver compares the sender's register with its copy directly, with no register between, so it sees an event at its first edge after the sender's. The slave also takes the core's job-end condition directly, so a START that takes effect at a job's end edge sees the job end first. That condition comes from the registered transfer, so the path from it to the slave's START registers starts at a register and takes one `clk` period. The slave passes the core-in-reset level through a register of its own before it uses the level for the copy rule. The core's toggles return to their reset values at `clk` edge 3 of a core reset, which the slave cannot see before that register is set. A toggle that changed just before the reset therefore still raises its event. A job ends at `clk` edge 2 of a core reset at the latest, because `out_valid` is low from edge 1, and the core stays busy until edge 3. The slave sets ABORTED from the busy level, not from the job end, whenever it sees the core in reset while the core is busy or a start is pending. Every job therefore either raises DONE or sets ABORTED. AWREADY, WREADY and the START and ABORTED decisions take the level directly. STATUS is read from registers alone, with the busy and in-reset levels registered in the slave, so a read never shows BUSY low before DONE or ABORTED is set.
 
 Resets
 ------
 
 Each reset is registered at its pin and fanned out by a pipelined tree of two more stages, and acts on its own domain alone. The port handshake registers take their reset from the pin register and are released only when every tree stage has left reset. The tree's in-reset level is a register that rises at edge 1 and falls at the edge at which the leaves first let the logic run, edge 3 after the first edge that samples the pin high. The lags are listed in the interface. The minimum lengths, 16 `clk` cycles for `rst_n` and 8 `axi_clk` cycles for `axi_rst_n`, cover the tree, the core-in-reset level's crossing to the slave, and the pipeline.
+
+When both resets overlap during a job, the core drops the job and clears its busy level at its edge 3. The configuration reset clears any ABORTED that the core reset set before the slave entered reset, and when the slave leaves reset the core is no longer busy and no start is pending. Nothing therefore records the dropped job, and STATUS reads its reset value, apart from CORE_RESET while the core is still in reset. A job that is running when both resets are asserted must be taken as lost.
 
 Clock gates
 -----------
@@ -197,13 +199,49 @@ A read takes one cycle. The kit has one typical Liberty view of each macro, so S
 Physical plan
 -------------
 
-The outline is a 2:1 rectangle, long side east-west, sized at 63% utilization of the core by the first synthesis. Streams enter on the west edge and leave on the east edge. The AXI4-Lite, clock, reset and scan pins lie on the south edge of the west quarter, so that no pin sits over a macro.
+The outline is a 2:1 rectangle, long side east-west, sized at 63% utilization of the core from the synthesized netlist. Streams enter on the west edge and leave on the east edge. The AXI4-Lite, clock, reset and scan pins lie on the south edge of the west quarter, so that no pin sits over a macro.
 
 - West quarter: the stream inputs and their registers. The two offset buffers near the north-west corner, as a mirrored pair whose pins face a shared channel open to the south. The sequencer and coordinate units east of them, and the AXI4-Lite slave and register file in the south-west.
 - Middle: the sixteen banks in two rows of eight, one flush with the north edge and one with the south edge. In each row the banks stand in pairs, a mirrored bank and a plain one with their pin edges facing a shared vertical channel. The channels open on a central east-west street that holds the window and arbiter at its west end and the crossbar along it.
 - East: interpolators, MAC lanes, requantizer and output FIFO, with the parameter memory flush with the north-east corner, pins facing west.
 
 Signals use M2 to M7. The power grid has M1 and M2 followpins, straps on M5 and M6, and a mesh on M8 and M9 with the supply pins on M9. A macro grid joins the SRAMs' M4 supply pins. Static IR drop is judged at the typical corner with 1.2 mW per 128 x 64 bank and 2.5 mW per other SRAM, and may not exceed 2% on either rail.
+
+The sizes below come from the run records (Daydream-DDS runs), mostly from run 007, the flow run of the later RTL at 90,116 cells.
+
+Outline
+~~~~~~~
+
+The flow sizes the outline from each netlist until it is fixed at RTL freeze. In run 007 the standard cells cover 12,845 um², each flop counted at the area of its scan twin, and the 19 SRAMs 8,859 um². At 63% the core needs 34,452 um². With a core margin of 2.16 um and a 2:1 die, the core height h satisfies (2h + 4.32 um) h = 34,452 um², so h = 130.2 um. It is rounded to 129.60 um, a multiple of 2.16 um (eight rows and 45 M4 tracks), so that macros flush with the core edges keep their pins on track. The die is then 267.84 x 133.92 um and the core 263.52 x 129.60 um, or 34,152 um². The floorplan check measures 63.4% on the floorplan of run 007.
+
+Banks and channels
+~~~~~~~~~~~~~~~~~~
+
+A bank is 8.36 x 33.6 um, with its 210 signal pins on one 33.6 um edge on M4, so a pair brings 420 pins to its channel. The channel is set at 17.28 um, eight steps of 2.16 um, and measures 17.40 um once the pin edges are moved between M5 tracks, as decided in run 002. About 320 M5, 270 M7 and 480 M3 tracks run through it to take those nets to the street, and the pair's 128 read-data registers take 47 um² of its 585 um². Four pairs, with 0.44 um between back-to-back banks, fill 137.8 um of each row, from x = 68.20 um at a quarter of the core width to 206.00 um. The rows are flush with the north and south core edges, which leaves a street 62.4 um high between them. East of the banks, 59.7 um of the core width and the east end of the street remain for the interpolators, MAC lanes, requantizer and output FIFO.
+
+Pins
+~~~~
+
+The pins of each edge lie in one span, at most one pin on every second track (0.096 um). The west span ends 2 um below the offset buffers and the south span 2 um short of the south bank row. The east span is the middle 20 um of the east edge.
+
+===== ================================= ==== ========================= ===== ====
+Edge  Ports                             Pins Span                      Slots Used
+===== ================================= ==== ========================= ===== ====
+west  `act_*`, `prm_*` (M4)             262  y = 2.00 to 45.76 um      455   58%
+east  `out_*` (M4)                      66   y = 56.96 to 76.96 um     208   32%
+south AXI4-Lite, clocks, resets, scan   143  x = 2.00 to 66.20 um      668   21%
+      (M5)
+===== ================================= ==== ========================= ===== ====
+
+Power grid
+~~~~~~~~~~
+
+The followpins run along every row boundary. The M5 straps are 0.216 um wide, in VDD and VSS pairs at 5.4 um pitch, and leave about nine tenths of the M5 tracks to signals. The M6 straps are 0.288 um wide at 10.8 um pitch. The mesh on M8 and M9 is 1.6 um wide at 10.8 um pitch for each net, which gives 24 M9 straps of each net across the die. In run 007 the flow's own analysis at SS, with its default activity of 363 mW (576 mA), gives 3.4 mV average and 32.1 mV worst drop on VDD, with about 24 mA in each VDD strap on M9. That is not the condition above, and the analysis at the typical corner with the workload's activity has not been run (the record of run 005).
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+In run 007 the `clk` tree drives 11,149 registers through 537 leaf buffers in six to seven levels, with 333 to 348 ps of insertion at SS as the flow builds it. The `axi_clk` tree drives 134 registers in three levels with about 133 ps, so seven buffers at its root bring its mean within 12 ps of the `clk` tree's, as decided in run 003. With extracted wires, sign-off puts the mean arrival at the registers at 318 ps for `clk` and 344 ps for `axi_clk` at SS, near the 300 ps planned. The port budgets count from these means, so the insertion itself costs no budget. The margin is in the skew at the port registers, at most 14.2 ps for `clk` and 2.3 ps for `axi_clk` over the three corners, against the 30 ps allowed. The Daydream-DDS integration notes give the arrivals at every corner, which the neighbours must match.
 
 Timing budget
 -------------

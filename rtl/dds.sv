@@ -133,7 +133,6 @@ module dds
   logic [9:0]  cfg_height_m1;
   logic        cfg_stride2;
   logic [3:0]  cfg_group;
-  logic        transfer;
   logic        credit_return;
 
   dds_job job (
@@ -158,7 +157,7 @@ module dds
     .cfg_height_m1  (cfg_height_m1),
     .cfg_stride2    (cfg_stride2),
     .cfg_group      (cfg_group),
-    .transfer       (transfer)
+    .transferred    (credit_return)
   );
 
   // Offset and parameter ingest
@@ -171,7 +170,7 @@ module dds
   logic                 params_loaded;
   logic [8:0][7:0][7:0] kernel;
   logic [7:0][31:0]     bias;
-  logic [7:0][15:0]     scale;
+  booth_t [7:0][3:0][BOOTH_DIGITS-1:0] scale;
   logic [7:0][5:0]      shift;
 
   dds_prm_ingest prm_ingest (
@@ -206,7 +205,7 @@ module dds
   logic [9:0]             oldest_row;
   logic [10:0]            rows_done;
   logic [BANKS-1:0]       write_en;
-  logic [ADDR_W-1:0]      write_addr;
+  logic [BANK_ROWS-1:0][ADDR_W-1:0] write_addr;
   logic [1:0][63:0]       write_data;
 
   dds_act_writer act_writer (
@@ -327,7 +326,7 @@ module dds
   logic [S-1:0]                      lane_last;
   logic [S-1:0][SLOT_W-1:0]          lane_slot;
   logic [S-1:0][TAP_W-1:0]           lane_tap;
-  logic [S-1:0][3:0][WEIGHT_W-1:0]   corner_weight;
+  booth_t [S-1:0][WEIGHT_COPIES-1:0][3:0][BOOTH_DIGITS-1:0] corner_weight;
   logic [S-1:0][3:0][63:0]           corner_pixel;
 
   for (genvar lane = 0; lane < S; lane++) begin : g_grant
@@ -366,7 +365,7 @@ module dds
   logic [S-1:0]                      sample_last;
   logic [S-1:0][SLOT_W-1:0]          sample_slot;
   logic [S-1:0][CHANNELS-1:0][15:0]  sample_value;
-  logic [S-1:0][CHANNELS-1:0][7:0]   sample_kernel;
+  booth_t [S-1:0][CHANNELS-1:0][KERNEL_DIGITS-1:0] sample_kernel;
 
   for (genvar lane = 0; lane < S; lane++) begin : g_interp
     dds_interp interp (
@@ -433,7 +432,6 @@ module dds
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_data      (out_data),
-    .transfer      (transfer),
     .credit_return (credit_return)
   );
 

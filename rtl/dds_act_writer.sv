@@ -25,7 +25,7 @@ module dds_act_writer
 
   // Bank write bus
   output logic [BANKS-1:0]        write_en,
-  output logic [ADDR_W-1:0]       write_addr,
+  output logic [BANK_ROWS-1:0][ADDR_W-1:0] write_addr,
   output logic [1:0][63:0]        write_data
 );
 
@@ -34,25 +34,30 @@ module dds_act_writer
   logic [4:0] beat;
   logic [9:0] row;
   logic       row_end;
+  logic       ready;
   logic       transfer;
 
   assign row_end = beat == cfg_width_m1[5:1];
-  assign transfer = act_valid && act_ready;
+  assign transfer = act_valid && ready;
 
   // Highest row that may be written
   logic [11:0] row_limit;
 
   assign row_limit = (cfg_stride2 ? {1'b0, oldest_row, 1'b0} : {2'b0, oldest_row}) + 12'd22;
 
-  // Decide ready for the next cycle
+  // Decide ready for the next cycle.
+  // Both outcomes come from registers, and the transfer only chooses between them.
   logic ready_next;
 
   always_comb begin
+    logic row_room;
+    logic next_row_room;
     logic stay;
     logic step;
-    stay = job_active && beat_more && ({2'b0, row} <= row_limit);
-    step = job_active && !(row_end && (row == cfg_height_m1))
-           && ({2'b0, row} + 12'(row_end) <= row_limit);
+    row_room = {2'b0, row} <= row_limit;
+    next_row_room = {2'b0, row} < row_limit;
+    stay = job_active && beat_more && row_room;
+    step = job_active && !(row_end && (row == cfg_height_m1)) && (row_end ? next_row_room : row_room);
     if (job_start) begin
       ready_next = 1'b1;
     end else if (transfer) begin
@@ -62,11 +67,14 @@ module dds_act_writer
     end
   end
 
+  // Keep a copy of ready for the beat logic, so that the port register drives the port alone
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       act_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       act_ready <= ready_next;
+      ready <= ready_next;
     end
   end
 
@@ -133,8 +141,11 @@ module dds_act_writer
     end
   end
 
+  // Drive each row of banks from its own copy of the write address
   always_ff @(posedge clk) begin
-    write_addr <= port_addr;
+    for (int bank_row = 0; bank_row < BANK_ROWS; bank_row++) begin
+      write_addr[bank_row] <= port_addr;
+    end
     write_data <= port_data;
   end
 

@@ -185,11 +185,13 @@ module dds_axil
   assign taken_event = (taken_toggle ^ taken_copy) & ~load_copy;
   assign done_event = (done_toggle ^ done_copy) & ~load_copy;
 
-  // Start requests; a START at the clk edge of a job's last transfer sees the job end first
+  // Start requests; a START at the clk edge that ends a job sees the job end first.
+  // A core reset aborts on the busy level alone, because a job that ends at the edge after its last
+  // transfer may still end inside the reset, after the slave has stopped taking the done toggle.
   assign busy_view = pending | (core_busy & ~core_job_end);
   assign start_request = write_fire & (write_word == CTRL) & write_strobe[0] & write_data[0];
   assign start_accept = start_request & ~core_in_reset & ~busy_view;
-  assign aborted_set = core_in_reset & (busy_view | start_request);
+  assign aborted_set = core_in_reset & (pending | core_busy | start_request);
   assign status_write = write_fire & (write_word == STATUS) & write_strobe[0];
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,7 @@ module dds_bank_array
 
   // Write bus from the activation writer
   input  logic [BANKS-1:0]            write_en,
-  input  logic [ADDR_W-1:0]           write_addr,
+  input  logic [BANK_ROWS-1:0][ADDR_W-1:0] write_addr,
   input  logic [1:0][63:0]            write_data,
 
   // Read data at the bank outputs
@@ -49,7 +49,7 @@ module dds_bank_array
       .read_addr (read_addr[b]),
       .read_data (ram_data[b]),
       .write_en  (write_en[b]),
-      .write_addr(write_addr),
+      .write_addr(write_addr[b / (BANKS / BANK_ROWS)]),
       .write_data(write_data[b % 2])
     );
   end
@@ -63,7 +63,7 @@ module dds_bank_array
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      overlap[b] = read_en[b] & write_en[b] & (read_addr[b] == write_addr);
+      overlap[b] = read_en[b] & write_en[b] & (read_addr[b] == write_addr[b / (BANKS / BANK_ROWS)]);
     end
   end
 

@@ -12,7 +12,7 @@ module dds_interp
   input  logic                                   in_last,
   input  logic [SLOT_W-1:0]                      in_slot,
   input  logic [TAP_W-1:0]                       in_tap,
-  input  logic [3:0][WEIGHT_W-1:0]               in_weight,
+  input  booth_t [WEIGHT_COPIES-1:0][3:0][BOOTH_DIGITS-1:0] in_weight,
   input  logic [3:0][63:0]                       in_pixel,
 
   // Parameter registers
@@ -23,7 +23,7 @@ module dds_interp
   output logic                                   out_last,
   output logic [SLOT_W-1:0]                      out_slot,
   output logic [CHANNELS-1:0][15:0]              out_value,
-  output logic [CHANNELS-1:0][7:0]               out_kernel
+  output booth_t [CHANNELS-1:0][KERNEL_DIGITS-1:0] out_kernel
 );
 
   logic                                product_valid;
@@ -59,25 +59,41 @@ module dds_interp
     end
   end
 
-  // Weight times pixel for each corner and channel
+  // Weight times pixel for each corner and channel, from the recoded weight.
+  // Each digit selects the pixel, twice the pixel or zero, inverted when negative, and the
+  // carries that complete the negations are added as one more operand.
   always_ff @(posedge product_clk) begin
     product_last <= in_last;
     product_slot <= in_slot;
     product_tap <= in_tap;
     for (int corner = 0; corner < 4; corner++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        product[corner][channel] <= 16'($signed({1'b0, in_weight[corner]}) * $signed(in_pixel[corner][8*channel +: 8]));
+        logic [15:0] pixel;
+        logic [15:0] carries;
+        logic [15:0] total;
+        pixel = 16'($signed(in_pixel[corner][8*channel +: 8]));
+        carries = '0;
+        total = '0;
+        for (int k = 0; k < BOOTH_DIGITS; k++) begin
+          logic [15:0] selected;
+          booth_t digit;
+          digit = in_weight[channel / (CHANNELS / WEIGHT_COPIES)][corner][k];
+          selected = ({16{digit.one}} & pixel) | ({16{digit.two}} & (pixel << 1));
+          total = total + ((selected ^ {16{digit.neg}}) << (2 * k));
+          carries[2 * k] = digit.neg;
+        end
+        product[corner][channel] <= total + carries;
       end
     end
   end
 
-  // Sum the four corners in 16 bits, and pick the sample's kernel tap for the MAC lane.
-  // The exact sum fits, so the wraps of the partial sums cancel.
+  // Sum the four corners in 16 bits, and pick the sample's kernel tap for the MAC lane, recoded for
+  // its multiplier. The exact sum fits, so the wraps of the partial sums cancel.
   always_ff @(posedge value_clk) begin
     out_last <= product_last;
     out_slot <= product_slot;
-    out_kernel <= kernel[product_tap];
     for (int channel = 0; channel < CHANNELS; channel++) begin
+      out_kernel[channel] <= booth_recode_tap(kernel[product_tap][channel]);
       out_value[channel] <= product[0][channel] + product[1][channel] + product[2][channel] + product[3][channel];
     end
   end

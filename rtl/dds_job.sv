@@ -29,8 +29,8 @@ module dds_job (
   output logic          cfg_stride2,
   output logic [3:0]    cfg_group,
 
-  // Transfer at the east port
-  input  logic          transfer
+  // Transfer at the east port, registered
+  input  logic          transferred
 );
 
   logic          start_copy;
@@ -64,9 +64,11 @@ module dds_job (
     end
   end
 
-  // Find the job's last transfer
+  // End the job at the edge after its last transfer.
+  // The port handshake is registered before it is counted, which keeps out_ready away from the job state
+  // and from the slave's START decision.
   assign row_end = (column == last_column);
-  assign job_end = job_active & transfer & row_end & (row == last_row);
+  assign job_end = job_active & transferred & row_end & (row == last_row);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +91,7 @@ module dds_job (
     if (start_event) begin
       column <= '0;
       row <= '0;
-    end else if (job_active & transfer) begin
+    end else if (job_active & transferred) begin
       column <= row_end ? '0 : column + 1'b1;
       row <= row_end ? row + 1'b1 : row;
     end
@@ -104,9 +106,9 @@ module dds_job (
       job_cycles <= '0;
       job_pixels <= '0;
     end else begin
-      if (busy)
+      if (busy & ~job_end)
         job_cycles <= job_cycles + 1'b1;
-      if (job_active & transfer)
+      if (job_active & transferred)
         job_pixels <= job_pixels + 1'b1;
     end
   end

@@ -17,8 +17,7 @@ module dds_out_fifo
   input  logic                  out_ready,
   output logic [63:0]           out_data,
 
-  // Transfer at the east port, now and registered
-  output logic                  transfer,
+  // Transfer at the east port, registered
   output logic                  credit_return
 );
 
@@ -30,51 +29,60 @@ module dds_out_fifo
   logic [ENTRIES-1:0]           entry_write;
   logic [POINTER_W-1:0]         write_pointer;
   logic [POINTER_W-1:0]         read_pointer;
+  logic [POINTER_W-1:0]         write_pointer_step;
+  logic [POINTER_W-1:0]         read_pointer_step;
   logic [COUNT_W-1:0]           count;
+  logic [COUNT_W-1:0]           count_held;
+  logic [COUNT_W-1:0]           count_moved;
+  logic                         head_valid;
   logic                         head_free;
+  logic                         head_next;
   logic                         store_empty;
   logic                         head_from_store;
-  logic                         head_from_input;
   logic                         store_write;
-  logic                         head_load;
   logic                         head_clk;
 
-  assign transfer = out_valid & out_ready;
-  assign head_free = ~out_valid | out_ready;
+  // Take out_ready through as few gates as possible.
+  // Everything else that the head decision needs is formed from registers ahead of it.
+  assign head_free = ~head_valid | out_ready;
   assign store_empty = (count == '0);
+  assign head_next = ~store_empty | in_valid;
   assign head_from_store = head_free & ~store_empty;
-  assign head_from_input = head_free & store_empty & in_valid;
-  assign store_write = in_valid & ~head_from_input;
-  assign head_load = head_from_store | head_from_input;
+  assign store_write = in_valid & ~(head_free & store_empty);
 
-  // Head register, which drives the port
+  // Head register, which drives the port, and a copy of its valid bit for the FIFO logic
   always_ff @(posedge clk) begin
-    if (!port_rst_n)
+    if (!port_rst_n) begin
       out_valid <= 1'b0;
-    else if (head_free)
-      out_valid <= ~store_empty | in_valid;
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      out_valid <= head_next;
+      head_valid <= head_next;
+    end
   end
 
   dds_icg head_gate (
     .clk     (clk),
-    .en      (head_load),
+    .en      (head_free & head_next),
     .test_en (scan_en),
     .gclk    (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_from_store)
-      out_data <= entry[read_pointer];
-    else
+    if (store_empty)
       out_data <= in_data;
+    else
+      out_data <= entry[read_pointer];
   end
 
-  // Storage behind the head, one gate per entry
+  // Storage behind the head, one gate per entry.
+  // A result is written at the write pointer even when it goes straight to the head, because that
+  // entry is free or, with the store full, is read into the head at the same edge.
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic         entry_clk;
     logic [63:0]  entry_q;
 
-    assign entry_write[index] = store_write & (write_pointer == POINTER_W'(index));
+    assign entry_write[index] = in_valid & (write_pointer == POINTER_W'(index));
 
     dds_icg entry_gate (
       .clk     (clk),
@@ -89,7 +97,12 @@ module dds_out_fifo
     assign entry[index] = entry_q;
   end
 
-  // Pointers and count
+  // Pointers and count, with both outcomes of the head decision formed ahead
+  assign write_pointer_step = (write_pointer == POINTER_W'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
+  assign read_pointer_step = (read_pointer == POINTER_W'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+  assign count_held = in_valid ? count + 1'b1 : count;
+  assign count_moved = (in_valid | store_empty) ? count : count - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -97,13 +110,10 @@ module dds_out_fifo
       count <= '0;
     end else begin
       if (store_write)
-        write_pointer <= (write_pointer == POINTER_W'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_pointer_step;
       if (head_from_store)
-        read_pointer <= (read_pointer == POINTER_W'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
-      if (store_write & ~head_from_store)
-        count <= count + 1'b1;
-      else if (head_from_store & ~store_write)
-        count <= count - 1'b1;
+        read_pointer <= read_pointer_step;
+      count <= head_free ? count_moved : count_held;
     end
   end
 
@@ -111,7 +121,7 @@ module dds_out_fifo
     if (!rst_n)
       credit_return <= 1'b0;
     else
-      credit_return <= transfer;
+      credit_return <= head_valid & out_ready;
   end
 
   // Credits keep the storage from overflowing

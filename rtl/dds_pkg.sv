@@ -13,6 +13,7 @@ package dds_pkg;
   parameter int CHANNELS = 8;
   parameter int TAPS = 9;
   parameter int BANKS = 16;
+  parameter int BANK_ROWS = 2;
   parameter int BANK_WORDS = 128;
   parameter int STRIP_ROWS = 32;
   parameter int MAX_WIDTH = 64;
@@ -30,6 +31,51 @@ package dds_pkg;
 
   // Identification
   parameter logic [31:0] ID_VALUE = {16'h0DD5, 8'h01, 8'(SAMPLE_LANES)};
+
+  // Radix-4 Booth digit of a multiplier, from -2 to +2
+  typedef struct packed {
+    logic neg;
+    logic two;
+    logic one;
+  } booth_t;
+
+  // Digits of the unsigned weights and scale bytes, and of the signed kernel taps
+  parameter int BOOTH_DIGITS = 5;
+  parameter int KERNEL_DIGITS = 4;
+
+  // Copies of the recoded weights, each for a group of channels
+  parameter int WEIGHT_COPIES = 4;
+
+  // Booth digit of the bit group {v[2k+1], v[2k], v[2k-1]}, with a zero digit never negative
+  function automatic booth_t booth_digit(logic [2:0] group);
+    booth_t digit;
+    digit.one = group[1] ^ group[0];
+    digit.two = (group == 3'b011) | (group == 3'b100);
+    digit.neg = group[2] & ~(group[1] & group[0]);
+    return digit;
+  endfunction
+
+  // Recode an unsigned multiplier of up to nine bits
+  function automatic booth_t [BOOTH_DIGITS-1:0] booth_recode(logic [8:0] value);
+    booth_t [BOOTH_DIGITS-1:0] digit;
+    logic [2*BOOTH_DIGITS:0] bits;
+    bits = {1'b0, value, 1'b0};
+    for (int k = 0; k < BOOTH_DIGITS; k++) begin
+      digit[k] = booth_digit(bits[2*k +: 3]);
+    end
+    return digit;
+  endfunction
+
+  // Recode a signed kernel tap
+  function automatic booth_t [KERNEL_DIGITS-1:0] booth_recode_tap(logic [7:0] tap);
+    booth_t [KERNEL_DIGITS-1:0] digit;
+    logic [2*KERNEL_DIGITS:0] bits;
+    bits = {tap, 1'b0};
+    for (int k = 0; k < KERNEL_DIGITS; k++) begin
+      digit[k] = booth_digit(bits[2*k +: 3]);
+    end
+    return digit;
+  endfunction
 
   // One corner of a granted sample
   typedef struct packed {

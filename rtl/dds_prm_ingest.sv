@@ -34,7 +34,7 @@ module dds_prm_ingest
   output logic                     params_loaded,
   output logic [8:0][7:0][7:0]     kernel,
   output logic [7:0][31:0]         bias,
-  output logic [7:0][15:0]         scale,
+  output booth_t [7:0][3:0][BOOTH_DIGITS-1:0] scale,
   output logic [7:0][5:0]          shift
 );
 
@@ -76,14 +76,16 @@ module dds_prm_ingest
     param_read_word = 2'(3'd4 - start_count);
   end
 
-  // Offset word position at the port
+  // Offset word position at the port, and the position counted up to the beat in the input register
   logic       offset_more;
   logic [7:0] offset_word;
   logic [9:0] offset_row;
   logic       offset_buffer;
   logic       offset_row_end;
-
-  assign offset_row_end = offset_word == row_words_m1;
+  logic       counted_more;
+  logic [7:0] counted_word;
+  logic [9:0] counted_row;
+  logic       counted_buffer;
 
   // Input register
   logic         in_valid;
@@ -103,11 +105,32 @@ module dds_prm_ingest
   assign offset_fill[1] = offset_write && in_row_end && in_buffer;
   assign offset_full_next = (offset_full | offset_fill) & ~offset_release;
 
+  // Step the position past an offset beat in the input register.
+  // The beat is counted a cycle after its transfer, so prm_valid and prm_tag reach no counter.
+  always_comb begin
+    offset_more = counted_more;
+    offset_word = counted_word;
+    offset_row = counted_row;
+    offset_buffer = counted_buffer;
+    if (offset_write) begin
+      if (in_row_end) begin
+        offset_more = counted_row != out_height_m1;
+        offset_word = '0;
+        offset_row = counted_row + 10'd1;
+        offset_buffer = !counted_buffer;
+      end else begin
+        offset_word = counted_word + 8'd1;
+      end
+    end
+    offset_row_end = offset_word == row_words_m1;
+  end
+
   // Decide ready for the next cycle
+  logic ready;
   logic transfer;
   logic ready_next;
 
-  assign transfer = prm_valid && prm_ready;
+  assign transfer = prm_valid && ready;
 
   always_comb begin
     logic idle_next;
@@ -123,7 +146,7 @@ module dds_prm_ingest
 
     // A waiting beat keeps its tag, so ready follows that tag. After a
     // transfer, or with no beat, the next tag is unknown and both must fit.
-    if (prm_valid && !prm_ready) begin
+    if (prm_valid && !ready) begin
       ready_next = (prm_tag == TAG_OFFSET) ? offset_stay : idle_next;
     end else if (transfer && (prm_tag == TAG_OFFSET)) begin
       ready_next = offset_step && idle_next;
@@ -132,35 +155,34 @@ module dds_prm_ingest
     end
   end
 
+  // Keep a copy of ready for the beat logic, so that the port register drives the port alone
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       prm_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       prm_ready <= ready_next;
+      ready <= ready_next;
     end
   end
 
   // Offset word counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offset_more <= 1'b0;
-      offset_word <= '0;
-      offset_row <= '0;
-      offset_buffer <= 1'b0;
+      counted_more <= 1'b0;
+      counted_word <= '0;
+      counted_row <= '0;
+      counted_buffer <= 1'b0;
     end else if (job_start) begin
-      offset_more <= 1'b1;
-      offset_word <= '0;
-      offset_row <= '0;
-      offset_buffer <= 1'b0;
-    end else if (transfer && (prm_tag == TAG_OFFSET)) begin
-      if (offset_row_end) begin
-        offset_more <= offset_row != out_height_m1;
-        offset_word <= '0;
-        offset_row <= offset_row + 10'd1;
-        offset_buffer <= !offset_buffer;
-      end else begin
-        offset_word <= offset_word + 8'd1;
-      end
+      counted_more <= 1'b1;
+      counted_word <= '0;
+      counted_row <= '0;
+      counted_buffer <= 1'b0;
+    end else begin
+      counted_more <= offset_more;
+      counted_word <= offset_word;
+      counted_row <= offset_row;
+      counted_buffer <= offset_buffer;
     end
   end
 
@@ -173,14 +195,14 @@ module dds_prm_ingest
     end
   end
 
+  // Load the beat fields every cycle, so that prm_valid drives no enable.
+  // They are read only in the cycle that in_valid marks.
   always_ff @(posedge clk) begin
-    if (transfer) begin
-      in_tag <= prm_tag;
-      in_data <= prm_data;
-      in_word <= offset_word;
-      in_buffer <= offset_buffer;
-      in_row_end <= offset_row_end;
-    end
+    in_tag <= prm_tag;
+    in_data <= prm_data;
+    in_word <= offset_word;
+    in_buffer <= offset_buffer;
+    in_row_end <= offset_row_end;
   end
 
   // Buffer states and the start-of-job counter
@@ -300,14 +322,19 @@ module dds_prm_ingest
     kernel_high <= param_data;
   end
 
-  // Kernel tap 8, shifts and scales
+  // Kernel tap 8, shifts and scales.
+  // Each byte of a scale is held recoded for the requantizer's multipliers, because the recoding
+  // would otherwise sit on every partial product path. Every byte has a copy for each half of the
+  // sum, so that each copy feeds one partial product.
   logic [63:0] kernel_last;
 
   always_ff @(posedge param_clk[2]) begin
     kernel_last <= param_data[63:0];
     for (int c = 0; c < CHANNELS; c++) begin
       shift[c] <= param_data[64 + 8*c +: 6];
-      scale[c] <= param_data[128 + 16*c +: 16];
+      for (int part = 0; part < 4; part++) begin
+        scale[c][part] <= booth_recode({1'b0, param_data[128 + 16*c + 8*(part % 2) +: 8]});
+      end
     end
   end
 

@@ -11,7 +11,7 @@ module dds_requant
   input  logic [CHANNELS-1:0][31:0]     in_sum,
 
   // Parameter registers
-  input  logic [CHANNELS-1:0][15:0]     scale,
+  input  booth_t [CHANNELS-1:0][3:0][BOOTH_DIGITS-1:0] scale,
   input  logic [CHANNELS-1:0][5:0]      shift,
 
   // Result pixel
@@ -43,13 +43,30 @@ module dds_requant
   end
 
   // Split the sum into halves and the scale into bytes.
-  // A full 32 x 16 product does not fit one cycle, and 16 x 8 parts do.
+  // A full 32 x 16 product does not fit one cycle, and 16 x 8 parts do. The scale bytes arrive as
+  // Booth digits, and each part adds the selected multiples of its half of the sum.
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      partial[channel][0] <= in_sum[channel][15:0] * scale[channel][7:0];
-      partial[channel][1] <= in_sum[channel][15:0] * scale[channel][15:8];
-      partial[channel][2] <= 24'($signed(in_sum[channel][31:16]) * $signed({1'b0, scale[channel][7:0]}));
-      partial[channel][3] <= 24'($signed(in_sum[channel][31:16]) * $signed({1'b0, scale[channel][15:8]}));
+      for (int part = 0; part < 4; part++) begin
+        logic [23:0] half;
+        logic [23:0] carries;
+        logic [23:0] total;
+        if (part < 2)
+          half = {8'd0, in_sum[channel][15:0]};
+        else
+          half = 24'($signed(in_sum[channel][31:16]));
+        carries = '0;
+        total = '0;
+        for (int k = 0; k < BOOTH_DIGITS; k++) begin
+          logic [23:0] selected;
+          booth_t digit;
+          digit = scale[channel][part][k];
+          selected = ({24{digit.one}} & half) | ({24{digit.two}} & (half << 1));
+          total = total + ((selected ^ {24{digit.neg}}) << (2 * k));
+          carries[2 * k] = digit.neg;
+        end
+        partial[channel][part] <= total + carries;
+      end
     end
   end
 

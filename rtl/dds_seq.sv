@@ -48,6 +48,7 @@ module dds_seq
   localparam int SIZE_W = $clog2(G);
   localparam int COUNT_W = $clog2(S + 1);
   localparam int FREE_W = $clog2(ACC_SLOTS + 1);
+  localparam int PLACE_W = ENTRIES + 8;
 
   // Output size of the job
   logic [5:0] out_width_m1;
@@ -90,11 +91,10 @@ module dds_seq
   logic [10:0]               fetch_need;
   logic [7:0]                fetch_addr;
   logic [7:0]                fetch_end;
-  logic signed [6:0]         fetch_base;
+  logic [PLACE_W-1:0]        fetch_place;
   logic                      fill_valid;
   logic                      fill_final;
-  logic signed [6:0]         fill_base;
-  logic [31:0]               fetch_entry [ENTRIES];
+  logic [PLACE_W-1:0]        fill_place;
 
   // Start a group when the register is free and its row is buffered
   logic fetch_start;
@@ -111,20 +111,25 @@ module dds_seq
   assign offset_release[0] = fetch_last_read && fetch_row_end && !fetch_row[0];
   assign offset_release[1] = fetch_last_read && fetch_row_end && fetch_row[0];
 
-  // Fill entries from the arriving word
-  logic [31:0] fetch_entry_next [ENTRIES];
+  // Prefetch and active group entries.
+  // The two halves of the store swap roles when a group moves in, so the move copies no offsets.
+  logic [31:0] group_entry [2][ENTRIES];
+  logic        active;
   logic        fetch_complete;
 
-  always_comb begin
+  assign fetch_complete = fetch_busy && (fetch_done || (fill_valid && fill_final));
+
+  // Fill the prefetch half from the arriving word.
+  // Bit p of the fill place marks entry p - 3 as the home of the word's first entry, which is
+  // decoded as the word is read.
+  always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      fetch_entry_next[e] = fetch_entry[e];
       for (int m = 0; m < 4; m++) begin
-        if (fill_valid && (int'(fill_base) + m == e)) begin
-          fetch_entry_next[e] = offset_read_data[32*m +: 32];
+        if (fill_valid && fill_place[e - m + 3]) begin
+          group_entry[!active][e] <= offset_read_data[32*m +: 32];
         end
       end
     end
-    fetch_complete = fetch_busy && (fetch_done || (fill_valid && fill_final));
   end
 
   // Active group state
@@ -135,7 +140,6 @@ module dds_seq
   logic [10:0]       group_need;
   logic [3:0]        group_tap;
   logic [SIZE_W-1:0] group_pixel;
-  logic [31:0]       group_entry [ENTRIES];
   logic [SLOT_W-1:0] pixel_slot [G];
 
   // Slot and credit accounting
@@ -298,14 +302,13 @@ module dds_seq
       fetch_need <= next_need;
       fetch_addr <= next_entry[9:2] + 8'd1;
       fetch_end <= next_word_end;
-      fetch_base <= 7'sd4 - $signed({5'd0, next_entry[1:0]});
-      fill_base <= -$signed({5'd0, next_entry[1:0]});
+      fetch_place <= PLACE_W'(1) << (7 - next_entry[1:0]);
+      fill_place <= PLACE_W'(1) << (3 - next_entry[1:0]);
     end else if (fetch_reading) begin
       fetch_addr <= fetch_addr + 8'd1;
-      fetch_base <= fetch_base + 7'sd4;
-      fill_base <= fetch_base;
+      fetch_place <= fetch_place << 4;
+      fill_place <= fetch_place;
     end
-    fetch_entry <= fetch_entry_next;
   end
 
   // Active group
@@ -322,6 +325,14 @@ module dds_seq
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (group_load) begin
+      active <= !active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (group_load) begin
       group_row <= fetch_row;
       group_x <= fetch_x;
@@ -329,7 +340,6 @@ module dds_seq
       group_need <= fetch_need;
       group_tap <= '0;
       group_pixel <= '0;
-      group_entry <= fetch_entry_next;
     end else begin
       group_tap <= tap_after;
       group_pixel <= pixel_after;
@@ -399,7 +409,7 @@ module dds_seq
     if (advance) begin
       for (int q = 0; q < S; q++) begin
         logic [31:0] entry;
-        entry = group_entry[TAPS * int'(walk_pixel[q]) + ((walk_tap[q] < 4'(TAPS)) ? int'(walk_tap[q]) : 0)];
+        entry = group_entry[active][TAPS * int'(walk_pixel[q]) + ((walk_tap[q] < 4'(TAPS)) ? int'(walk_tap[q]) : 0)];
         issue_last[q] <= walk_tap[q] == 4'(TAPS - 1);
         issue_slot[q] <= take_slot[q];
         issue_tap[q] <= walk_tap[q];

@@ -23,7 +23,7 @@ module dds_xbar
   output logic [SAMPLE_LANES-1:0]                      lane_last,
   output logic [SAMPLE_LANES-1:0][SLOT_W-1:0]          lane_slot,
   output logic [SAMPLE_LANES-1:0][TAP_W-1:0]           lane_tap,
-  output logic [SAMPLE_LANES-1:0][3:0][WEIGHT_W-1:0]   corner_weight,
+  output booth_t [SAMPLE_LANES-1:0][WEIGHT_COPIES-1:0][3:0][BOOTH_DIGITS-1:0] corner_weight,
   output logic [SAMPLE_LANES-1:0][3:0][63:0]           corner_pixel
 );
 
@@ -60,14 +60,18 @@ module dds_xbar
       lane_valid <= valid_q[1];
   end
 
-  // Zero inactive corners, whose bank word is stale or was never written
+  // Zero inactive corners, whose bank word is stale or was never written.
+  // Recode the weights for the interpolator's multipliers here, where the register has time to spare,
+  // and keep a copy for each group of channels, because every digit selects a whole pixel.
   always_ff @(posedge clk) begin
     lane_last <= last_q[1];
     lane_slot <= slot_q[1];
     lane_tap <= tap_q[1];
-    corner_weight <= weight_q[1];
     for (int lane = 0; lane < SAMPLE_LANES; lane++) begin
       for (int corner = 0; corner < 4; corner++) begin
+        for (int copy = 0; copy < WEIGHT_COPIES; copy++) begin
+          corner_weight[lane][copy][corner] <= booth_recode(weight_q[1][lane][corner]);
+        end
         if (active_q[1][lane][corner])
           corner_pixel[lane][corner] <= bank_rdata[bank_q[1][lane][corner]];
         else
