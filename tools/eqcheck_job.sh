@@ -92,14 +92,14 @@ fi
         cp -r "$hints" "$out/in/hints"
         echo "hints: ['in/hints']"
     fi
-    echo "threads: 4"
-    echo "budget_wall_s: 3600"
+    echo "threads: ${EQCHECK_THREADS:-4}"
+    echo "budget_wall_s: ${EQCHECK_BUDGET_S:-3600}"
     echo "report_json: report/eqcheck.json"
     echo "log_file: report/eqcheck.log"
 } > "$out/job.yaml"
 
 # Run the proof
-echo "eqcheck: proving, log in $out/report/eqcheck.log"
+echo "eqcheck: proving on ${EQCHECK_THREADS:-4} threads within ${EQCHECK_BUDGET_S:-3600} s, log in $out/report/eqcheck.log"
 status=0
 (cd "$out" && eqcheck --config job.yaml > report/stdout.txt 2>&1) || status=$?
 grep -h "Verdict" "$out/report/stdout.txt" || tail -5 "$out/report/stdout.txt"

@@ -12,7 +12,9 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_TOOL)
 
 # Simulation and equivalence
 SIM_TOOL = poppy
+SIM_HOOK = $(CURDIR)/tools/simulate.sh
 EQUIV_TOOL = eqcheck
+EQUIV_HOOK = $(CURDIR)/tools/eqcheck_job.sh
 
 # Version lines for the run records
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
