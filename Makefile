@@ -41,6 +41,7 @@ $(call digest,place,flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers
 $(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/vt_budget.tcl,Clock tree)
 $(call digest,route,flow/grt_post.tcl flow/vt_budget.tcl,Routing)
 $(call digest,final,flow/final_pre.tcl,Finishing)
+$(call digest,report,flow/report.tcl flow/parasitics.tcl $(FUNC_SDC),Finishing)
 
 # Run a stage with its log and time
 # $(1) stage, $(2) commands
@@ -60,7 +61,16 @@ define stage_views
 	@python3 scripts/vt_mix.py --stage $(1) $(DEFS)/$(1).def | tee $(REPORTS)/$(1)_vt.rpt
 endef
 
-.PHONY: synth floorplan pdn place cts route final image check clean versions
+# Report a stage's database, and show its slack and clock lines
+# $(1) log name, $(2) database name, $(3) report
+define stage_report
+	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=$(1) REPORT_STAGE=$(2) > $(3).part 2>&1 \
+	  || { mv $(3).part $(3); echo "== report of $(2) failed, see $(3)"; tail -5 $(3); exit 1; }
+	@mv $(3).part $(3)
+	@grep -E "^report: ([0-9]|slow |fast |clock |parasitics |extraction )" $(3)
+endef
+
+.PHONY: synth floorplan pdn place cts route final image check clean versions handoff
 
 # Synthesis
 synth: $(STAMPS)/synth.done
@@ -98,8 +108,7 @@ place: $(STAMPS)/place.done
 $(STAMPS)/place.done: $(STAMPS)/pdn.done $(STAMPS)/place.sha
 	$(call run_stage,place,$(FLOW) do-place)
 	$(call stage_views,place,3_place)
-	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_STAGE=3_place > $(REPORTS)/place_timing.rpt 2>&1
-	@grep "^report:" $(REPORTS)/place_timing.rpt
+	$(call stage_report,3_report,3_place,$(REPORTS)/place_timing.rpt)
 	@touch $@
 
 # Clock tree
@@ -107,8 +116,7 @@ cts: $(STAMPS)/cts.done
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.sha
 	$(call run_stage,cts,$(FLOW) do-cts)
 	$(call stage_views,cts,4_cts)
-	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=4_report REPORT_STAGE=4_cts > $(REPORTS)/cts_timing.rpt 2>&1
-	@grep "^report:" $(REPORTS)/cts_timing.rpt
+	$(call stage_report,4_report,4_cts,$(REPORTS)/cts_timing.rpt)
 	@touch $@
 
 # Global and detailed routing
@@ -116,17 +124,20 @@ route: $(STAMPS)/route.done
 $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 	$(call run_stage,route,$(FLOW) do-route)
 	$(call stage_views,route,5_route)
-	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=5_report REPORT_STAGE=5_route > $(REPORTS)/route_timing.rpt 2>&1
-	@grep "^report:" $(REPORTS)/route_timing.rpt
+	$(call stage_report,5_report,5_route,$(REPORTS)/route_timing.rpt)
 	@touch $@
 
 # Final database, DEF for sign-off, and GDS
-final: $(STAMPS)/final.done
+final: $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
 $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sha
 	$(call run_stage,final,$(FLOW) do-finish do-gds)
 	@cp $(RESULTS)/6_final.def $(DEFS)/final.def
 	@python3 scripts/vt_mix.py --stage final $(DEFS)/final.def | tee $(REPORTS)/final_vt.rpt
 	@touch $@
+
+# Report of the final database, which the flow gate and the final check read
+$(REPORTS)/final_timing.rpt: $(STAMPS)/final.done $(STAMPS)/report.sha
+	$(call stage_report,6_stage_report,6_final,$@)
 
 # Layout picture of the placed design
 image: $(BUILD)/dds.png
@@ -135,12 +146,163 @@ $(BUILD)/dds.png: $(STAMPS)/place.done scripts/layout_image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/image.log 2>&1
 
 # Floorplan and scan targets on the placed design
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config $(CONFIG) --floorplan $(DEFS)/floorplan.def \
+  --placed $(DEFS)/place.def --lef $(LEFS)
 check: $(STAMPS)/place.done
-	python3 scripts/check_floorplan.py --config $(CONFIG) --floorplan $(DEFS)/floorplan.def --placed $(DEFS)/place.def \
-	  --lef $(LEFS)
+	$(FLOORPLAN_CHECK)
+
+# Checks of the built design
+# These read what the flow has written and never start it, so that a failed stage is not run again by
+# each check after it. Results that are missing or older than their sources fail the check.
+.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix eqcheck scan-sim xprop
+require_current = @$(MAKE) --no-print-directory -q $(1) || { echo "$@: the flow's results are missing or out of date"; exit 1; }
+PLACED = $(STAMPS)/place.done
+FINISHED = $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
+
+# Reference model
+model-test:
+	python3 model/dds_model.py selftest
+
+# Sign-off of the RTL and testbench
+function:
+	signoff run signoff/dds.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 8
+
+# Early sign-off of the constraints and taps on the placed design
+early:
+	$(call require_current,$(PLACED))
+	signoff run signoff/dds.toml --early $(DEFS)/place.def --out $(BUILD)/signoff/ci-early -j 8
+
+floorplan-check:
+	$(call require_current,$(PLACED))
+	$(FLOORPLAN_CHECK)
+
+# Flow gate on the report of the final database
+flow-gate:
+	$(call require_current,$(FINISHED))
+	python3 scripts/flow_gate.py $(REPORTS)/final_timing.rpt --pending signoff/pending
+
+# Clock trees and pin edges of the final layout
+final-check:
+	$(call require_current,$(FINISHED))
+	python3 scripts/check_final.py --report $(REPORTS)/final_timing.rpt --final $(DEFS)/final.def \
+	  --floorplan $(DEFS)/floorplan.def --lef $(LEFS)
+
+# Vt mix of the synthesized netlist and of each stage's DEF
+VT_STAGES = floorplan place cts route final
+vt-mix:
+	$(call require_current,$(FINISHED))
+	@failed=0; \
+	python3 scripts/vt_mix.py --stage synth $(SYNTH_DIR)/dds.v || failed=1; \
+	for stage in $(VT_STAGES); do \
+	  python3 scripts/vt_mix.py --stage $$stage $(DEFS)/$$stage.def || failed=1; \
+	done; \
+	exit $$failed
+
+# Equivalence of the final netlist with the RTL
+EQCHECK_THREADS ?= 8
+EQCHECK_BUDGET_S ?= 600
+$(call digest,eqcheck,$(RESULTS)/6_final.v $(SYNTH_DIR)/dds.v $(RTL) $(EQUIV_HOOK),)
+eqcheck: $(STAMPS)/eqcheck.done
+$(STAMPS)/eqcheck.done: $(STAMPS)/eqcheck.sha
+	$(call require_current,$(FINISHED))
+	FLOW_HOME=$(FLOW_HOME) EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
+	  $(EQUIV_HOOK) $(RESULTS)/6_final.v $(BUILD)/eqcheck/final $(SYNTH_DIR)/stages
+	@touch $@
+
+# Scan shift through every chain of the final netlist
+# The kit's cell models are RVT alone, so the netlist's LVT and SLVT cells are simulated with them.
+CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+MACRO_MODELS = rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram_256x128.sv rtl/macros/fakeram7_64x256.sv
+scan-sim:
+	$(call require_current,$(FINISHED))
+	python3 scripts/scan_sim.py --netlist $(RESULTS)/6_final.v --bench tests/scan_shift_tb.sv \
+	  --build $(BUILD)/scan_sim --models $(CELL_MODELS) $(MACRO_MODELS) --simulate $(SIM_HOOK)
+
+# Control outputs after each reset, in four states from an unknown start
+XPROP_ROOT ?= $(CURDIR)
+xprop:
+	python3 scripts/reset_xprop.py --rtl-root $(XPROP_ROOT) --models $(wildcard rtl/macros/*.sv) \
+	  --bench tests/reset_xprop_tb.sv --build $(BUILD)/xprop --simulate $(SIM_HOOK)
+
+# Continuous integration
+# Every step runs even after a failure, so that the closing line counts them all.
+CI_STEPS = model-test function final flow-gate eqcheck early floorplan-check final-check vt-mix scan-sim xprop
+ci:
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/ci_times.txt
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci: $$step: started $$(date +%T)"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "== ci: $$step: $$result in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/ci_times.txt; \
+	done; \
+	cat $(LOGS)/ci_times.txt; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Hand-off views: abstract, timing model for each corner, netlist, parasitics, constraints and GDS
+# Each corner's model is written in a session of its own, because with several corners loaded the
+# fast model takes the slow clock-to-output.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS = slow typical fast
+$(call digest,handoff,flow/handoff.tcl $(FUNC_SDC),)
+handoff: $(STAMPS)/handoff.done
+$(STAMPS)/handoff.done: $(STAMPS)/final.done $(STAMPS)/handoff.sha
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@grep -v "set_driving_cell" $(FUNC_SDC) > $(HANDOFF)/views.sdc
+	@fast="$(call flow_var,FAST_LIB_FILES)"; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  echo "== handoff: $$corner"; \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner CORNERS=$$corner \
+	    TYPICAL_LIB_FILES="$${fast//_FF_/_TT_}" HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
+	    > $(LOGS)/handoff_$$corner.log 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	  test -s $(HANDOFF)/dds_$$corner.lib || { echo "handoff: no $$corner model"; exit 1; }; \
+	done
+	@test -s $(HANDOFF)/dds.lef && test -s $(HANDOFF)/dds.v && test -s $(HANDOFF)/dds.sdc
+	@cp $(RESULTS)/6_final.gds $(HANDOFF)/dds.gds
+	@ls $(HANDOFF)
+	@touch $@
+
+# Vt recovery ECO on the final database
+# The ECO changes only the flavours of cells in place, so every wire of the closed layout stays, and
+# its GDS is streamed afresh from its DEF by the flow's own merge, as a variant of its own.
+.PHONY: eco eco-gds eco-check
+ECO := $(BUILD)/eco
+ECO_RESULTS := $(BUILD)/flow/results/asap7/dds/eco
+ECO_FLOW_LOGS := $(BUILD)/flow/logs/asap7/dds/eco
+ECO_THREADS ?= 4
+$(call digest,eco,eco/vt_recovery.tcl $(FUNC_SDC),)
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(FINISHED) $(STAMPS)/eco.sha
+	@mkdir -p $(ECO)
+	$(call run_stage,eco,$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/vt_recovery.tcl RUN_LOG_NAME_STEM=7_eco_vt \
+	  NUM_CORES=$(ECO_THREADS) ECO_DIR=$(ECO) ECO_SPEF=$(RESULTS)/6_final_report.spef)
+	@grep "^vt_recovery: " $(LOGS)/eco.log | tee $(REPORTS)/eco_timing.rpt
+	@python3 scripts/vt_mix.py --stage final $(DEFS)/final.def | tee $(REPORTS)/eco_vt.rpt
+	@python3 scripts/vt_mix.py --stage eco $(ECO)/dds_vt.def | tee -a $(REPORTS)/eco_vt.rpt
+	@touch $@
+
+eco-gds: $(STAMPS)/eco_gds.done
+$(STAMPS)/eco_gds.done: $(STAMPS)/eco.done
+	@mkdir -p $(ECO_RESULTS) $(ECO_FLOW_LOGS)
+	@cp $(ECO)/dds_vt.def $(ECO_RESULTS)/6_final.def
+	$(call run_stage,eco_gds,$(FLOW) FLOW_VARIANT=eco do-gds)
+	@ls -l $(ECO_RESULTS)/6_final.gds
+	@touch $@
+
+# Vt mix of the ECO against the specification's bounds
+eco-check:
+	$(call require_current,$(STAMPS)/eco.done)
+	python3 scripts/check_vt_recovery.py $(ECO)/dds_vt.def
 
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/flow $(STAMPS) $(LOGS) $(REPORTS) $(DEFS) $(SYNTH_DIR) $(BUILD)/dds.png
+	rm -rf $(BUILD)/flow $(STAMPS) $(LOGS) $(REPORTS) $(DEFS) $(SYNTH_DIR) $(BUILD)/dds.png \
+	  $(BUILD)/eqcheck $(BUILD)/scan_sim $(BUILD)/xprop $(ECO)

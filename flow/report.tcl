@@ -1,26 +1,59 @@
-# Stage timing report
+# Stage report
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(REPORT_STAGE)
+set routed [expr { [string index $stage 0] >= 5 }]
 read_db $::env(RESULTS_DIR)/$stage.odb
+set block [ord::get_db_block]
+
+# Note object queries of the constraints that match nothing
+# The queries are wrapped while the file is read. Those with -of_objects or -quiet are left out,
+# because the sourced port budget procs use them where an empty answer is normal.
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+set ::unmatched_queries {}
+foreach query $queries {
+  rename ::$query ::report_$query
+  proc ::$query { args } [string map [list QUERY $query] {
+    set found [::report_QUERY {*}$args]
+    if { ![llength $found] && "-quiet" ni $args && "-of_objects" ni $args } {
+      lappend ::unmatched_queries [concat QUERY $args]
+    }
+    return $found
+  }]
+}
 
 # Read the constraints as the stage sees them
 set ::clock_tree_built [expr { [string index $stage 0] >= 4 }]
 read_sdc $::env(FUNC_SDC)
+foreach query $queries {
+  rename ::$query {}
+  rename ::report_$query ::$query
+}
 source $::env(LAYER_PARASITICS_FILE)
 if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
-if { [string index $stage 0] >= 5 } {
+
+# Extract the routed wires
+# Extraction refuses a layout with shorts. The report then goes on with estimated wires, so that it
+# still shows every other fault, and says so.
+set extracted 0
+if { $routed } {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/${stage}_report.spef
-  read_spef $::env(RESULTS_DIR)/${stage}_report.spef
-} else {
+  if { [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message] } {
+    puts "report: extraction failed, $message"
+  } else {
+    write_spef $::env(RESULTS_DIR)/${stage}_report.spef
+    read_spef $::env(RESULTS_DIR)/${stage}_report.spef
+    set extracted 1
+  }
+}
+if { !$extracted } {
   estimate_parasitics -placement
 }
+puts "report: parasitics [expr { $extracted ? {extracted} : {estimated} }]"
 
 # Report setup at the slow corner and hold at the fast one
 puts "report: $stage, clock tree built $::clock_tree_built"
@@ -32,3 +65,157 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format end -dig
 report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
 report_clock_skew -digits 1
+
+# Clock insertion at the register sinks of each clock, and at the registers that ports reach
+if { $::clock_tree_built } {
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [get_name $port] ni {clk axi_clk scan_en} } {
+      lappend inputs $port
+    }
+  }
+  set port_instances [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    dict set port_instances [get_full_name [get_property $pin instance]] 1
+  }
+  foreach clock {clk axi_clk} {
+    set arrivals {}
+    set port_arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set instance [get_property $pin instance]
+      if { [get_property $instance is_macro] } {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      if { [dict exists $port_instances [get_full_name $instance]] } {
+        lappend port_arrivals $arrival
+      }
+    }
+    foreach group {registers port_registers} values [list $arrivals $port_arrivals] {
+      if { ![llength $values] } {
+        puts "report: clock $clock $group 0"
+        continue
+      }
+      set values [lsort -real $values]
+      puts [format "report: clock %s %s %d insertion min %.1f mean %.1f max %.1f ps" $clock $group [llength $values] \
+        [lindex $values 0] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] [lindex $values end]]
+    }
+  }
+}
+
+# Count the markers that a check leaves in its category
+proc marker_count { name } {
+  set category [[ord::get_db_block] findMarkerCategory $name]
+  if { $category eq "NULL" } {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+
+# Drop a category's earlier markers, so that the next count is the next check's alone
+proc clear_markers { name } {
+  set category [[ord::get_db_block] findMarkerCategory $name]
+  if { $category ne "NULL" } {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+# Constraints
+puts "report: unmatched queries [llength $::unmatched_queries]"
+foreach query $::unmatched_queries {
+  puts "report: unmatched query: $query"
+}
+with_output_to_variable setup_text { check_setup -verbose }
+set setup_lines [split [string trim $setup_text "\n"] "\n"]
+if { [string trim $setup_text] eq "" } {
+  set setup_lines {}
+}
+puts "report: check_setup lines [llength $setup_lines]"
+foreach line $setup_lines {
+  puts "report: check_setup: $line"
+}
+
+# Placement
+clear_markers DPL
+set failed [catch { check_placement -verbose -report_file_name $::env(REPORTS_DIR)/${stage}_placement.json } message]
+set faults [marker_count DPL]
+if { $failed && $faults == 0 } {
+  set faults "unknown, $message"
+}
+puts "report: placement faults $faults"
+
+# Macros, with the grids that their origins keep to
+set units [$block getDbUnitsPerMicron]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_x [lindex [$row getOrigin] 0]
+set track_pitch [lindex [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridPatternY 0] 2]
+set die [$block getDieArea]
+puts [format "report: die %.3f %.3f %.3f %.3f" [expr { double([$die xMin]) / $units }] \
+  [expr { double([$die yMin]) / $units }] [expr { double([$die xMax]) / $units }] [expr { double([$die yMax]) / $units }]]
+puts [format "report: macro grid x %.3f from %.3f, y %.3f from 0" [expr { double($site_width) / $units }] \
+  [expr { double($row_x) / $units }] [expr { double($track_pitch) / $units }]]
+set macros 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  puts [format "report: macro %s %s %s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getPlacementStatus] [$inst getOrient] [expr { double([$box xMin]) / $units }] \
+    [expr { double([$box yMin]) / $units }] [expr { double([$box xMax]) / $units }] [expr { double([$box yMax]) / $units }]]
+  incr macros
+}
+puts "report: macros $macros"
+
+# Supply grid and pins
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  clear_markers PSM
+  set failed [catch { check_power_grid -net [$net getName] } message]
+  set faults [marker_count PSM]
+  if { $failed && $faults == 0 } {
+    set faults "unknown, $message"
+  }
+  puts "report: supply [$net getName] unconnected shapes $faults"
+}
+set open_supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      incr open_supply_pins
+      if { $open_supply_pins <= 20 } {
+        puts "report: open supply pin: [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+puts "report: open supply pins $open_supply_pins"
+
+# Wiring, once the design is routed
+if { $routed } {
+  set unrouted 0
+  set signal_nets 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    incr signal_nets
+    if { [$net getWire] eq "NULL" } {
+      incr unrouted
+      if { $unrouted <= 20 } {
+        puts "report: unrouted net: [$net getName]"
+      }
+    }
+  }
+  puts "report: unrouted nets $unrouted of $signal_nets"
+  clear_markers report_drc
+  drt::check_drc -output_file $::env(REPORTS_DIR)/${stage}_drc.rpt -marker_name report_drc
+  puts "report: routing violations [marker_count report_drc]"
+} else {
+  puts "report: wiring not checked before routing"
+}
+puts "report: end"

@@ -22,11 +22,12 @@ SIDES = (
 )
 
 failures = []
+prefix = "check_floorplan"
 
 
 def check(condition, message):
     """Record and print one result."""
-    print(f"check_floorplan: {'pass' if condition else 'FAIL'}: {message}")
+    print(f"{prefix}: {'pass' if condition else 'FAIL'}: {message}")
     if not condition:
         failures.append(message)
 
@@ -176,8 +177,8 @@ def floorplan_checks(design, sizes, config):
     return core
 
 
-def macro_checks(design, sizes, core, config):
-    """Macro places, orientations, keep-outs."""
+def macro_boxes(design, sizes):
+    """Master, box and orientation of every placed macro."""
     macros = {}
     for name, (master, place) in design.components.items():
         if sizes.get(master, (0, 0, ""))[2].startswith("BLOCK"):
@@ -186,6 +187,12 @@ def macro_checks(design, sizes, core, config):
                 continue
             width_um, height_um, _ = sizes[master]
             macros[name] = (master, place[0], place[1], place[0] + width_um, place[1] + height_um, place[2])
+    return macros
+
+
+def macro_checks(design, sizes, core, config):
+    """Macro places, orientations, keep-outs."""
+    macros = macro_boxes(design, sizes)
     counts = collections.Counter(master for master, *_ in macros.values())
     check(counts == {BANK: 16, BUFFER: 2, PARAM: 1}, f"19 macros of the plan ({dict(counts)})")
 

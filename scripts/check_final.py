@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Clock trees and pins of the final layout."""
+
+import argparse
+import re
+import sys
+
+import check_floorplan as floorplan
+
+# The specification's Timing budget section allows each port register 30 ps from the mean clock
+# arrival at the port registers.
+PORT_SKEW_PS = 30.0
+CLOCKS = ("clk", "axi_clk")
+GROUPS = ("registers", "port_registers")
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+
+
+def read_clocks(path):
+    """Insertion figures of the report, as (clock, group): (count, min, mean, max)."""
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.fullmatch(rf"report: clock (\S+) (\S+) (\d+) insertion min {NUMBER} mean {NUMBER} max {NUMBER} ps\s*",
+                                 line)
+            if match:
+                clock, group, count, *values = match.groups()
+                figures[(clock, group)] = (int(count), *map(float, values))
+            elif line.startswith("report: clock "):
+                floorplan.check(False, f"clock line is read: {line.strip()}")
+    return figures
+
+
+def clock_checks(figures):
+    """Insertion and skew of both trees, and the spread at the port registers."""
+    means = {}
+    for clock in CLOCKS:
+        for group in GROUPS:
+            if (clock, group) not in figures:
+                floorplan.check(False, f"{clock}: the report gives the insertion at its {group.replace('_', ' ')}")
+                continue
+            count, low, mean, high = figures[(clock, group)]
+            print(f"{floorplan.prefix}: {clock}: {count} {group.replace('_', ' ')}, insertion {low:.1f} to {high:.1f} ps, "
+                  f"mean {mean:.1f} ps, skew {high - low:.1f} ps")
+            if group == "registers":
+                means[clock] = mean
+                floorplan.check(count > 0, f"{clock} reaches registers through its tree ({count})")
+            else:
+                spread = max(mean - low, high - mean)
+                floorplan.check(count > 0 and spread <= PORT_SKEW_PS,
+                                f"{clock} port registers lie within {PORT_SKEW_PS:.0f} ps of their mean arrival "
+                                f"({spread:.1f} ps)")
+    if len(means) == len(CLOCKS):
+        print(f"{floorplan.prefix}: mean insertion of clk {means['clk']:.1f} ps, of axi_clk {means['axi_clk']:.1f} ps, "
+              f"apart by {abs(means['clk'] - means['axi_clk']):.1f} ps")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--report", required=True, help="stage report of the final database")
+    parser.add_argument("--final", required=True, help="final DEF")
+    parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    args = parser.parse_args()
+    floorplan.prefix = "check_final"
+
+    print(f"check_final: reading {args.report}")
+    clock_checks(read_clocks(args.report))
+
+    # Pins by edge on the final layout
+    sizes = floorplan.read_lef_sizes(args.lef)
+    print(f"check_final: reading {args.floorplan}")
+    planned = floorplan.Def(args.floorplan)
+    print(f"check_final: reading {args.final}")
+    final = floorplan.Def(args.final)
+    floorplan.check(final.die == planned.die, "the final layout keeps the floorplan's die")
+    floorplan.pin_checks(final, floorplan.macro_boxes(final, sizes))
+
+    print(f"check_final: {len(floorplan.failures)} failed")
+    return 1 if floorplan.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
