@@ -1,0 +1,207 @@
+# Vt recovery ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set eco_dir $::env(ECO_DIR)
+
+# Time the closed layout on its extracted wires
+# The SPEF is the final report's extraction of this database. Extraction in this session would drop
+# the router's patches from the database that the ECO writes.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+
+# Summarize timing, slews and leakage
+# Setup is read at the slow corner and hold at both. Slews are counted over Liberty's 320 ps at SS.
+# Leakage is that of the standard cells at the slow corner.
+proc eco_summary { label } {
+  set over 0
+  set worst 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      set worst [expr { max($worst, $slew) }]
+      if { $slew > 320.0 } { incr over }
+    }
+  }
+  set power [sta::design_power [sta::find_corner slow]]
+  set leakage [expr { [lindex $power 2] - [lindex $power 18] }]
+  puts [format "vt_recovery: %s: slow setup %.1f ps, slow hold %.1f ps, fast hold %.1f ps, setup TNS %.1f ps" \
+    $label [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min] \
+    [total_negative_slack -corner slow -max]]
+  puts [format "vt_recovery: %s: worst slew %.1f ps, %d pins over 320 ps, leakage %.1f uW" \
+    $label $worst $over [expr { $leakage * 1e6 }]]
+}
+eco_summary before
+
+# Worst setup slack, hold slack and slew of an instance
+# Slacks are the worst at its signal pins over both corners. The slew is the largest at its outputs
+# and at the pins that they drive.
+proc instance_timing { inst } {
+  set setup 1e9
+  set hold 1e9
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm getSigType] ni {SIGNAL CLOCK} || $net eq "NULL" } {
+      continue
+    }
+    set pin [sta::db_to_sta_pin $iterm]
+    set pin_setup [get_property $pin slack_max]
+    set pin_hold [get_property $pin slack_min]
+    if { $pin_setup ne "INF" && $pin_setup < $setup } { set setup $pin_setup }
+    if { $pin_hold ne "INF" && $pin_hold < $hold } { set hold $pin_hold }
+    if { [$iterm isOutputSignal] } {
+      foreach load [$net getITerms] {
+        set slew [expr { max($slew, [get_property [sta::db_to_sta_pin $load] slew_max]) }]
+      }
+    }
+  }
+  return [list $setup $hold $slew]
+}
+
+# Find the cells that may change flavour, in order of setup slack
+# Clock tree cells and cells under dont_touch (port and SRAM hold buffers) keep their masters.
+proc flavour_candidates { flavours target } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$inst isPhysicalOnly] || [$inst isDoNotTouch]
+         || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
+         || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour] || $flavour ni $flavours } {
+      continue
+    }
+    set twin [$db findMaster [regsub "_$flavour\$" [$master getName] "_$target"]]
+    if { $twin eq "NULL" } {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set clocked 1
+      }
+    }
+    if { $clocked } {
+      continue
+    }
+    lassign [instance_timing $inst] setup hold slew
+    if { $setup > $::setup_margin } {
+      lappend candidates [list $inst $twin $master $setup $hold $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 3 $candidates]
+}
+
+# Swap one group and take back what breaks timing
+# A swapped cell must keep its setup slack above the margin, its hold slack at or above the smaller
+# of the margin and its slack before, and its slews under the ceiling or no worse than before.
+# Failing cells are taken back until the rest pass. A group that still costs worst slack is taken
+# back whole. Returns the cells that stay swapped and those taken back.
+proc swap_group { group } {
+  foreach item $group {
+    lassign $item inst twin
+    $inst swapMaster $twin
+  }
+  set kept $group
+  set failed {}
+  while { [llength $kept] } {
+    set passing {}
+    set failing {}
+    foreach item $kept {
+      lassign $item inst twin master setup hold slew
+      lassign [instance_timing $inst] new_setup new_hold new_slew
+      if { $new_setup > $::setup_margin && $new_hold >= min($::hold_margin, $hold)
+           && $new_slew <= max($::slew_ceiling, $slew) } {
+        lappend passing $item
+      } else {
+        lappend failing $item
+      }
+    }
+    if { ![llength $failing] } {
+      break
+    }
+    foreach item $failing {
+      lassign $item inst twin master
+      $inst swapMaster $master
+    }
+    set kept $passing
+    lappend failed {*}$failing
+  }
+  if { [llength $kept] && ([worst_slack -max] < $::setup_floor || [worst_slack -min] < $::hold_floor) } {
+    foreach item $kept {
+      lassign $item inst twin master
+      $inst swapMaster $master
+    }
+    lappend failed {*}$kept
+    set kept {}
+  }
+  return [list $kept $failed]
+}
+
+# Swap in order of slack, in shrinking groups
+# Cells on one path share its slack, so a large group can fail together where smaller ones pass. Each
+# round takes the cells that failed before, with their slack timed afresh, in groups a quarter the size.
+proc swap_flavour { flavours target } {
+  set swapped 0
+  foreach size {2048 512 128 32 8} {
+    set candidates [flavour_candidates $flavours $target]
+    set failed 0
+    for { set index 0 } { $index < [llength $candidates] } { incr index $size } {
+      set group [lrange $candidates $index [expr { $index + $size - 1 }]]
+      lassign [swap_group $group] kept rejected
+      incr swapped [llength $kept]
+      incr failed [llength $rejected]
+    }
+    puts [format "vt_recovery: %s to %s in groups of %d: %d candidates, %d taken back, %d swapped so far, worst setup %.1f ps" \
+      [join $flavours /] $target $size [llength $candidates] $failed $swapped [worst_slack -max]]
+    if { $failed == 0 } {
+      break
+    }
+  }
+}
+
+# Margins (ps)
+# The setup margin covers the gap between this extraction and sign-off's, and the slew ceiling
+# stays under Liberty's 320 ps at SS, because sign-off's extraction gives long nets a few percent
+# more slew. Hold is only guarded, since a slower cell adds to it. The floors keep worst slack where
+# it was, for the paths below the margin that no swap touches.
+set setup_margin 10.0
+set hold_margin 5.0
+set slew_ceiling 300.0
+set setup_floor [expr { min([worst_slack -max], $setup_margin) }]
+set hold_floor [expr { min([worst_slack -min], $hold_margin) }]
+
+# Swap LVT and SLVT cells to RVT, then what SLVT is left to LVT
+swap_flavour {L SL} R
+swap_flavour {SL} L
+eco_summary swapped
+
+# Write the ECO database, DEF and netlist
+write_db $eco_dir/dds_vt.odb
+write_def $eco_dir/dds_vt.def
+write_verilog $eco_dir/dds_vt.v
+
+# Time the result on a fresh extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_dir/dds_vt.spef
+read_spef $eco_dir/dds_vt.spef
+eco_summary after
+report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -corner slow -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
+
+# Stop on any slack that the swaps have broken
+foreach corner {slow slow fast} delay {max min min} {
+  set slack [worst_slack -corner $corner -$delay]
+  if { $slack < 0 } {
+    error "vt_recovery: $corner $delay slack $slack ps is negative after the ECO"
+  }
+}

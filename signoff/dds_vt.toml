@@ -1,0 +1,36 @@
+include = ["signoff/dds.limits.toml", "signoff/dds_common.toml"]
+name = "dds-vt"
+
+# Layout of the Vt recovery ECO
+[files]
+synth = "build/synth/dds.v"
+def = "build/eco/dds_vt.def"
+gds = "build/flow/results/asap7/dds/eco/6_final.gds"
+
+# The ECO changes cell flavours in place and no wire
+[frozen]
+start = "build/def/final.def"
+keep = ["placement", "pins", "outline", "logic"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+
+# No cell or wire beyond the flavours
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+# Leakage of the closed design at TT, SRAMs included, which the ECO must cut
+[[goal]]
+figure = "leakage_power_mw"
+max = 2.62
