@@ -1,7 +1,7 @@
 Daydream-DDS runs
 =================
 
-The flow has run at full size on two versions of the RTL, both at S = 2. The first full RTL synthesized to 78,144 cells, and the later RTL to 90,116. ``build/`` now holds run 007, the later RTL from synthesis to the final database, with a sign-off timing, electrical and layout run on its DEF. The earlier runs are no longer in ``build/``, and their figures are those noted when they ran.
+The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. ``build/`` holds run 008 with its whole sign-off run and the Vt recovery ECO of run 009. The earlier runs are no longer in ``build/``, and their figures are those noted when they ran.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +158,47 @@ The flow has run at full size on two versions of the RTL, both at S = 2. The fir
      - 21,913
      - 44.4 / 36.4 / 19.2
 
+   * - 008
+     - registered east port, 87,614 cells
+     - synthesis
+     - −108.2
+     - −38,913
+     -
+     -
+     -
+     - 20,960
+     - 52 / 48 / 0
+   * - 008
+     -
+     - final
+     - +5.4
+     - 0
+     - +6.3
+     - 143
+     - 0
+     - n/r
+     - 48.8 / 35.6 / 15.6
+   * - 008
+     -
+     - whole sign-off run
+     - +11.7
+     - 0
+     - +6.0
+     -
+     - 0
+     - 13,430 cells
+     - 48.8 / 35.6 / 15.6
+   * - 009
+     - Vt recovery ECO on run 008
+     - sign-off timing
+     - +11.1
+     - 0
+     - +5.8
+     -
+     -
+     - n/r
+     - 75.1 / 16.9 / 8.0
+
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
 Each run that decided something has a record under its number:
@@ -168,6 +209,8 @@ Each run that decided something has a record under its number:
 - Run 004: SLVT budget
 - Run 005: power grid
 - Run 006: port buffers
+- Run 008: registered east port and the first whole sign-off run
+- Run 009: Vt recovery ECO
 
 Run 007
 -------
