@@ -1,9 +1,9 @@
 Daydream-DDS integration notes
 ==============================
 
-Daydream-DDS is one flat ASAP7 macro, `dds`, of 267.84 x 133.92 um with 19 SRAMs. It runs on `clk` at 680 ps and on `axi_clk` at 1360 ps, takes activations and offsets on the west edge, sends results on the east edge and has its AXI4-Lite slave, clocks, resets and scan on the south edge. The Daydream-DDS specification and the Daydream-DDS interface give its function, ports and registers.
+Daydream-DDS is one flat ASAP7 macro, `dds`, of 272.16 x 136.08 um (run 008) with 19 SRAMs. It runs on `clk` at 680 ps and on `axi_clk` at 1360 ps, takes activations and offsets on the west edge, sends results on the east edge and has its AXI4-Lite slave, clocks, resets and scan on the south edge. The Daydream-DDS specification and the Daydream-DDS interface give its function, ports and registers.
 
-The design has not passed sign-off yet. The figures on this page come from run 007 in Daydream-DDS runs, the latest routed layout, and they change with every layout, so take them again from the release that you integrate.
+The design has not passed sign-off yet. The figures on this page come from run 007 in Daydream-DDS runs unless they name run 008, the latest routed layout, whose die is 272.16 x 136.08 um. They change with every layout until the RTL is frozen, so take them again from the release that you integrate.
 
 Views
 -----

@@ -212,7 +212,7 @@ The sizes below come from the run records (Daydream-DDS runs), mostly from run 0
 Outline
 ~~~~~~~
 
-The flow sizes the outline from each netlist until it is fixed at RTL freeze. In run 007 the standard cells cover 12,845 um², each flop counted at the area of its scan twin, and the 19 SRAMs 8,859 um². At 63% the core needs 34,452 um². With a core margin of 2.16 um and a 2:1 die, the core height h satisfies (2h + 4.32 um) h = 34,452 um², so h = 130.2 um. It is rounded to 129.60 um, a multiple of 2.16 um (eight rows and 45 M4 tracks), so that macros flush with the core edges keep their pins on track. The die is then 267.84 x 133.92 um and the core 263.52 x 129.60 um, or 34,152 um². The floorplan check measures 63.4% on the floorplan of run 007.
+The flow sizes the outline from each netlist until it is fixed at RTL freeze. In run 007 the standard cells cover 12,845 um², each flop counted at the area of its scan twin, and the 19 SRAMs 8,859 um². At 63% the core needs 34,452 um². With a core margin of 2.16 um and a 2:1 die, the core height h satisfies (2h + 4.32 um) h = 34,452 um², so h = 130.2 um. It is rounded to 129.60 um, a multiple of 2.16 um (eight rows and 45 M4 tracks), so that macros flush with the core edges keep their pins on track. The die is then 267.84 x 133.92 um and the core 263.52 x 129.60 um, or 34,152 um². The floorplan check measures 63.4% on the floorplan of run 007. Run 008, with 87,614 cells at synthesis, gives a die of 272.16 x 136.08 um and 62.4% at the floorplan.
 
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
