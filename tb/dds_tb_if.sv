@@ -60,6 +60,41 @@ interface dds_tb_if;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // Inputs that sequences set, as the ports see them
+  // Copy the signals above onto these from a process of the interface, because Verilator can leave
+  // netlist gates whose only inputs are class writes through a virtual interface at their time-zero
+  // values. The monitors sample these.
+  logic port_rst_n = 1'b0;
+  logic port_axi_rst_n = 1'b0;
+  logic port_out_ready = 1'b0;
+  logic port_axil_awvalid = 1'b0;
+  logic [11:0] port_axil_awaddr = '0;
+  logic port_axil_wvalid = 1'b0;
+  logic [31:0] port_axil_wdata = '0;
+  logic [3:0] port_axil_wstrb = '0;
+  logic port_axil_bready = 1'b0;
+  logic port_axil_arvalid = 1'b0;
+  logic [11:0] port_axil_araddr = '0;
+  logic port_axil_rready = 1'b0;
+
+  // Copy every change in the same time step
+  initial forever begin
+    port_rst_n = rst_n;
+    port_axi_rst_n = axi_rst_n;
+    port_out_ready = out_ready;
+    port_axil_awvalid = axil_awvalid;
+    port_axil_awaddr = axil_awaddr;
+    port_axil_wvalid = axil_wvalid;
+    port_axil_wdata = axil_wdata;
+    port_axil_wstrb = axil_wstrb;
+    port_axil_bready = axil_bready;
+    port_axil_arvalid = axil_arvalid;
+    port_axil_araddr = axil_araddr;
+    port_axil_rready = axil_rready;
+    @(rst_n, axi_rst_n, out_ready, axil_awvalid, axil_awaddr, axil_wvalid, axil_wdata, axil_wstrb, axil_bready,
+      axil_arvalid, axil_araddr, axil_rready);
+  end
+
   // Edge counters: inside an edge's own always blocks they hold that edge's index
   longint clk_edge = 0;
   longint axi_edge = 0;
@@ -236,13 +271,13 @@ interface dds_tb_if;
                      now - core_reset_first, act_ready, prm_ready, out_valid));
     if (act_valid && act_ready) accept_activation();
     if (prm_valid && prm_ready) accept_parameter();
-    if (out_valid && out_ready) accept_result();
+    if (out_valid && port_out_ready) accept_result();
     track_parameter_stalls(now);
     if (out_waiting && !core_resetting(now)) begin
       if (!out_valid) fail("out_valid fell before its transfer");
       else if (out_data !== out_waiting_data) fail("out_data changed before its transfer");
     end
-    out_waiting = out_valid && !out_ready;
+    out_waiting = out_valid && !port_out_ready;
     out_waiting_data = out_data;
   endfunction
 
@@ -364,11 +399,11 @@ interface dds_tb_if;
   logic [33:0] r_waiting_word;
 
   always @(posedge axi_clk) begin
-    aw_fire <= axil_awvalid && axil_awready;
-    w_fire <= axil_wvalid && axil_wready;
-    b_fire <= axil_bvalid && axil_bready;
-    ar_fire <= axil_arvalid && axil_arready;
-    r_fire <= axil_rvalid && axil_rready;
+    aw_fire <= port_axil_awvalid && axil_awready;
+    w_fire <= port_axil_wvalid && axil_wready;
+    b_fire <= axil_bvalid && port_axil_bready;
+    ar_fire <= port_axil_arvalid && axil_arready;
+    r_fire <= axil_rvalid && port_axil_rready;
     if (clk_edge != 2 * axi_edge) fail("axi_clk edge not aligned with an even clk edge");
     if (checks_on) check_axi_ports();
   end
@@ -389,14 +424,14 @@ interface dds_tb_if;
       if (held_address[11:2] == 10'd0 && held_data[0] && held_strobe[0]) start_effect_clk = 2 * (now - 1);
     end
     bvalid_before = axil_bvalid;
-    if (axil_awvalid && axil_awready) held_address = axil_awaddr;
-    if (axil_wvalid && axil_wready) begin
-      held_data = axil_wdata;
-      held_strobe = axil_wstrb;
+    if (port_axil_awvalid && axil_awready) held_address = port_axil_awaddr;
+    if (port_axil_wvalid && axil_wready) begin
+      held_data = port_axil_wdata;
+      held_strobe = port_axil_wstrb;
     end
-    if (axil_bvalid && axil_bready) b_resp_seen = axil_bresp;
-    if (axil_arvalid && axil_arready) ar_accept_edge = now;
-    if (axil_rvalid && axil_rready) begin
+    if (axil_bvalid && port_axil_bready) b_resp_seen = axil_bresp;
+    if (port_axil_arvalid && axil_arready) ar_accept_edge = now;
+    if (axil_rvalid && port_axil_rready) begin
       r_data_seen = axil_rdata;
       r_resp_seen = axil_rresp;
     end
@@ -404,9 +439,9 @@ interface dds_tb_if;
       fail("BVALID or BRESP changed before BREADY");
     if (r_waiting && !axi_resetting(now) && (!axil_rvalid || {axil_rresp, axil_rdata} !== r_waiting_word))
       fail("RVALID, RDATA or RRESP changed before RREADY");
-    b_waiting = axil_bvalid && !axil_bready;
+    b_waiting = axil_bvalid && !port_axil_bready;
     b_waiting_resp = axil_bresp;
-    r_waiting = axil_rvalid && !axil_rready;
+    r_waiting = axil_rvalid && !port_axil_rready;
     r_waiting_word = {axil_rresp, axil_rdata};
   endfunction
 
