@@ -106,6 +106,13 @@ puts [format "cts_post: %d buffers at the axi_clk root, mean latency axi_clk %.1
 repair_timing_helper
 source $::env(FLOW_SCRIPTS)/vt_budget.tcl
 hold_vt_budget $::env(VT_SLVT_BUDGET) $::env(VT_SWAP_MARGIN)
+
+# Buffer scan_en again
+# The tree builder moves clock gates toward their sinks, away from the scan_en buffers that placement
+# gave them.
+source $::env(FLOW_SCRIPTS)/scan_enable.tcl
+repair_scan_enable
+
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

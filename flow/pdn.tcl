@@ -20,10 +20,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 # Join the layers
 # M6 and M8 both run east-west, so M8 reaches down to the M5 straps through M6 and M7. The cut
 # pitches keep the stacked V6 and V7 cuts and the V8 cuts at the spacing that the rule deck asks for.
+# Each stack is held to 7 rows of cuts, because a full-height stack leaves M6 pads as tall as an M8
+# strap, over the 0.64 um that the rule deck allows, and its V6 and V7 arrays then differ by a row,
+# which leaves the last V7 cut without its M7 enclosure.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
@@ -40,4 +43,4 @@ define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -h
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
