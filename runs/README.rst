@@ -199,6 +199,17 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - n/r
      - 75.1 / 16.9 / 8.0
 
+   * - 010
+     - scan_en repair, 7-row grid via stacks
+     - final
+     - +6.4
+     - 0
+     - +7.3
+     - n/r
+     - 0
+     - n/r
+     - n/r / n/r / 14.3
+
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
 Each run that decided something has a record under its number:
@@ -211,6 +222,7 @@ Each run that decided something has a record under its number:
 - Run 006: port buffers
 - Run 008: registered east port and the first whole sign-off run
 - Run 009: Vt recovery ECO
+- Run 010: scan_en to the clock gates and shorter via stacks in the grid
 
 Run 007
 -------
