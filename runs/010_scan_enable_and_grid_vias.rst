@@ -1,5 +1,5 @@
 Run 010: scan_en to the clock gates and shorter via stacks in the grid
-=====================================================================
+======================================================================
 
 Run 010 takes the RTL of run 008 through the flow again with two fixes that the whole sign-off run of run 008 called for. It was judged by the sign-off command's electrical and DRC checks alone.
 
