@@ -4,7 +4,7 @@
 set -euo pipefail
 
 if [[ $# -lt 4 ]]; then
-    echo "usage: $0 gate|xprop TOP FILELIST LOG [PLUSARGS...]" >&2
+    echo "usage: $0 gate|xprop|random:SEED TOP FILELIST LOG [PLUSARGS...]" >&2
     exit 2
 fi
 mode=$1
@@ -13,12 +13,15 @@ files=$(realpath "$3")
 log=$(realpath -m "$4")
 shift 4
 
-# Gate level runs on the cell models' functions, without their timing
-# The reset run drops the RTL's assertions, because their disable terms stay unknown until the reset
-# tree has acted, and that run starts from unknown state.
+# Gate level runs on the cell models' functions, without their timing.
+# The reset run starts from unknown state in four states; the RTL's assertions stay on, since they
+# start at the first reset.
+# A random run gives every variable of the design under test a random two-state start value from
+# the seed, and seeds the bench with it too.
 case $mode in
     gate) options=(-nospecify) ;;
-    xprop) options=(--no-assert) ;;
+    xprop) options=() ;;
+    random:[0-9]*) seed=${mode#random:}; options=(--seed "$seed" "--two-state=random:$seed" --two-state-module dds) ;;
     *) echo "simulate: unknown mode $mode" >&2; exit 2 ;;
 esac
 
