@@ -154,7 +154,7 @@ check: $(STAMPS)/place.done
 # Checks of the built design
 # These read what the flow has written and never start it, so that a failed stage is not run again by
 # each check after it. Results that are missing or older than their sources fail the check.
-.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix eqcheck scan-sim xprop
+.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix eqcheck scan-sim xprop random-start
 require_current = @$(MAKE) --no-print-directory -q $(1) || { echo "$@: the flow's results are missing or out of date"; exit 1; }
 PLACED = $(STAMPS)/place.done
 FINISHED = $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
@@ -224,9 +224,14 @@ xprop:
 	python3 scripts/reset_xprop.py --rtl-root $(XPROP_ROOT) --models $(wildcard rtl/macros/*.sv) \
 	  --bench tests/reset_xprop_tb.sv --build $(BUILD)/xprop --simulate $(SIM_HOOK)
 
+# Bench runs from random two-state start states, with the RTL's assertions on
+random-start:
+	python3 scripts/random_start.py --rtl-root $(XPROP_ROOT) --models $(wildcard rtl/macros/*.sv) \
+	  --build $(BUILD)/random_start --simulate $(SIM_HOOK)
+
 # Continuous integration
 # Every step runs even after a failure, so that the closing line counts them all.
-CI_STEPS = model-test function final flow-gate eqcheck early floorplan-check final-check vt-mix scan-sim xprop
+CI_STEPS = model-test function final flow-gate eqcheck early floorplan-check final-check vt-mix scan-sim xprop random-start
 ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/ci_times.txt

@@ -443,6 +443,16 @@ module dds
 
   assign last_granted = |(grant_valid & grant_last);
 
-  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) result_valid == $past(last_granted, 10));
+  // Simulation checks
+  // They start at the first reset, since from a random start state the reset level may read high.
+`ifndef SYNTHESIS
+  bit seen_reset = 1'b0;
+
+  always_ff @(posedge clk)
+    if (core_rst_n !== 1'b1)
+      seen_reset <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !seen_reset) result_valid == $past(last_granted, 10));
+`endif
 
 endmodule

@@ -158,8 +158,18 @@ module dds_act_writer
     end
   end
 
+  // Simulation checks
+  // They start at the first reset, since from a random start state the reset level may read high.
+`ifndef SYNTHESIS
+  bit seen_reset = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n !== 1'b1)
+      seen_reset <= 1'b1;
+
   // Check the bus
-  writer_two_banks: assert property (@(posedge clk) disable iff (!rst_n) $countones(write_en) <= 2)
+  writer_two_banks: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) $countones(write_en) <= 2)
     else $error("beat written to more than two banks");
+`endif
 
 endmodule

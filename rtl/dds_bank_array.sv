@@ -67,7 +67,17 @@ module dds_bank_array
     end
   end
 
-  bank_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n) overlap == '0)
+  // Simulation checks
+  // They start at the first reset, since from a random start state the reset level may read high.
+`ifndef SYNTHESIS
+  bit seen_reset = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n !== 1'b1)
+      seen_reset <= 1'b1;
+
+  bank_read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) overlap == '0)
     else $error("bank read and written at one address in one cycle");
+`endif
 
 endmodule

@@ -221,7 +221,17 @@ module dds_mac
       sum_valid <= sum_enable;
   end
 
+  // Simulation checks
+  // They start at the first reset, since from a random start state the reset level may read high.
+`ifndef SYNTHESIS
+  bit seen_reset = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n !== 1'b1)
+      seen_reset <= 1'b1;
+
   // At most one pixel completes per cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (finish[0][0] & (finish[0][0] - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) (finish[0][0] & (finish[0][0] - 1'b1)) == '0);
+`endif
 
 endmodule

@@ -124,14 +124,24 @@ module dds_out_fifo
       credit_return <= head_valid & out_ready;
   end
 
+  // Simulation checks
+  // They start at the first reset, since from a random start state the reset level may read high.
+`ifndef SYNTHESIS
+  bit seen_reset = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n !== 1'b1)
+      seen_reset <= 1'b1;
+
   // Credits keep the storage from overflowing
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_write & ~head_from_store & (count == COUNT_W'(ENTRIES))));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) !(store_write & ~head_from_store & (count == COUNT_W'(ENTRIES))));
 
   // A pixel written with out_ready high for the last 11 edges is at out_data within two more
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset)
     !(out_ready && $past(out_ready, 1) && $past(out_ready, 2) && $past(out_ready, 3) && $past(out_ready, 4)
       && $past(out_ready, 5) && $past(out_ready, 6) && $past(out_ready, 7) && $past(out_ready, 8)
       && $past(out_ready, 9) && $past(out_ready, 10) && $past(out_ready, 11) && $past(out_ready, 12)
       && $past(in_valid, 2) && ($past(count, 2) > COUNT_W'(2))));
+`endif
 
 endmodule

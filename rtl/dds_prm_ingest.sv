@@ -345,20 +345,30 @@ module dds_prm_ingest
     bias <= param_data;
   end
 
+  // Simulation checks
+  // They start at the first reset, since from a random start state the reset level may read high.
+`ifndef SYNTHESIS
+  bit seen_reset = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n !== 1'b1)
+      seen_reset <= 1'b1;
+
   // Check the memory port schedule
-  ingest_one_param_access: assert property (@(posedge clk) disable iff (!rst_n) !(param_write && param_read))
+  ingest_one_param_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) !(param_write && param_read))
     else $error("parameter write during the job-start read");
 
-  ingest_buffers_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  ingest_buffers_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset)
       !(offset_write && offset_read && (in_buffer == offset_read_buffer)))
     else $error("offset buffer written and read in one cycle");
 
-  ingest_read_full: assert property (@(posedge clk) disable iff (!rst_n)
+  ingest_read_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset)
       !offset_read || offset_full[offset_read_buffer])
     else $error("offset read from a buffer that holds no row");
 
-  ingest_write_free: assert property (@(posedge clk) disable iff (!rst_n)
+  ingest_write_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset)
       !offset_write || !offset_full[in_buffer])
     else $error("offset write into a buffer that holds a row");
+`endif
 
 endmodule

@@ -421,14 +421,24 @@ module dds_seq
     end
   end
 
+  // Simulation checks
+  // They start at the first reset, since from a random start state the reset level may read high.
+`ifndef SYNTHESIS
+  bit seen_reset = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n !== 1'b1)
+      seen_reset <= 1'b1;
+
   // Check the accounting
-  seq_slots_bounded: assert property (@(posedge clk) disable iff (!rst_n) free_slots <= FREE_W'(ACC_SLOTS))
+  seq_slots_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) free_slots <= FREE_W'(ACC_SLOTS))
     else $error("accumulator slot count out of range");
 
-  seq_credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_W'(FIFO_DEPTH))
+  seq_credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) credits <= CREDIT_W'(FIFO_DEPTH))
     else $error("FIFO credit count out of range");
 
-  seq_fill_in_group: assert property (@(posedge clk) disable iff (!rst_n) !fill_valid || fetch_busy)
+  seq_fill_in_group: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) !fill_valid || fetch_busy)
     else $error("offset word arrived with no group to fill");
+`endif
 
 endmodule

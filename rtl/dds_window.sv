@@ -330,13 +330,22 @@ module dds_window
     end
   end
 
-  window_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n) !written_over)
+  // Simulation checks
+  // They start at the first reset, since from a random start state the reset level may read high.
+`ifndef SYNTHESIS
+  bit seen_reset = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst_n !== 1'b1)
+      seen_reset <= 1'b1;
+
+  window_no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) !written_over)
     else $error("sample written over a live window entry");
 
-  window_last_in_order: assert property (@(posedge clk) disable iff (!rst_n) !last_early)
+  window_last_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) !last_early)
     else $error("last sample granted ahead of an older entry");
 
-  window_banks_apart: assert property (@(posedge clk) disable iff (!rst_n) !lanes_collide)
+  window_banks_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) !lanes_collide)
     else $error("granted lanes read one bank at two addresses");
 
   logic [N-1:0] oldest;
@@ -347,10 +356,11 @@ module dds_window
     end
   end
 
-  window_one_last: assert property (@(posedge clk) disable iff (!rst_n) lanes_last <= 1)
+  window_one_last: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) lanes_last <= 1)
     else $error("two pixels completed in one cycle");
 
-  window_head_oldest: assert property (@(posedge clk) disable iff (!rst_n) head == oldest)
+  window_head_oldest: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !seen_reset) head == oldest)
     else $error("head register differs from the oldest entry");
+`endif
 
 endmodule
