@@ -212,7 +212,9 @@ The sizes below come from the run records (Daydream-DDS runs), mostly from run 0
 Outline
 ~~~~~~~
 
-The flow sizes the outline from each netlist until it is fixed at RTL freeze. In run 007 the standard cells cover 12,845 um², each flop counted at the area of its scan twin, and the 19 SRAMs 8,859 um². At 63% the core needs 34,452 um². With a core margin of 2.16 um and a 2:1 die, the core height h satisfies (2h + 4.32 um) h = 34,452 um², so h = 130.2 um. It is rounded to 129.60 um, a multiple of 2.16 um (eight rows and 45 M4 tracks), so that macros flush with the core edges keep their pins on track. The die is then 267.84 x 133.92 um and the core 263.52 x 129.60 um, or 34,152 um². The floorplan check measures 63.4% on the floorplan of run 007. Run 008, with 87,614 cells at synthesis, gives a die of 272.16 x 136.08 um and 62.4% at the floorplan.
+The outline is fixed at the RTL freeze (see RTL freeze below): the die is 272.16 x 136.08 um (37,035 um²) and the core 267.84 x 131.76 um (35,291 um²), inside a margin of 2.16 um. The layout flow takes these boxes as given, and the sign-off goals hold the die and core widths and heights to them.
+
+Until the freeze the flow sized the outline from each netlist. In run 007 the standard cells cover 12,845 um², each flop counted at the area of its scan twin, and the 19 SRAMs 8,859 um². At 63% the core needs 34,452 um². With a core margin of 2.16 um and a 2:1 die, the core height h satisfies (2h + 4.32 um) h = 34,452 um², so h = 130.2 um. It is rounded to 129.60 um, a multiple of 2.16 um (eight rows and 45 M4 tracks), so that macros flush with the core edges keep their pins on track. The die is then 267.84 x 133.92 um and the core 263.52 x 129.60 um, or 34,152 um². The floorplan check measures 63.4% on the floorplan of run 007. Run 008, with 87,614 cells at synthesis (cells 13,193 um², macros 8,859 um²), gives a core height of 131.76 um, a die of 272.16 x 136.08 um and 62.4% at the floorplan; the freeze keeps that outline.
 
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
@@ -277,3 +279,19 @@ Vt
 --
 
 Synthesis maps with RVT and LVT. SLVT is allowed only where repair needs it and is held to 28% of cells or less after every stage. The recovery ECO on the closed database swaps cells with setup slack to RVT until RVT reaches 35% of cells; setup is then checked at SS and hold at SS and FF.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3fb6241 ("Start the RTL assertions at the first reset, and run the bench from random start states in CI"): the files under ``rtl/`` and ``rtl/macros/`` as they stand there, at S = 2, which synthesize to 87,595 cells. The freeze fixes the outline:
+
+=========== ============ ============ =========
+Box         Width (um)   Height (um)  Area (um²)
+=========== ============ ============ =========
+die         272.16       136.08       37,035
+core        267.84       131.76       35,291
+=========== ============ ============ =========
+
+The core lies 2.16 um inside the die on every side. Its height is 61 steps of 2.16 um (488 rows), so that macros flush with its north and south edges keep their pins on M4 tracks.
+
+After the freeze an RTL change needs a reason from a sign-off or run report, a design review finding or a failing test, and the commit that makes it names that reason. A change that is asked for as an ECO leaves the frozen RTL and flow scripts as they are and stands as a patch in ``eco/`` that the ECO applies to a copy.

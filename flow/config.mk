@@ -60,6 +60,12 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* D
 # Floorplan
 export FLOOR_UTILIZATION = 63
 export CORE_MARGIN = 2.16
+# Outline fixed at the RTL freeze
+# outline.tcl sized it from the synthesized area at 63% (cells 13,193 um2 with each flop at its scan
+# twin's area, macros 8,859 um2), and the freeze keeps that result: die 272.16 x 136.08 um
+# (37,035 um2), core 267.84 x 131.76 um (35,291 um2). outline.tcl now only reports the utilization.
+export DIE_AREA = 0 0 272.16 136.08
+export CORE_AREA = 2.16 2.16 270.00 133.92
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl

@@ -128,3 +128,24 @@ load_ff = 10
 
 [power]
 workload = "test=workload"
+
+# Outline fixed at the RTL freeze (Daydream-DDS specification, Outline)
+[[goal]]
+figure = "die_width_um"
+min = 272.15
+max = 272.17
+
+[[goal]]
+figure = "die_height_um"
+min = 136.07
+max = 136.09
+
+[[goal]]
+figure = "core_width_um"
+min = 267.83
+max = 267.85
+
+[[goal]]
+figure = "core_height_um"
+min = 131.75
+max = 131.77
