@@ -154,7 +154,7 @@ check: $(STAMPS)/place.done
 # Checks of the built design
 # These read what the flow has written and never start it, so that a failed stage is not run again by
 # each check after it. Results that are missing or older than their sources fail the check.
-.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix eqcheck scan-sim xprop random-start
+.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix eqcheck scan-sim xprop random-start congestion-map
 require_current = @$(MAKE) --no-print-directory -q $(1) || { echo "$@: the flow's results are missing or out of date"; exit 1; }
 PLACED = $(STAMPS)/place.done
 FINISHED = $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
@@ -186,6 +186,12 @@ final-check:
 	$(call require_current,$(FINISHED))
 	python3 scripts/check_final.py --report $(REPORTS)/final_timing.rpt --final $(DEFS)/final.def \
 	  --floorplan $(DEFS)/floorplan.def --lef $(LEFS)
+
+# Map of the global router's overflow over the die
+congestion-map:
+	$(call require_current,$(FINISHED))
+	python3 scripts/congestion_map.py $(BUILD)/flow/reports/asap7/dds/base/congestion.rpt \
+	  --def $(DEFS)/route.def --lef $(call flow_var,ADDITIONAL_LEFS)
 
 # Vt mix of the synthesized netlist and of each stage's DEF
 VT_STAGES = floorplan place cts route final
