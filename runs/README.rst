@@ -1,7 +1,7 @@
 Daydream-DDS runs
 =================
 
-The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. ``build/`` holds run 008 with its whole sign-off run and the Vt recovery ECO of run 009. The earlier runs are no longer in ``build/``, and their figures are those noted when they ran.
+The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. Runs 011 and 012 are the ones that ``make final`` and ``make eco`` rebuild from the committed files, and ``runs/signoff.csv`` holds their sign-off figures. The earlier runs are no longer kept, and their figures are those noted when they ran.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +210,37 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - n/r
      - n/r / n/r / 14.3
 
+   * - 011
+     - frozen RTL, fixed outline, 87,595 cells
+     - final
+     - +6.4
+     - 0
+     - +7.3
+     - 58
+     - 0
+     - n/r
+     - 52.2 / 33.5 / 14.3
+   * - 011
+     -
+     - whole sign-off run
+     - +12.6
+     - 0
+     - +6.8
+     -
+     - 0
+     - 13,564 cells
+     - 52.2 / 33.5 / 14.3
+   * - 012
+     - Vt recovery ECO on run 011
+     - whole sign-off run
+     - +1.8
+     - 0
+     - +6.4
+     -
+     - 0
+     - 13,564 cells
+     - 76.4 / 16.3 / 7.2
+
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
 Each run that decided something has a record under its number:
@@ -223,6 +254,8 @@ Each run that decided something has a record under its number:
 - Run 008: registered east port and the first whole sign-off run
 - Run 009: Vt recovery ECO
 - Run 010: scan_en to the clock gates and shorter via stacks in the grid
+- Run 011: frozen RTL and the first whole sign-off pass
+- Run 012: Vt recovery ECO on the frozen layout
 
 Run 007
 -------
