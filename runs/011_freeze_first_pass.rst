@@ -18,7 +18,7 @@ final            +6.4     0        +7.3      98,173  52.2 / 33.5 / 14.3
 
 These are the flow's own reports (slow corner for setup, fast for hold, TNS of setup). Hold at placement is before the clock tree and its hold repair. Clock insertion at SS in the flow: `clk` 332 to 398 ps over 12,310 registers (mean 345.4), `axi_clk` 355 to 357 ps over 134.
 
-Global routing ended with 58 tracks of overflow on 57 gcell edges, all on M6 and all horizontal, and the detailed router then left no violation. The map (``make congestion-map``) puts nearly all of it over the two bank rows::
+Global routing ended with 58 tracks of overflow on 57 gcell edges, all on M6 and all horizontal, and the detailed router then left no violation. The map (``make congestion-map``) puts 51 of the 58 tracks in the bands of the two bank rows::
 
     congestion_map: 57 gcell edges over capacity, 58 tracks (58 horizontal, 0 vertical)
     congestion_map: die 272.16 x 136.08 um in tiles of 11.34 x 11.34 um, north at the top; figures are tracks over, '.' none, 'm' a tile whose centre lies on an SRAM
@@ -80,3 +80,8 @@ Worst hold paths at FF, all through scan inputs::
 Other figures of the run: port-register skew 9.8 ps for `clk` and 1.2 ps for `axi_clk` at SS (limit 34 and 68 ps); clock slew 33.0 ps at TT (limit 60); no slew or capacitance over its limit (worst slew 263 ps at SS); power 218.7 mW at TT on the workload (macros 168.1, leakage 2.6 mW); static IR drop 1.78% (12.4 mV) on VDD and 1.84% (12.9 mV) on VSS, both at banks of the north and south rows, against 2%; DRC 0 markers in judged rules (the deck ran on 79 of the die's 392 windows, and 49,442 markers lie in 14 rules that stock blocks break too, which sign-off does not judge); LVS clean; 0 router violations; coverage 100% of 1,048 lines and 301 branches; mutants 29 of 30 and 19 of 20 caught.
 
 IR drop rose from 1.09% (run 008's grid) to 1.84%, because run 010 holds each M5-to-M8 via stack to seven rows of cuts. It passes with 0.16 points to spare.
+
+A second whole run on the same build, after the row was removed and the record written, ended::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS dds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
