@@ -70,3 +70,9 @@ output_ns = [0.0, 0.750]
 [[goal]]
 figure = "bench_sustained_pct"
 min = 60
+
+# Outline fixed at RTL freeze: 272.16 x 136.08 um, 2:1, from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 37035.0
+max = 37036.0
