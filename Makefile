@@ -70,7 +70,7 @@ define stage_report
 	@grep -E "^report: ([0-9]|slow |fast |clock |parasitics |extraction )" $(3)
 endef
 
-.PHONY: synth floorplan pdn place cts route final image check clean versions handoff
+.PHONY: synth floorplan pdn place cts route final image check clean versions handoff handoff-closed handoff-check
 
 # Synthesis
 synth: $(STAMPS)/synth.done
@@ -256,29 +256,6 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Hand-off views: abstract, timing model for each corner, netlist, parasitics, constraints and GDS
-# Each corner's model is written in a session of its own, because with several corners loaded the
-# fast model takes the slow clock-to-output.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS = slow typical fast
-$(call digest,handoff,flow/handoff.tcl $(FUNC_SDC),)
-handoff: $(STAMPS)/handoff.done
-$(STAMPS)/handoff.done: $(STAMPS)/final.done $(STAMPS)/handoff.sha
-	@mkdir -p $(HANDOFF) $(LOGS)
-	@grep -v "set_driving_cell" $(FUNC_SDC) > $(HANDOFF)/views.sdc
-	@fast="$(call flow_var,FAST_LIB_FILES)"; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  echo "== handoff: $$corner"; \
-	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$$corner CORNERS=$$corner \
-	    TYPICAL_LIB_FILES="$${fast//_FF_/_TT_}" HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/views.sdc \
-	    > $(LOGS)/handoff_$$corner.log 2>&1 || { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
-	  test -s $(HANDOFF)/dds_$$corner.lib || { echo "handoff: no $$corner model"; exit 1; }; \
-	done
-	@test -s $(HANDOFF)/dds.lef && test -s $(HANDOFF)/dds.v && test -s $(HANDOFF)/dds.sdc
-	@cp $(RESULTS)/6_final.gds $(HANDOFF)/dds.gds
-	@ls $(HANDOFF)
-	@touch $@
-
 # Vt recovery ECO on the final database
 # The ECO changes only the flavours of cells in place, so every wire of the closed layout stays, and
 # its GDS is streamed afresh from its DEF by the flow's own merge, as a variant of its own.
@@ -311,9 +288,70 @@ eco-check:
 	$(call require_current,$(STAMPS)/eco.done)
 	python3 scripts/check_vt_recovery.py $(ECO)/dds_vt.def
 
+# Hand-off views: abstract, timing model for each corner, netlist, parasitics, constraints and GDS
+# Each corner's model is written in a session of its own, because with several corners loaded the
+# fast model takes the slow clock-to-output. Each mode's constraints are written in a session with all
+# three corners, so that the port budgets refer to a register near the mean arrival at every corner.
+# The views' constraints leave out set_driving_cell, because a timing model would otherwise count the
+# clock port's driver into every arc.
+# $(1) database, $(2) GDS, $(3) views folder, $(4) log name
+SHIFT_SDC ?= $(CURDIR)/constraints/shift.sdc
+HANDOFF_CORNERS = slow typical fast
+define handoff_views
+	@rm -rf $(3) && mkdir -p $(3) $(BUILD)/handoff_sdc $(LOGS)
+	@grep -v "set_driving_cell" $(FUNC_SDC) > $(BUILD)/handoff_sdc/$(4)_func.sdc
+	@grep -v "set_driving_cell" $(SHIFT_SDC) > $(BUILD)/handoff_sdc/$(4)_shift.sdc
+	@fast="$(call flow_var,FAST_LIB_FILES)"; \
+	for session in $(addprefix model:func:,$(HANDOFF_CORNERS)) sdc:func:all sdc:shift:all; do \
+	  IFS=: read step mode corner <<< "$$session"; \
+	  corners=$$corner; test $$corner = all && corners="$(HANDOFF_CORNERS)"; \
+	  echo "== $(4): $$step $$mode $$corner started $$(date +%T)"; \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_$(4)_$${step}_$${mode}_$$corner \
+	    CORNERS="$$corners" TYPICAL_LIB_FILES="$${fast//_FF_/_TT_}" HANDOFF_DB=$(1) HANDOFF_STEP=$$step \
+	    HANDOFF_MODE=$$mode HANDOFF_DIR=$(3) HANDOFF_SDC=$(BUILD)/handoff_sdc/$(4)_$$mode.sdc \
+	    > $(LOGS)/$(4)_$${step}_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/$(4)_$${step}_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^handoff: " $(LOGS)/$(4)_$${step}_$${mode}_$$corner.log; \
+	done
+	@cp $(2) $(3)/dds.gds
+	@cd $(3) && for view in dds.lef dds.v dds_func.sdc dds_shift.sdc dds.gds \
+	  $(foreach corner,$(HANDOFF_CORNERS),dds_$(corner).lib dds_$(corner).spef); do \
+	  test -s $$view || { echo "$(4): $$view was not written"; exit 1; }; \
+	done
+	@ls -l $(3)
+endef
+
+# Views of the released layout, the Vt recovery ECO
+HANDOFF := $(BUILD)/handoff
+$(call digest,handoff,flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC),)
+handoff: $(STAMPS)/handoff.done
+$(STAMPS)/handoff.done: $(STAMPS)/eco_gds.done $(STAMPS)/handoff.sha
+	$(call handoff_views,$(ECO)/dds_vt.odb,$(ECO_RESULTS)/6_final.gds,$(HANDOFF),handoff)
+	@touch $@
+
+# Views of the closed layout before the ECO
+HANDOFF_CLOSED := $(BUILD)/handoff_closed
+$(call digest,handoff_closed,flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC),)
+handoff-closed: $(STAMPS)/handoff_closed.done
+$(STAMPS)/handoff_closed.done: $(STAMPS)/final.done $(STAMPS)/handoff_closed.sha
+	$(call handoff_views,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.gds,$(HANDOFF_CLOSED),handoff_closed)
+	@touch $@
+
+# Read back each view of the released layout
+# The LEF and models are read by OpenROAD, the netlist, constraints and parasitics by sta, and the
+# GDS by KLayout, so that no view is judged by the tool that wrote it alone.
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+PYTHON_EXE ?= python3
+handoff-check:
+	$(call require_current,$(STAMPS)/handoff.done)
+	$(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF_CHECK_DIR) --work $(BUILD)/handoff_check \
+	  --tech-lef $(call flow_var,TECH_LEF) --cell-lefs $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) \
+	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES)
+
 versions:
 	@$(TOOL_VERSIONS)
 
 clean:
 	rm -rf $(BUILD)/flow $(STAMPS) $(LOGS) $(REPORTS) $(DEFS) $(SYNTH_DIR) $(BUILD)/dds.png \
-	  $(BUILD)/eqcheck $(BUILD)/scan_sim $(BUILD)/xprop $(ECO)
+	  $(BUILD)/eqcheck $(BUILD)/scan_sim $(BUILD)/xprop $(ECO) \
+	  $(HANDOFF) $(HANDOFF_CLOSED) $(BUILD)/handoff_sdc $(BUILD)/handoff_check
