@@ -1,56 +1,83 @@
 Daydream-DDS integration notes
 ==============================
 
-Daydream-DDS is one flat ASAP7 macro, `dds`, of 272.16 x 136.08 um (run 008) with 19 SRAMs. It runs on `clk` at 680 ps and on `axi_clk` at 1360 ps, takes activations and offsets on the west edge, sends results on the east edge and has its AXI4-Lite slave, clocks, resets and scan on the south edge. The Daydream-DDS specification and the Daydream-DDS interface give its function, ports and registers.
+Daydream-DDS is one flat ASAP7 macro, `dds`, of 272.16 x 136.08 um with 19 SRAMs. It runs on `clk` at 680 ps and on `axi_clk` at 1360 ps, takes activations and offsets on the west edge, sends results on the east edge and has its AXI4-Lite slave, clocks, resets and scan on the south edge. The Daydream-DDS specification and the Daydream-DDS interface give its function, ports and registers.
 
-The design has not passed sign-off yet. The figures on this page come from run 007 in Daydream-DDS runs unless they name run 008, the latest routed layout, whose die is 272.16 x 136.08 um. They change with every layout until the RTL is frozen, so take them again from the release that you integrate.
+Release 1.0 is the frozen layout of run 011 (RTL of commit 3fb6241) with the Vt recovery ECO of run 012 on it. The ECO changes only the Vt flavour of 26,549 cells in place, so the outline, pins, wires and clock trees are those of run 011. Both layouts end ``SIGNOFF PASS`` in their whole sign-off runs. The figures on this page come from runs 011 and 012 (Daydream-DDS runs), and each names its run. The release's own run will replace them, so they are kept in tables.
 
 Views
 -----
 
-`make` builds these views into `build/`. `make final` runs the layout stages before it in turn.
+`make handoff` writes the views of the released layout into `build/handoff/`. It reads the ECO's database (`build/eco/dds_vt.odb`) and its GDS, and runs `make eco eco-gds` first if they are out of date.
 
-=============================== ============== ==================================================
-View                            Target         File
-=============================== ============== ==================================================
-netlist after synthesis         `make synth`   `build/synth/dds.v`
-netlist after routing           `make final`   `build/flow/results/asap7/dds/base/6_final.v`
-GDS                             `make final`   `build/flow/results/asap7/dds/base/6_final.gds`
-DEF                             `make final`   `build/def/final.def`
-SPEF                            `make final`   `build/flow/results/asap7/dds/base/6_final.spef`
-SDC, functional mode            `make final`   `build/flow/results/asap7/dds/base/6_final.sdc`
-constraints by mode             (sources)      `constraints/func.sdc`, `constraints/shift.sdc`
-=============================== ============== ==================================================
+=================================== ==================================== ===================================
+View                                File in `build/handoff/`             Size (run 012)
+=================================== ==================================== ===================================
+abstract                            `dds.lef`                            79 kB
+timing model at SS, TT and FF       `dds_slow.lib`, `dds_typical.lib`,   1.25 to 1.27 MB each
+                                    `dds_fast.lib`
+netlist                             `dds.v`                              20.7 MB
+parasitics at SS, TT and FF         `dds_slow.spef`, `dds_typical.spef`, 112 MB each
+                                    `dds_fast.spef`
+constraints, functional mode        `dds_func.sdc`                       159 kB
+constraints, scan shift mode        `dds_shift.sdc`                      159 kB
+GDS                                 `dds.gds`                            129 MB
+=================================== ==================================== ===================================
 
-The routed netlist holds the scan chains, the clock trees and every repair buffer. The kit ships no GDS for the three SRAM macros, so the GDS holds them as empty cells, and you must merge their layouts at chip level. The kit's SRAM Liberty views are typical only, so every SRAM timing and power figure is an estimate. The SDC written by the flow refers each port delay to a register clock pin whose arrival stands for the mean arrival of its clock.
+`make handoff-closed` writes the same views of the closed layout of run 011, before the ECO, into `build/handoff_closed/`. Use them only to compare the two layouts.
 
-Pins
-----
+Each view is rebuilt when a digest of its inputs' content changes (the hand-off script and both mode constraints), or when the ECO is redone. You can also rebuild them by hand as follows.
 
-Each signal pin lies on the edge of its interface, and none lies over a macro. The pin placer orders the pins within each span for wire length, so the order is not fixed. Take the exact positions from the DEF or GDS of the release. Positions are from the lower-left corner of the die.
+=================================== =====================================================================
+View                                How it is written
+=================================== =====================================================================
+timing model and parasitics         one session a corner on the ECO's database: extraction, then the
+                                    mode constraints, then `write_timing_model` for that corner alone
+abstract and netlist                in the SS session, by `write_abstract_lef` and `write_verilog`
+SDC of each mode                    one session a mode with all three corners on their parasitics, by
+                                    `write_sdc`
+GDS                                 copied from `build/flow/results/asap7/dds/eco/6_final.gds`, which
+                                    `make eco-gds` streams from the ECO's DEF
+=================================== =====================================================================
 
-=========================================== ===== ===== =====================
-Pins                                        Edge  Layer Span (um, run 007)
-=========================================== ===== ===== =====================
-`act_data[127:0]`                           west  M4    y = 10.67 to 22.86
-`act_valid`, `act_ready`                    west  M4    y = 24.11 to 24.20
-`prm_valid`, `prm_ready`, `prm_tag[1:0]`    west  M4    y = 31.31 to 32.36
-`prm_data[127:0]`                           west  M4    y = 33.52 to 45.71
-`out_data[63:0]`                            east  M4    y = 57.04 to 76.91
-`out_valid`, `out_ready`                    east  M4    y = 60.68 to 60.78
-`axil_*` (106 pins)                         south M5    x = 2.03 to 63.08
-`axi_rst_n`, `rst_n`                        south M5    x = 39.95 to 40.72
-`axi_clk`                                   south M5    x = 45.90
-`scan_out[15:0]`                            south M5    x = 50.51 to 56.56
-`scan_in[15:0]`                             south M5    x = 63.18 to 64.62
-`clk`, `scan_en`                            south M5    x = 66.06 to 66.16
-`VDD`, `VSS`                                top   M9    whole block
-=========================================== ===== ===== =====================
+Note the following about the views:
+
+- Each corner's model is written in a session of its own. With several corners loaded, the fast model would take the slow corner's clock-to-output and hide hold misses at chip level.
+- The views' constraints are the mode constraints without `set_driving_cell`. A timing model would otherwise count the clock port's driver into every arc. At chip level your own drivers take its place. The block was closed with the drivers in the port table below.
+- The port budgets refer to one register clock pin (`-reference_pin`) whose arrival stands for the mean arrival of its clock. The views' SDC chooses the register nearest the mean at all three corners on the flow's extraction, and sign-off may choose another register near the same mean.
+- The extraction rules hold one process corner, so the three SPEF files come from the same extraction. Sign-off also extracts once for all corners.
+- The models carry the clock insertion of each clock as its `min_clock_tree_path` and `max_clock_tree_path`. Their area (22,236 um²) is the instance area. Take the outline from the LEF.
+
+Outline and pins
+----------------
+
+The die is 272.16 x 136.08 um (37,035 um²) and the core 2.16 2.16 270.00 133.92, both frozen with the RTL. The abstract's class is BLOCK. Signals use M2 to M7. The abstract obstructs M1 to M9 over the whole outline, so no signal of yours can cross the block.
+
+Each signal pin lies on the edge of its interface, and none lies over a macro. The pin placer orders the pins within each span for wire length. The positions below are pin centres from the lower-left corner of the die, read from the abstract of run 012. Each pin is 0.084 um deep and 0.024 um wide.
+
+=========================================== ===== ===== =================================
+Pins                                        Edge  Layer Position (um, run 012)
+=========================================== ===== ===== =================================
+`act_data[127:0]`                           west  M4    y = 10.668 to 26.124
+`act_ready`, `act_valid`                    west  M4    y = 30.252, 30.540
+`prm_valid`, `prm_ready`, `prm_tag[1:0]`    west  M4    y = 35.340 to 35.628
+`prm_data[127:0]`                           west  M4    y = 35.724 to 47.916
+`out_ready`, `out_valid`                    east  M4    y = 61.356, 61.452
+`out_data[63:0]`                            east  M4    y = 58.092 to 77.964
+`axil_*` (106 pins)                         south M5    x = 2.028 to 67.308
+`scan_in[15:0]`                             south M5    x = 3.468 to 66.444
+`scan_out[15:0]`                            south M5    x = 52.140 to 58.188
+`axi_clk`                                   south M5    x = 58.956
+`axi_rst_n`, `rst_n`                        south M5    x = 63.564, 66.348
+`scan_en`, `clk`                            south M5    x = 66.636, 67.404
+=========================================== ===== ===== =================================
+
+The spans of the south edge interleave. Take the exact position of each pin from the abstract of the release.
 
 Power
 -----
 
-`VDD` and `VSS` are pins on M9. Each net has 24 straps, 1.6 um wide, which run north-south over the full height of the block.
+`VDD` and `VSS` are pins on M9 and M8. On M9 each net has 24 straps, 1.6 um wide, which run north-south over the full height of the block. On M8 each net has 12 straps, 1.6 um wide, which run east-west and end in pins on the west and east edges.
 
 ===== ============================ ================================
 Net   M9 strap centres (x)         M8 strap centres (y)
@@ -59,38 +86,58 @@ VSS   7.56 + 10.8 k um, k = 0..23  7.56 + 10.8 k um, k = 0..11
 VDD   12.96 + 10.8 k um, k = 0..23 12.96 + 10.8 k um, k = 0..11
 ===== ============================ ================================
 
-Connect your grid to every M9 strap along its length, either by continuing your M9 straps across the block on the same pitch and offsets or through vias from above. The M8 straps run east-west and reach the west and east edges. The block's grid goes down from the mesh to M5 and M6 straps, the M1 and M2 followpins and, through a macro grid, the SRAMs' M4 supply pins. The block needs no other supply connection, and its signals use M2 to M7 only.
+Connect your grid to every M9 strap along its length, either by continuing your M9 straps across the block on the same pitch and offsets or through vias from above. The block's grid goes down from the mesh to M5 and M6 straps, the M1 and M2 followpins and, through a macro grid, the SRAMs' M4 supply pins. The block needs no other supply connection.
+
+IR drop and current
+-------------------
+
+The specification allows a static drop of 2% on each rail, at the typical corner with the workload's activity. That 2% is the block's whole budget, from its M9 pins to its cells. Drops of the levels add, so your grid must keep its own drop down to these M9 pins within a share that you set apart, outside the block's 2%.
+
+==================================== ================== ==================
+Figure, TT at 0.70 V, workload       Run 011            Run 012 (release)
+==================================== ================== ==================
+power of the block                   218.7 mW           218.0 mW
+of which SRAMs                       168.1 mW           168.1 mW
+current drawn (power / 0.70 V)       312 mA             311 mA
+static drop on VDD                   12.4 mV (1.78%)    12.4 mV (1.78%)
+static drop on VSS                   12.9 mV (1.84%)    12.9 mV (1.84%)
+budget                               14.0 mV (2%)       14.0 mV (2%)
+==================================== ================== ==================
+
+The figures are sign-off's. The worst drop lies at banks of the north and south rows, and only 0.16 points of the budget are left on VSS. The analysis takes the SRAMs' power from their typical Liberty views, 168.1 of the 218.0 mW, where the specification sets 26.7 mW for the 19 SRAMs (1.2 mW per bank and 2.5 mW per other SRAM).
 
 Clocks
 ------
 
 `clk` and `axi_clk` must come from one root. `axi_clk` is `clk` divided by two, with rising edges aligned at the pins. The block times the two together and has no synchronizer, so every crossing inside it is a register-to-register path of one `clk` period. Any phase error between the two pins goes straight into those paths.
 
-The port budgets count from the block's mean clock arrival at its registers. Your units that exchange signals with the block must therefore clock their boundary registers with the same insertion. At each of the SS, TT and FF corners, the insertion at your boundary registers must lie within 30 ps of the block's mean arrival in the table below (the Daydream-DDS specification, section Timing budget). A unit that clocks earlier launches its data into the hold window of the block's port registers.
+The insertion at the registers of each clock is below, as the hand-off sessions of run 012 report it (late arrival of the rising edge at each register clock pin, SRAMs excluded, on the flow's extraction). Run 011 gives the same figures, since the ECO leaves the clock trees as they were.
 
-====== ================ ==================== ============== ==================
-Corner Mean `clk`       Mean `axi_clk`       `clk` port     `axi_clk` port
-       arrival          arrival              skew           skew
-====== ================ ==================== ============== ==================
-SS     318 ps           344 ps               12.9 ps        2.3 ps
-TT     231 ps           238 ps               13.7 ps        1.4 ps
-FF     181 ps           178 ps               14.2 ps        0.9 ps
-====== ================ ==================== ============== ==================
+====== ========= ========= ============================== ==============================
+Corner Registers Registers `clk` insertion (ps)           `axi_clk` insertion (ps)
+       of `clk`  of        min / mean / max               min / mean / max
+                 `axi_clk`
+====== ========= ========= ============================== ==============================
+SS     12,310    134       314.4 / 327.4 / 379.6          347.5 / 349.0 / 349.8
+TT     12,310    134       226.1 / 235.9 / 269.6          241.7 / 242.6 / 243.1
+FF     12,310    134       173.7 / 183.4 / 209.2          180.1 / 181.1 / 181.7
+====== ========= ========= ============================== ==============================
 
-The figures are sign-off's, on the final DEF of run 007. The `clk` tree drives 11,149 registers through 537 leaf buffers. The `axi_clk` tree drives 134 registers and has seven buffers at its root, which bring its insertion to that of the `clk` tree. The worst clock slew at a register is 26.7 ps at TT.
+Your clock latency
+~~~~~~~~~~~~~~~~~~
 
-Resets
-------
+The port budgets count from the block's mean clock arrival at its registers, so they assume that your units clock their boundary registers with the same insertion. At each of the SS, TT and FF corners, the insertion at your boundary registers must lie within 30 ps of the block's mean arrival below (the Daydream-DDS specification, section Timing budget). A unit that clocks earlier launches its data into the hold window of the block's port registers. One that clocks later takes its lateness out of the budget.
 
-====================== ========= ======================== ================ ==========
-Reset                  Clock     Kind                     Minimum length   Budget
-====================== ========= ======================== ================ ==========
-`rst_n`                `clk`     active low, synchronous  16 `clk` cycles  340 ps
-`axi_rst_n`            `axi_clk` active low, synchronous  8 `axi_clk`      680 ps
-                                                          cycles
-====================== ========= ======================== ================ ==========
+====== ============ ================ ============== ============== ================ ================
+Corner Mean `clk`   Your `clk`       `clk` port     Mean `axi_clk` Your `axi_clk`   `axi_clk` port
+       arrival      insertion        skew           arrival        insertion        skew
+====== ============ ================ ============== ============== ================ ================
+SS     321.4 ps     291 to 351 ps    9.7 ps         331.9 ps       302 to 362 ps    1.2 ps
+TT     231.3 ps     201 to 261 ps    7.8 ps         230.7 ps       201 to 261 ps    1.0 ps
+FF     179.6 ps     150 to 210 ps    8.0 ps         172.4 ps       142 to 202 ps    0.7 ps
+====== ============ ================ ============== ============== ================ ================
 
-Each reset is registered at its pin, so you can drive it from a register of your reset controller on the same clock. Its budget is half a period for that reason. Either reset may be asserted alone or with the other, at any time. `rst_n` resets the core alone. It drops the running job, the output FIFO, the row buffer and the offsets, and keeps the parameter memory. `axi_rst_n` resets the AXI4-Lite slave and register file alone, and a running job finishes with its copy of the configuration. When both resets overlap during a job, the job is lost and STATUS afterwards shows no flag for it. The lags at the ports are in the Daydream-DDS interface, section Resets.
+The mean arrivals and the skews at the port registers (385 for `clk`, 79 for `axi_clk`) are sign-off's, run 012. Sign-off takes each arrival midway between early and late with its own extraction, so its means lie 4 to 17 ps below the hand-off sessions' late arrivals. The worst clock slew at a register is 33.0 ps at TT (run 012).
 
 Port timing
 -----------
@@ -117,6 +164,32 @@ Ports                                      Clock     Budget        Driver      L
 
 BUFx2 is BUFx2_ASAP7_75t_R. The scan budgets hold in functional mode, where the scan ports idle. In shift mode the scan ports have 2500 ps, and every other port keeps its functional budget.
 
+Hold at the input ports depends on your drivers' edges. On the released views at FF, with BUFx2 at every input, the worst hold slack is +6.9 ps, and with ideal edges it falls to +1.9 ps, on `scan_in[12]` to `prm_ingest.scale[265]` (sta on the hand-off views of run 012). Drive the inputs with edges no faster than those of BUFx2, or time hold at chip level with your real drivers.
+
+The margins at sign-off, on the released layout, are below. The worst setup path at SS is the input port `out_ready` to `out_fifo.credit_return`, so `out_ready` has 1.8 ps left of its 305 ps.
+
+============ ====== ============================= =============================
+Mode         Corner Setup / hold (ps), run 011    Setup / hold (ps), run 012
+============ ====== ============================= =============================
+func         SS     +12.6 / +15.5                 +1.8 / +15.6
+func         TT     +128.7 / +12.0                +116.8 / +12.0
+func         FF     +177.7 / +6.8                 +173.0 / +6.4
+shift        SS     +2,188 / +15.5                +2,189 / +15.6
+============ ====== ============================= =============================
+
+Resets
+------
+
+====================== ========= ======================== ================ ==========
+Reset                  Clock     Kind                     Minimum length   Budget
+====================== ========= ======================== ================ ==========
+`rst_n`                `clk`     active low, synchronous  16 `clk` cycles  340 ps
+`axi_rst_n`            `axi_clk` active low, synchronous  8 `axi_clk`      680 ps
+                                                          cycles
+====================== ========= ======================== ================ ==========
+
+Each reset is registered at its pin, so you can drive it from a register of your reset controller on the same clock. Its budget is half a period for that reason. Either reset may be asserted alone or with the other, at any time. `rst_n` resets the core alone. It drops the running job, the output FIFO, the row buffer and the offsets, and keeps the parameter memory. `axi_rst_n` resets the AXI4-Lite slave and register file alone, and a running job finishes with its copy of the configuration. When both resets overlap during a job, the job is lost and STATUS afterwards shows no flag for it. The lags at the ports are in the Daydream-DDS interface, section Resets.
+
 Result latency
 --------------
 
@@ -125,39 +198,73 @@ The pointwise engine may schedule on the result latency. A pixel reaches `out_da
 Scan
 ----
 
-Scan is inserted in the layout flow. Each register is a scan flop of the SDFH family, which has only a QN output, so each flop inverts and a chain of odd length delivers its input inverted at `scan_out`. A chain keeps to one clock, so the 134 `axi_clk` registers form chain 15 alone.
+Scan is inserted in the layout flow. Each register is a scan flop of the SDFH family, which has only a QN output, so each flop inverts and a chain of odd length delivers its input inverted at `scan_out`. Chains 0 to 14 hold the `clk` registers in lengths that differ by one flop at most, and chain 15 holds the 134 `axi_clk` registers alone. Chain n runs from `scan_in[n]` to `scan_out[n]`. `make scan-sim` lists each chain's length and whether it inverts.
 
-=========== ========= ================== ========
-Chains      Clock     Flops (run 007)    Inverts
-=========== ========= ================== ========
-3, 7, 11,   `clk`     744                no
-14
-the other   `clk`     743                yes
-0 to 14
-15          `axi_clk` 134                no
-=========== ========= ================== ========
+In shift mode `scan_en` is high, both clocks run at 5 ns with aligned edges and all clock gates are open. In functional mode `scan_en` must be low. The constraints hold `scan_en` constant in each mode, so its switching is not timed.
 
-Chain n runs from `scan_in[n]` to `scan_out[n]`. In shift mode `scan_en` is high, both clocks run at 5 ns with aligned edges and all clock gates are open. A full load therefore takes 744 shift cycles, 3.72 us. In functional mode `scan_en` must be low. The constraints hold `scan_en` constant in each mode, so its switching is not timed. The chain lengths change with the netlist, so take them from the release.
+SRAMs
+-----
 
-IR drop
--------
+The block holds 19 SRAM macros of the kit. The kit ships no layout for them, so the GDS holds each as an empty cell of the macro's name, placed and oriented. You must merge their layouts at chip level, by cell name, before DRC and LVS of the chip.
 
-The specification allows a static drop of 2% on each rail, at the typical corner with the workload's activity and its SRAM powers (1.2 mW per bank, 2.5 mW per other SRAM). That 2% is the block's whole budget, from its M9 pins to its cells. Drops of the levels add, so your grid must keep its own drop down to these M9 pins within a share that you set apart, outside the block's 2%.
+====================== ===== =============================================
+GDS cell               Count Use
+====================== ===== =============================================
+`fakeregfile_128x64`   16    activation banks, in the north and south rows
+`fakeram_256x128`      2     offset buffers
+`fakeram7_64x256`      1     parameter memory
+====================== ===== =============================================
 
-The sign-off analysis at the typical corner has not been run. The flow's analysis of run 007, at SS with its default activity of 363 mW, gives 3.4 mV average and 32.1 mV worst drop on VDD (5.1% of 0.63 V). It is not the specification's condition, but it shows that the block's share is not yet assured. The current that the block draws at the workload has not been measured either.
+Estimates
+~~~~~~~~~
+
+The kit has only a typical Liberty view of each SRAM. Every corner uses that view, with a derate of 10% on the SRAMs' cell delays in place of 5%. The following figures therefore rest on it and are estimates:
+
+- the SRAM paths inside the block at SS and FF, and any arc of the SS and FF models whose path passes through an SRAM,
+- the SRAMs' 168.1 mW of the block's 218.0 mW, and with it the current drawn and the IR drop above,
+- the SRAMs' leakage within the block's 2.55 mW at TT (run 012).
 
 Vt
 --
 
 The block uses RVT, LVT and SLVT cells. The specification holds SLVT to 28% of cells or less after every stage, and asks for at least 35% RVT after the recovery ECO.
 
-========== ======= ======= ======= =======
-Stage      Cells   RVT     LVT     SLVT
-========== ======= ======= ======= =======
-synthesis  90,116  52.4%   47.6%   0%
-placement  95,679  46.2%   38.4%   15.4%
-clock tree 98,966  45.3%   38.4%   16.3%
-final      100,843 44.4%   36.4%   19.2%
-========== ======= ======= ======= =======
+============================ ======= ======= ======= =======
+Stage                        Cells   RVT     LVT     SLVT
+============================ ======= ======= ======= =======
+final, run 011               98,173  52.2%   33.5%   14.3%
+Vt recovery ECO, run 012     98,173  76.4%   16.3%   7.2%
+============================ ======= ======= ======= =======
 
-The recovery ECO has not been run, and its mix will replace the final row. Leakage has not been measured.
+The ECO brings the standard cells' leakage at SS from 1,085 to 698 uW, as the flow reports it, and the block's leakage at TT from 2.62 to 2.55 mW at sign-off (run 012).
+
+Read-back of the views
+----------------------
+
+`make handoff-check` reads each view of `build/handoff/` back once with tools other than the one that wrote it, and fails on a missing or unparsable view. It took about 3.5 minutes on the views of run 012.
+
+=================== ======================= ===============================================================
+View                Read by                 Checked
+=================== ======================= ===============================================================
+LEF                 OpenROAD `read_lef`     macro `dds` of class BLOCK, 272.16 x 136.08 um, 471 signal
+                                            pins, supply pins VDD and VSS on M8 and M9
+Liberty, 3 corners  OpenROAD `read_liberty` cell `dds` in each, with the abstract's 471 pins
+Liberty, 3 corners  text                    every one of the 124 outputs leaves the clock later at SS than
+                                            at TT, and later at TT than at FF
+netlist             sta, once a corner      links on the kit's cells of that corner, 471 ports
+SDC, func           sta, at SS and FF       reads without an error or a warning, two clocks
+SDC, shift          sta, at TT              reads without an error or a warning, two clocks
+SPEF, 3 corners     sta, each at its corner every driver with a load annotated
+GDS                 KLayout                 one top cell `dds` with the die's box, and for each of the
+                                            netlist's 345 masters the netlist's instance count
+=================== ======================= ===============================================================
+
+On the views of run 012 it passed. The largest clock-to-output is that of `scan_out[14]`, 532.4, 377.4 and 289.7 ps at SS, TT and FF. Each SPEF leaves 157 drivers without parasitics, all of them outputs that drive nothing (unused full-adder outputs and one repair inverter), which the extraction leaves out. The GDS holds 205,756 cell instances, the netlist's count, of which 107,564 are taps, fill and decap.
+
+The read-back does not check the following:
+
+- Timing. The read-back reports slack on the views but does not judge it. On the views, without port drivers and on the flow's extraction, sta gives +6.5 ps of setup at SS and +1.9 ps of hold at FF in functional mode, against sign-off's +1.8 and +6.4 ps (run 012). Sign-off alone judges timing.
+- That a timing model equals the flat netlist at chip level, with real drivers and loads. Compare the two in your chip's timing before you rely on the models for hold.
+- The arcs' values, other than the order of the corners' clock-to-output.
+- That the LEF pins lie where the GDS and DEF have them, and antenna values, which the abstract does not carry.
+- DRC and LVS of the GDS, which sign-off runs on the released layout, and the SRAM layouts, which the GDS leaves empty.
