@@ -275,6 +275,13 @@ def pin_checks(design, macros):
     check(not wrong, f"{len(design.pins)} ports on their edges, none over a macro"
           + (f" ({len(wrong)} wrong, such as {', '.join(wrong[:4])})" if wrong else ""))
 
+    # Signal pins on the signal layers
+    lowest, highest = (int(layer[1:]) for layer in SIGNAL_LAYERS)
+    off_layer = [f"{unescape(name)} on {point[2]}" for name, (_, point) in design.pins.items()
+                 if point is not None and not (re.fullmatch(r"M\d", point[2]) and lowest <= int(point[2][1:]) <= highest)]
+    check(not off_layer, f"port shapes on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}"
+          + (f" ({len(off_layer)} off them, such as {', '.join(off_layer[:4])})" if off_layer else ""))
+
 
 def scan_checks(design):
     """Chains from scan_in[n] to scan_out[n], balanced, each on one clock."""
