@@ -348,6 +348,52 @@ handoff-check:
 	  --tech-lef $(call flow_var,TECH_LEF) --cell-lefs $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) \
 	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES)
 
+# Whole sign-off
+# Rebuilds every result from the committed files, the hand-off views included, judges the closed
+# layout and its Vt recovery ECO with the sign-off command, and runs the project's own checks on the
+# same build. The sign-off runs go one after the other, because each takes up to 36 GB. Only SIGNOFF
+# PASS counts as a pass.
+.PHONY: signoff signoff-build
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIGS = dds dds_vt
+SIGNOFF_OWN_CHECKS = flow-gate eqcheck floorplan-check final-check vt-mix eco-check scan-sim xprop random-start \
+  handoff-check
+SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
+signoff-build:
+	$(MAKE) --no-print-directory final eco eco-gds handoff
+
+signoff:
+	@mkdir -p $(LOGS)
+	@rm -f $(SIGNOFF_SUMMARY)
+	@failed=0; \
+	echo "== signoff: build started $$(date +%T)"; \
+	if $(MAKE) --no-print-directory signoff-build; then \
+	  echo "build PASS" >> $(SIGNOFF_SUMMARY); \
+	else \
+	  echo "build FAIL" >> $(SIGNOFF_SUMMARY); failed=1; \
+	fi; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  test $$failed -eq 0 || { echo "$$config NOT RUN" >> $(SIGNOFF_SUMMARY); continue; }; \
+	  echo "== signoff: $$config started $$(date +%T)"; \
+	  out=$(BUILD)/signoff/release-$$config; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) --out $$out -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff_$$config.log; \
+	  verdict=$$(grep "^SIGNOFF " $(LOGS)/signoff_$$config.log | tail -1); \
+	  echo "$$config $${verdict:-SIGNOFF NO VERDICT}" >> $(SIGNOFF_SUMMARY); \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "== signoff: $$check started $$(date +%T)"; \
+	  if $(MAKE) --no-print-directory $$check > $(LOGS)/signoff_$$check.log 2>&1; then \
+	    echo "$$check PASS" >> $(SIGNOFF_SUMMARY); \
+	  else \
+	    echo "$$check FAIL" >> $(SIGNOFF_SUMMARY); failed=1; tail -5 $(LOGS)/signoff_$$check.log; \
+	  fi; \
+	done; \
+	cat $(SIGNOFF_SUMMARY); \
+	echo "signoff: $$(paste -sd ',' $(SIGNOFF_SUMMARY) | sed 's/,/, /g')"; \
+	test $$failed -eq 0
+
 versions:
 	@$(TOOL_VERSIONS)
 
