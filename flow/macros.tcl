@@ -68,6 +68,13 @@ set bank_channel 17.28
 # The bank width is off the site grid, so pairs that nearly abut leave slivers narrower than the
 # M1 to M3 spacing between their obstructions.
 set back_gap 0.2
+
+# Give each channel two banks of the same column parity
+# A beat writes its even pixel into the even banks and its odd pixel into the odd banks, so each
+# write-data bit is one net to the four banks of a parity in a row. With the odd banks in the two
+# west channels and the even banks in the two east ones, such a net spans two neighbouring channels
+# and crosses two banks instead of six.
+set bank_order {1 3 5 7 0 2 4 6}
 set bank_west [snap [expr { $core_left + $core_width / 4.0 }] $site]
 set rows [list [snap [expr { $core_top - $bank_height }] $track] $core_bottom]
 foreach row_y $rows first {0 8} {
@@ -75,8 +82,8 @@ foreach row_y $rows first {0 8} {
   for {set pair 0} {$pair < 4} {incr pair} {
     set x [on_pin_phase $x [expr { $bank_width - 0.024 }] 0.024 1]
     set plain_x [on_pin_phase [snap_up [expr { $x + $bank_width + $bank_channel }] $site] 0 0.024 1]
-    put [lindex $banks [expr { $first + 2 * $pair }]] $x $row_y MY
-    put [lindex $banks [expr { $first + 2 * $pair + 1 }]] $plain_x $row_y R0
+    put [lindex $banks [expr { $first + [lindex $bank_order [expr { 2 * $pair }]] }]] $x $row_y MY
+    put [lindex $banks [expr { $first + [lindex $bank_order [expr { 2 * $pair + 1 }]] }]] $plain_x $row_y R0
     set x [snap_up [expr { $plain_x + $bank_width + $back_gap }] $site]
   }
 }
