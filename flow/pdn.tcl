@@ -40,7 +40,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+
+# Strap the macros
+# Straps of 0.216 um take three columns of cuts in each stack, because a bank's current reaches the
+# mesh through these straps alone. The pitch and offset keep four pairs on every bank. pdngen drops
+# a strap within spacing of another macro's halo, and at 2.16 and 0.54 um it dropped the west pair
+# of the east bank in each back-to-back pair, which stands 0.44 um from its neighbour.
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.136 -offset 0.828
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
