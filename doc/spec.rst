@@ -238,7 +238,26 @@ south AXI4-Lite, clocks, resets, scan   143  x = 2.00 to 66.20 um      668   21%
 Power grid
 ~~~~~~~~~~
 
-The followpins run along every row boundary. The M5 straps are 0.216 um wide, in VDD and VSS pairs at 5.4 um pitch, and leave about nine tenths of the M5 tracks to signals. The M6 straps are 0.288 um wide at 10.8 um pitch. The mesh on M8 and M9 is 1.6 um wide at 10.8 um pitch for each net, which gives 24 M9 straps of each net across the die. In run 007 the flow's own analysis at SS, with its default activity of 363 mW (576 mA), gives 3.4 mV average and 32.1 mV worst drop on VDD, with about 24 mA in each VDD strap on M9. That is not the condition above, and the analysis at the typical corner with the workload's activity has not been run (the record of run 005).
+The followpins run along every row boundary. The M5 straps are 0.216 um wide, in VDD and VSS pairs at 5.4 um pitch, and leave about nine tenths of the M5 tracks to signals. The M6 straps are 0.288 um wide at 10.8 um pitch. The mesh on M8 and M9 is 1.6 um wide at 10.8 um pitch for each net, which gives 24 M9 straps of each net across the die. Each M5 strap reaches every M8 strap that it crosses through a stack of V5, V6 and V7 arrays with seven rows of cuts, because a taller stack leaves M6 pads wider than the 0.64 um that the rule deck allows.
+
+Each SRAM has straps of its own on M5 across its M4 supply pins. They are 0.216 um wide, in VDD and VSS pairs at 2.136 um pitch, so a bank has four pairs, and each strap joins every M8 strap above it through a stack of 7 x 3 cuts. No M6 strap crosses a bank row, because M6 is the only east-west signal layer there, and the pads of these stacks lie under the M8 straps, on tracks that no wire could take across a bank anyway.
+
+Static drop, run 013
+^^^^^^^^^^^^^^^^^^^^
+
+The banks draw most of the current, about 8.1 mW (11.5 mA) each in the workload's power at the typical corner, and each bank draws it from the mesh through its own straps alone. The worst drop therefore lay at the banks until run 013 widened their straps and restored the pair that the grid had dropped on the east bank of each back-to-back pair. Sign-off feeds each net at its M9 pins as an ideal supply of 0.7 V.
+
+======================== ================= =================
+Figure (typical corner)  VDD               VSS
+======================== ================= =================
+worst drop               1.04% (7.3 mV)    1.34% (9.4 mV)
+worst drop at a bank     0.79% (5.5 mV)    0.79% (5.5 mV)
+margin to the limit      0.96 points       0.66 points
+======================== ================= =================
+
+The worst drop is now in standard-cell rows beside the bank rows, where a row ends at a bank's halo up to 5 um from the nearest core M5 strap and the SRAM clock buffers sit. Those currents come from the workload and the cells' own Liberty.
+
+The margin is kept for the SRAMs. The kit gives their models in one typical view only, and their power is an estimate, so a bank can draw more than the analysis assumes. At a bank the drop grows in proportion to its current, and the 5.5 mV of run 013 reaches the limit of 14 mV only at about 2.5 times the estimated bank power. The rows beside the banks share M8 straps with the banks, so part of their drop follows the bank current as well.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
