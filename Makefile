@@ -41,7 +41,7 @@ $(call digest,place,flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers
 $(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl,Clock tree)
 $(call digest,route,flow/grt_post.tcl flow/vt_budget.tcl,Routing)
 $(call digest,final,flow/final_pre.tcl,Finishing)
-$(call digest,report,flow/report.tcl flow/parasitics.tcl $(FUNC_SDC),Finishing)
+$(call digest,report,flow/report.tcl flow/parasitics.tcl flow/extract.tcl $(FUNC_SDC),Finishing)
 
 # Run a stage with its log and time
 # $(1) stage, $(2) commands
@@ -62,9 +62,17 @@ define stage_views
 endef
 
 # Report a stage's database, and show its slack and clock lines
-# $(1) log name, $(2) database name, $(3) report
+# Each corner is timed in a session of its own, as sign-off does, because the port budgets follow the
+# register that the SDC finds nearest the mean clock arrival, and with two corners loaded it finds the
+# one nearest at both. The fast session comes first and extracts the wires, so that the slow one, with
+# the layout checks, ends the report. $(4) is a SPEF that both read in place of that extraction.
+# $(1) log name, $(2) database name, $(3) report, $(4) SPEF or empty
 define stage_report
-	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=$(1) REPORT_STAGE=$(2) > $(3).part 2>&1 \
+	@rm -f $(RESULTS)/$(2)_report.spef
+	@{ $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=$(1)_fast REPORT_STAGE=$(2) CORNERS=fast \
+	     REPORT_PART=timing $(if $(4),REPORT_SPEF=$(4)) \
+	  && $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=$(1) REPORT_STAGE=$(2) CORNERS=slow \
+	     REPORT_SPEF=$(or $(4),$(RESULTS)/$(2)_report.spef); } > $(3).part 2>&1 \
 	  || { mv $(3).part $(3); echo "== report of $(2) failed, see $(3)"; tail -5 $(3); exit 1; }
 	@mv $(3).part $(3)
 	@grep -E "^report: ([0-9]|slow |fast |clock |parasitics |extraction )" $(3)
@@ -135,9 +143,21 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sha
 	@python3 scripts/vt_mix.py --stage final $(DEFS)/final.def | tee $(REPORTS)/final_vt.rpt
 	@touch $@
 
+# Extraction of the final layout for its report and the ECO
+# OpenROAD extracts it, from the final DEF, as sign-off does. The router's own extraction gave run 011
+# 9% more net capacitance, which put its worst setup 6.2 ps under sign-off's and hold above it.
+FINAL_SPEF := $(RESULTS)/6_final_rcx.spef
+$(FINAL_SPEF): $(STAMPS)/final.done flow/extract.tcl
+	@echo "== final extraction: started $$(date +%T)"
+	@EXTRACT_LEFS="$(LEFS)" EXTRACT_DEF=$(DEFS)/final.def EXTRACT_SPEF=$@.part \
+	  PLATFORM_DIR=$(call flow_var,PLATFORM_DIR) RCX_RULES=$(call flow_var,RCX_RULES) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl > $(LOGS)/final_extract.log 2>&1 \
+	  || { echo "== final extraction failed, see $(LOGS)/final_extract.log"; tail -5 $(LOGS)/final_extract.log; exit 1; }
+	@mv $@.part $@
+
 # Report of the final database, which the flow gate and the final check read
-$(REPORTS)/final_timing.rpt: $(STAMPS)/final.done $(STAMPS)/report.sha
-	$(call stage_report,6_stage_report,6_final,$@)
+$(REPORTS)/final_timing.rpt: $(STAMPS)/final.done $(STAMPS)/report.sha $(FINAL_SPEF)
+	$(call stage_report,6_stage_report,6_final,$@,$(FINAL_SPEF))
 
 # Layout picture of the placed design
 image: $(BUILD)/dds.png
@@ -177,9 +197,14 @@ floorplan-check:
 	$(FLOORPLAN_CHECK)
 
 # Flow gate on the report of the final database
+# The final report times the layout as sign-off does, and reads setup up to 1 ps and hold up to 2 ps
+# above sign-off's slack. Each floor is the specification's reserve (5 ps setup, 4 ps hold) plus that.
+FINAL_SETUP_FLOOR = 6
+FINAL_HOLD_FLOOR = 6
 flow-gate:
 	$(call require_current,$(FINISHED))
-	python3 scripts/flow_gate.py $(REPORTS)/final_timing.rpt --pending signoff/pending
+	python3 scripts/flow_gate.py $(REPORTS)/final_timing.rpt --pending signoff/pending \
+	  --setup-floor $(FINAL_SETUP_FLOOR) --hold-floor $(FINAL_HOLD_FLOOR)
 
 # Clock trees and pin edges of the final layout
 final-check:
@@ -287,13 +312,27 @@ ECO := $(BUILD)/eco
 ECO_RESULTS := $(BUILD)/flow/results/asap7/dds/eco
 ECO_FLOW_LOGS := $(BUILD)/flow/logs/asap7/dds/eco
 ECO_THREADS ?= 4
-$(call digest,eco,eco/vt_recovery.tcl $(FUNC_SDC),)
+
+# Setup slack (ps) that a swap must leave: the setup reserve of 5 ps, and 5 ps that the ECO's own
+# timing can read above sign-off's (4.5 ps on input paths)
+ECO_SETUP_MARGIN = 10
+
+# Swap at the slow corner, then time hold at the fast one on the result
+# Each corner has a session of its own, as in the stage reports. The ECO changes no wire, so the final
+# extraction serves the result too.
+$(call digest,eco,eco/vt_recovery.tcl flow/report.tcl $(FUNC_SDC),)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(FINISHED) $(STAMPS)/eco.sha
 	@mkdir -p $(ECO)
 	$(call run_stage,eco,$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/vt_recovery.tcl RUN_LOG_NAME_STEM=7_eco_vt \
-	  NUM_CORES=$(ECO_THREADS) ECO_DIR=$(ECO) ECO_SPEF=$(RESULTS)/6_final_report.spef)
-	@grep "^vt_recovery: " $(LOGS)/eco.log | tee $(REPORTS)/eco_timing.rpt
+	  CORNERS=slow NUM_CORES=$(ECO_THREADS) ECO_DIR=$(ECO) ECO_SPEF=$(FINAL_SPEF) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	$(call run_stage,eco_fast,$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=7_eco_fast \
+	  CORNERS=fast REPORT_PART=timing REPORT_STAGE=6_final REPORT_DB=$(ECO)/dds_vt.odb REPORT_SPEF=$(FINAL_SPEF))
+	@{ grep "^vt_recovery: " $(LOGS)/eco.log; grep "^report: fast " $(LOGS)/eco_fast.log | sed 's/^report:/vt_recovery: after:/'; } \
+	  | tee $(REPORTS)/eco_timing.rpt
+	@awk '/^vt_recovery: after: fast min worst slack/ { found = 1; if ($$7 < $(FINAL_HOLD_FLOOR)) bad = 1 } \
+	  END { if (!found || bad) { print "eco: fast hold is missing or under $(FINAL_HOLD_FLOOR) ps"; exit 1 } }' \
+	  $(REPORTS)/eco_timing.rpt
 	@python3 scripts/vt_mix.py --stage final $(DEFS)/final.def | tee $(REPORTS)/eco_vt.rpt
 	@python3 scripts/vt_mix.py --stage eco $(ECO)/dds_vt.def | tee -a $(REPORTS)/eco_vt.rpt
 	@touch $@
@@ -310,6 +349,46 @@ $(STAMPS)/eco_gds.done: $(STAMPS)/eco.done
 eco-check:
 	$(call require_current,$(STAMPS)/eco.done)
 	python3 scripts/check_vt_recovery.py $(ECO)/dds_vt.def
+
+# Correlation of the flow's timing with sign-off's
+# The flow times each mode and corner of the final layout (CORRELATE_LAYOUT = eco: the ECO's) in a
+# session of its own, and the script compares its slack with that of a sign-off run's timing folder on
+# sign-off's 20 worst endpoints of each mode, setup at SS and hold at FF. The sessions read the kit's
+# ICG views without the condition on their clock arc, as sign-off does, because with scan_en held high
+# the condition stops the gated clocks in shift mode.
+.PHONY: correlation
+CORRELATE_LAYOUT ?= final
+SIGNOFF_TIMING ?= $(BUILD)/signoff/t-1/timing
+CORRELATION = $(BUILD)/correlation/$(CORRELATE_LAYOUT)
+CORRELATE_DB = $(if $(filter eco,$(CORRELATE_LAYOUT)),REPORT_DB=$(ECO)/dds_vt.odb)
+KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TIMING_LIBS := $(BUILD)/liberty
+ICG_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(TIMING_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+ICG_CONDITION = when : "(ENA) + (!ENA \* SE)";
+
+$(TIMING_LIBS)/%.lib: $(KIT_LIBS)/%.lib
+	@mkdir -p $(TIMING_LIBS)
+	@grep -q '$(ICG_CONDITION)' $< || { echo "correlation: $< has no ICG clock condition"; exit 1; }
+	@sed '/$(ICG_CONDITION)/d' $< > $@
+
+correlation: $(FINISHED) $(ICG_LIBS) $(if $(filter eco,$(CORRELATE_LAYOUT)),$(STAMPS)/eco.done)
+	@mkdir -p $(CORRELATION) $(LOGS)
+	@slow="$$(echo $(call flow_var,SLOW_LIB_FILES) | sed 's|$(KIT_LIBS)/asap7sc7p5t_SEQ|$(TIMING_LIBS)/asap7sc7p5t_SEQ|g')"; \
+	fast="$$(echo $(call flow_var,FAST_LIB_FILES) | sed 's|$(KIT_LIBS)/asap7sc7p5t_SEQ|$(TIMING_LIBS)/asap7sc7p5t_SEQ|g')"; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    echo "== correlation: $(CORRELATE_LAYOUT) $$mode $$corner"; \
+	    rm -f $(CORRELATION)/$${mode}_$$corner.rpt; \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=8_correlate_$${mode}_$$corner \
+	      CORNERS=$$corner REPORT_PART=timing REPORT_STAGE=6_final $(CORRELATE_DB) REPORT_SPEF=$(FINAL_SPEF) \
+	      REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc REPORT_PATHS=$(CORRELATION)/$${mode}_$$corner.rpt \
+	      SLOW_LIB_FILES="$$slow" FAST_LIB_FILES="$$fast" > $(LOGS)/correlate_$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(LOGS)/correlate_$${mode}_$$corner.log; exit 1; }; \
+	    grep "^report: " $(LOGS)/correlate_$${mode}_$$corner.log; \
+	  done; \
+	done
+	python3 scripts/correlate.py --flow $(CORRELATION) --signoff $(SIGNOFF_TIMING) --label $(CORRELATE_LAYOUT) \
+	  | tee $(REPORTS)/correlation_$(CORRELATE_LAYOUT).rpt
 
 versions:
 	@$(TOOL_VERSIONS)

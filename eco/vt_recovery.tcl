@@ -6,16 +6,22 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set eco_dir $::env(ECO_DIR)
 
 # Time the closed layout on its extracted wires
-# The SPEF is the final report's extraction of this database. Extraction in this session would drop
-# the router's patches from the database that the ECO writes.
+# The SPEF is the final extraction of this layout, which OpenROAD makes from the final DEF as sign-off
+# does. Extraction in this session would drop the router's patches from the database that the ECO
+# writes, and the ECO changes no wire, so the SPEF holds for the result too. The session holds the
+# slow corner alone, and reads the wires ahead of the SDC and again after it, because the port budgets
+# count from the register that the SDC finds nearest the mean clock arrival. Read with no wires and two
+# corners, the budgets of run 012 started 8 ps early at SS.
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
 
 # Summarize timing, slews and leakage
-# Setup is read at the slow corner and hold at both. Slews are counted over Liberty's 320 ps at SS.
-# Leakage is that of the standard cells at the slow corner.
+# Setup and hold are read at the slow corner, and the fast corner's hold in a session of its own after
+# the ECO. Slews are counted over Liberty's 320 ps at SS. Leakage is that of the standard cells at the
+# slow corner.
 proc eco_summary { label } {
   set over 0
   set worst 0.0
@@ -31,16 +37,15 @@ proc eco_summary { label } {
   }
   set power [sta::design_power [sta::find_corner slow]]
   set leakage [expr { [lindex $power 2] - [lindex $power 18] }]
-  puts [format "vt_recovery: %s: slow setup %.1f ps, slow hold %.1f ps, fast hold %.1f ps, setup TNS %.1f ps" \
-    $label [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min] \
-    [total_negative_slack -corner slow -max]]
+  puts [format "vt_recovery: %s: slow setup %.1f ps, slow hold %.1f ps, setup TNS %.1f ps" \
+    $label [worst_slack -max] [worst_slack -min] [total_negative_slack -max]]
   puts [format "vt_recovery: %s: worst slew %.1f ps, %d pins over 320 ps, leakage %.1f uW" \
     $label $worst $over [expr { $leakage * 1e6 }]]
 }
 eco_summary before
 
 # Worst setup slack, hold slack and slew of an instance
-# Slacks are the worst at its signal pins over both corners. The slew is the largest at its outputs
+# Slacks are the worst at its signal pins. The slew is the largest at its outputs
 # and at the pins that they drive.
 proc instance_timing { inst } {
   set setup 1e9
@@ -168,11 +173,11 @@ proc swap_flavour { flavours target } {
 }
 
 # Margins (ps)
-# The setup margin covers the gap between this extraction and sign-off's, and the slew ceiling
-# stays under Liberty's 320 ps at SS, because sign-off's extraction gives long nets a few percent
-# more slew. Hold is only guarded, since a slower cell adds to it. The floors keep worst slack where
-# it was, for the paths below the margin that no swap touches.
-set setup_margin 10.0
+# The setup margin (ECO_SETUP_MARGIN) is the setup reserve plus what this session can read above
+# sign-off's slack, 4.5 ps at most on input paths and 0.8 ps on SRAM read paths. The slew ceiling
+# stays under Liberty's 320 ps at SS. Hold is only guarded, since a slower cell adds to it. The floors
+# keep worst slack where it was, for the paths below the margin that no swap touches.
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin 5.0
 set slew_ceiling 300.0
 set setup_floor [expr { min([worst_slack -max], $setup_margin) }]
@@ -188,20 +193,15 @@ write_db $eco_dir/dds_vt.odb
 write_def $eco_dir/dds_vt.def
 write_verilog $eco_dir/dds_vt.v
 
-# Time the result on a fresh extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/dds_vt.spef
-read_spef $eco_dir/dds_vt.spef
+# Time the result on the same wires
 eco_summary after
-report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -corner slow -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
 # Stop on any slack that the swaps have broken
-foreach corner {slow slow fast} delay {max min min} {
-  set slack [worst_slack -corner $corner -$delay]
+foreach delay {max min} {
+  set slack [worst_slack -$delay]
   if { $slack < 0 } {
-    error "vt_recovery: $corner $delay slack $slack ps is negative after the ECO"
+    error "vt_recovery: slow $delay slack $slack ps is negative after the ECO"
   }
 }

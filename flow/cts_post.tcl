@@ -60,8 +60,11 @@ dict for {macro pins} $sram_pins {
 }
 
 # Read the constraints again with the tree in place
-# The port budgets then count from the mean clock arrival at the registers.
+# The port budgets then count from the register nearest the mean clock arrival, which the SDC picks
+# on the arrivals that it finds. Estimate the wires first, so that the new SRAM clock nets load the
+# tree as they will, and again after the SDC, whose loads the first estimate has not seen.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -5,8 +5,42 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set stage $::env(REPORT_STAGE)
 set routed [expr { [string index $stage 0] >= 5 }]
-read_db $::env(RESULTS_DIR)/$stage.odb
+read_db [expr { [info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$::env(RESULTS_DIR)/$stage.odb" }]
 set block [ord::get_db_block]
+
+set corner [lindex $::env(CORNERS) 0]
+set timing_only [expr { [info exists ::env(REPORT_PART)] && $::env(REPORT_PART) eq "timing" }]
+set sdc_file [expr { [info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : $::env(FUNC_SDC) }]
+
+# Load the wires
+# Extraction refuses a layout with shorts. The report then goes on with estimated wires, so that it
+# still shows every other fault, and says so. A SPEF named by REPORT_SPEF is read in place of this
+# session's own extraction.
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built [expr { [string index $stage 0] >= 4 }]
+set spef ""
+set extraction_fault ""
+if { $routed } {
+  if { [info exists ::env(REPORT_SPEF)] && [file exists $::env(REPORT_SPEF)] } {
+    set spef $::env(REPORT_SPEF)
+  } else {
+    define_process_corner -ext_model_index 0 X
+    if { [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message] } {
+      set extraction_fault $message
+    } else {
+      set spef $::env(RESULTS_DIR)/${stage}_report.spef
+      write_spef $spef
+    }
+  }
+}
+proc load_wires { spef } {
+  if { $spef eq "" } {
+    estimate_parasitics -placement
+  } else {
+    read_spef $spef
+  }
+}
+load_wires $spef
 
 # Note object queries of the constraints that match nothing
 # The queries are wrapped while the file is read. Those with -of_objects or -quiet are left out,
@@ -24,46 +58,49 @@ foreach query $queries {
   }]
 }
 
-# Read the constraints as the stage sees them
-set ::clock_tree_built [expr { [string index $stage 0] >= 4 }]
-read_sdc $::env(FUNC_SDC)
+# Read the constraints on the loaded wires
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks on the
+# arrivals that it finds, so the wires come first. Read before them, it picked a register 8 ps early
+# on run 011. The session holds one corner, as sign-off does, because with two the register is the
+# one nearest the mean at both, 3.6 ps early at the slow corner on run 011. The wires are read again
+# after the SDC, whose loads the first reading has not seen.
+read_sdc $sdc_file
 foreach query $queries {
   rename ::$query {}
   rename ::report_$query ::$query
 }
-source $::env(LAYER_PARASITICS_FILE)
 if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
-
-# Extract the routed wires
-# Extraction refuses a layout with shorts. The report then goes on with estimated wires, so that it
-# still shows every other fault, and says so.
-set extracted 0
-if { $routed } {
-  define_process_corner -ext_model_index 0 X
-  if { [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message] } {
-    puts "report: extraction failed, $message"
-  } else {
-    write_spef $::env(RESULTS_DIR)/${stage}_report.spef
-    read_spef $::env(RESULTS_DIR)/${stage}_report.spef
-    set extracted 1
+load_wires $spef
+if { !$timing_only } {
+  if { $extraction_fault ne "" } {
+    puts "report: extraction failed, $extraction_fault"
   }
+  puts "report: parasitics [expr { $routed && $spef ne "" ? {extracted} : {estimated} }]"
+  puts "report: $stage, clock tree built $::clock_tree_built"
 }
-if { !$extracted } {
-  estimate_parasitics -placement
-}
-puts "report: parasitics [expr { $extracted ? {extracted} : {estimated} }]"
 
 # Report setup at the slow corner and hold at the fast one
-puts "report: $stage, clock tree built $::clock_tree_built"
-foreach corner {slow fast} delay {max min} {
-  puts [format "report: %-4s %-3s worst slack %8.1f ps, total negative slack %10.1f ps" $corner $delay \
-    [worst_slack -corner $corner -$delay] [total_negative_slack -corner $corner -$delay]]
+set delay [dict get {slow max fast min} $corner]
+puts [format "report: %-4s %-3s worst slack %8.1f ps, total negative slack %10.1f ps" $corner $delay \
+  [worst_slack -$delay] [total_negative_slack -$delay]]
+if { $delay eq "max" } {
+  report_checks -path_delay max -group_path_count 10 -format end -digits 1
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+} else {
+  report_checks -path_delay min -group_path_count 5 -format end -digits 1
 }
-report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 1
-report_checks -path_delay max -corner slow -group_path_count 1 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
+
+# Write the worst endpoints for the correlation with sign-off
+if { [info exists ::env(REPORT_PATHS)] } {
+  report_checks -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -format end -digits 2 \
+    > $::env(REPORT_PATHS)
+  puts "report: paths $::env(REPORT_PATHS)"
+}
+if { $timing_only } {
+  exit
+}
 report_clock_skew -digits 1
 
 # Clock insertion at the register sinks of each clock, and at the registers that ports reach

@@ -11,8 +11,8 @@ GRID_TOLERANCE_UM = 1e-3
 
 # Items of the gate, each with the key that signoff/pending may list it under
 ITEMS = {
-    "flow_setup_slack": "setup slack at the slow corner",
-    "flow_hold_slack": "hold slack at the fast corner",
+    "flow_setup_slack": "setup slack at the slow corner, against its floor",
+    "flow_hold_slack": "hold slack at the fast corner, against its floor",
     "flow_unconstrained": "constraint gaps found by check_setup (unconstrained endpoints among them)",
     "flow_sdc_unmatched": "constraint queries that match nothing",
     "flow_placement": "placement legality",
@@ -63,8 +63,8 @@ def listed(lines, prefix):
     return [line[len(prefix):].strip() for line in lines if line.startswith(prefix)]
 
 
-def judge(lines):
-    """Findings of each item, as key: list of messages."""
+def judge(lines, floors):
+    """Findings of each item, as key: list of messages. floors holds the least setup and hold slack (ps)."""
     findings = {key: [] for key in ITEMS}
 
     # Stage
@@ -81,9 +81,10 @@ def judge(lines):
     for corner, delay, key in (("slow", "max", "flow_setup_slack"), ("fast", "min", "flow_hold_slack")):
         worst, total = one(lines, rf"{corner}\s+{delay}\s+worst slack\s+{NUMBER} ps, total negative slack\s+{NUMBER} ps",
                            f"{delay} slack at the {corner} corner")
-        print(f"flow_gate: {corner} {delay}: worst slack {worst} ps, total negative slack {total} ps")
-        if float(worst) < 0:
-            findings[key].append(f"worst slack {worst} ps, total {total} ps")
+        floor = floors[delay]
+        print(f"flow_gate: {corner} {delay}: worst slack {worst} ps (floor {floor:g} ps), total negative slack {total} ps")
+        if float(worst) < floor:
+            findings[key].append(f"worst slack {worst} ps under the floor of {floor:g} ps, total {total} ps")
 
     # Constraints
     count, = one(lines, r"unmatched queries (\d+)", "unmatched queries")
@@ -174,6 +175,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", type=pathlib.Path, help="stage report of the last stage")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--setup-floor", type=float, default=0.0, help="least setup slack at the slow corner (ps)")
+    parser.add_argument("--hold-floor", type=float, default=0.0, help="least hold slack at the fast corner (ps)")
     args = parser.parse_args()
 
     try:
@@ -182,7 +185,7 @@ def main():
         if not args.pending.is_file():
             raise ReportError(f"{args.pending} is missing")
         pending = read_pending(args.pending)
-        findings = judge(read_report(args.report))
+        findings = judge(read_report(args.report), {"max": args.setup_floor, "min": args.hold_floor})
     except ReportError as error:
         print(f"flow_gate: FAIL: {error}")
         return 1
