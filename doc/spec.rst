@@ -275,6 +275,23 @@ In shift mode `scan_en` is held high, and the stream, AXI4-Lite and reset ports 
 
 Port budgets count from this block's mean clock arrival at its port registers, at each corner. An abutting unit must therefore launch and capture its boundary signals with the same clock insertion at its own registers. This is an integration requirement: at each of the SS, TT and FF corners, the neighbour's insertion at its boundary registers must lie within 30 ps of this block's mean arrival at its port registers, the same skew that is allowed at the port registers themselves. With this block's tree planned at about 300 ps of insertion, a neighbour with 100 ps would launch its data about 200 ps before the input registers here see the same edge, so the data would change within their hold window and hold would fail by about 200 ps.
 
+Timing reserve
+~~~~~~~~~~~~~~
+
+The final report and the Vt recovery ECO time the layout as sign-off does. OpenROAD extracts the wires from the final DEF, with the platform's via resistance, each corner is timed in a session of its own, and the constraints are read once the wires are loaded, so that every port budget counts from the same register as at sign-off. The steps that repair timing before the final report time both corners in one session on the router's own wires, so they can read setup and hold differently from sign-off.
+
+Sign-off must find at least these reserves on the closed layout and on the ECO:
+
+=========== ====== ==========================================================================
+Reserve     Value  Kept by
+=========== ====== ==========================================================================
+setup at SS 5 ps   the ECO's setup margin of 10 ps, and a floor of 6 ps on the final report
+hold at FF  4 ps   a floor of 6 ps on the final report and on the ECO's hold at FF
+=========== ====== ==========================================================================
+
+Each figure comes from the gap between the flow's slack and sign-off's in run 013 (Daydream-DDS runs), over sign-off's 20 worst endpoints of each mode and about 2,300 more. The final report reads setup at most 0.9 ps and hold at most 1.5 ps above sign-off's slack, so its floors are the reserves plus 1 and 2 ps. The ECO's own timing reads setup up to 4.5 ps above sign-off's on input paths, whose budgets count from a register that the two timers can pick apart after the swaps, so a swap must leave 10 ps. Hold repair keeps a margin of 5 ps, but it times the router's own wires, which read hold at the SRAM write pins up to 4.6 ps above sign-off's. The floor on the final report therefore holds the hold reserve, and a layout that misses it needs a larger hold margin.
+
+
 Vt
 --
 
