@@ -46,8 +46,10 @@ export VT_SLVT_BUDGET = 24
 export VT_SWAP_MARGIN = 20
 
 # Hold margin
-# The margin (ps) covers the gap between the flow's parasitics and sign-off's extraction.
-export HOLD_SLACK_MARGIN = 5
+# Repair times the router's own wires, which read hold up to 4.6 ps above sign-off's extraction, and
+# the final report reads it up to 1.5 ps above. The margin (ps) covers both on top of the
+# specification's 4 ps hold reserve.
+export HOLD_SLACK_MARGIN = 10
 
 # Signal layers
 export MIN_ROUTING_LAYER = M2
