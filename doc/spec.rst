@@ -308,7 +308,7 @@ setup at SS 5 ps   the ECO's setup margin of 10 ps, and a floor of 6 ps on the f
 hold at FF  4 ps   a floor of 6 ps on the final report and on the ECO's hold at FF
 =========== ====== ==========================================================================
 
-Each figure comes from the gap between the flow's slack and sign-off's in run 013 (Daydream-DDS runs), over sign-off's 20 worst endpoints of each mode and about 2,300 more. The final report reads setup at most 0.9 ps and hold at most 1.5 ps above sign-off's slack, so its floors are the reserves plus 1 and 2 ps. The ECO's own timing reads setup up to 4.5 ps above sign-off's on input paths, whose budgets count from a register that the two timers can pick apart after the swaps, so a swap must leave 10 ps. Hold repair keeps a margin of 5 ps, but it times the router's own wires, which read hold at the SRAM write pins up to 4.6 ps above sign-off's. The floor on the final report therefore holds the hold reserve, and a layout that misses it needs a larger hold margin.
+Each figure comes from the gap between the flow's slack and sign-off's in run 013 (Daydream-DDS runs), over sign-off's 20 worst endpoints of each mode and about 2,300 more. The final report reads setup at most 0.9 ps and hold at most 1.5 ps above sign-off's slack, so its floors are the reserves plus 1 and 2 ps. The ECO's own timing reads setup up to 4.5 ps above sign-off's on input paths, whose budgets count from a register that the two timers can pick apart after the swaps, so a swap must leave 10 ps. Hold repair times the router's own wires, which read hold at the SRAM write pins up to 4.6 ps above sign-off's, so it keeps a margin of 10 ps: the 4 ps reserve, the 4.6 ps of the router's wires and the 1.5 ps that the final report can read above sign-off. With a margin of 5 ps the layout of run 014 ended at +4.7 ps of hold in the final report, under its floor.
 
 
 Vt
