@@ -63,6 +63,8 @@ The sequencer walks the output image row by row. In each row it takes the pixels
 
 A pixel's first sample is issued only when an accumulator slot and an output FIFO credit are free. There are 2G accumulator slots. There are 4G FIFO credits and entries (eight at S = 2), so a credit covers a pixel from its first issue to its transfer at the east port.
 
+A pixel keeps its slot until its last sample is granted, and the slot is free for reuse two edges later. The count of free slots takes in the last samples of the grant register at edge 1 (see Pipeline after the grant), so the first sample of the pixel that reuses the slot reaches the issue register at edge 2 at the earliest. A sample is granted at least four edges after it enters the issue register, and a pixel's last sample enters it at least floor(8g / S) cycles after the first, where g is the number of pixels in the pixel's group. With `out_ready` high from a job's start, and no earlier result waiting, result n + 2G of the job is therefore transferred at least 6 + floor(8g / S) cycles after result n, with g taken for the group of pixel n + 2G. At S = 2 this is 14 cycles, or 10 when that pixel is alone in a row's short group.
+
 Coordinate unit
 ~~~~~~~~~~~~~~~
 
