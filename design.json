@@ -61,7 +61,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke",
-      "+test=shapes",
+      "+test=shapes,slots",
       "+test=arith",
       "+test=backpressure",
       "+test=axil",

@@ -297,6 +297,7 @@ package dds_bench_pkg;
       expected_t item;
       int base;
       params = new();
+      job.alone = bus.expected.size() == 0;
       base = 4 * job.group;
       for (int w = 0; w < 4; w++)
         if (!bus.param_written[base + w]) fail($sformatf("testbench: group %0d used before it was written", job.group));
@@ -1682,12 +1683,23 @@ package dds_bench_pkg;
       bus.sink_mode = SINK_READY;
     endtask
 
+    task test_slots();
+      dds_job list[$];
+      note("clash field before each row's short group, sink ready (Wo 9 at both strides, Wo 33)");
+      list.push_back(make_job(9, 6, 1, 0, OFFSETS_CLASH_TAIL));
+      list.push_back(make_job(17, 11, 2, 1, OFFSETS_CLASH_TAIL));
+      list.push_back(make_job(33, 4, 1, 2, OFFSETS_CLASH_TAIL));
+      run_sequence(list);
+      note($sformatf("%0d result pairs 2G apart, least spacing %0d cycles", bus.spacing_pairs, bus.spacing_least));
+      if (bus.spacing_pairs == 0) fail("no result pair was checked for spacing");
+    endtask
+
     // Run control
     task finish_run();
       settle(20);
       if (bus.expected.size() != 0) fail($sformatf("%0d expected result pixels never arrived", bus.expected.size()));
-      $display("[%0.3f ns] %s: %0d result pixels checked, %0d clk cycles", $realtime, bus.test_name,
-               bus.results_total, bus.clk_edge);
+      $display("[%0.3f ns] %s: %0d result pixels checked, %0d pairs for spacing, %0d clk cycles", $realtime,
+               bus.test_name, bus.results_total, bus.spacing_pairs, bus.clk_edge);
       if (bus.errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors in %s", bus.errors, bus.test_name);
       $finish;
@@ -1695,6 +1707,8 @@ package dds_bench_pkg;
 
     task run();
       string test = "smoke";
+      string parts[$];
+      int from;
 
       void'($value$plusargs("test=%s", test));
       void'($value$plusargs("seed=%d", seed));
@@ -1720,21 +1734,34 @@ package dds_bench_pkg;
       bus.write_block_last = (bus.core_reset_release + 2) / 2;
       settle(12);
 
-      case (test)
-        "smoke": test_smoke();
-        "shapes": test_shapes();
-        "arith": test_arith();
-        "backpressure": test_backpressure();
-        "axil": test_axil();
-        "params": test_params();
-        "core_reset": test_core_reset();
-        "axi_reset": test_axi_reset();
-        "reset_start": test_reset_start();
-        "crossings": test_crossings();
-        "workload": test_workload();
-        "random": test_random();
-        default: fail($sformatf("unknown test %s", test));
-      endcase
+      // Run the listed tests one after another
+      from = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          parts.push_back(test.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (parts[i]) begin
+        bus.test_name = parts[i];
+        case (parts[i])
+          "smoke": test_smoke();
+          "shapes": test_shapes();
+          "arith": test_arith();
+          "backpressure": test_backpressure();
+          "axil": test_axil();
+          "params": test_params();
+          "core_reset": test_core_reset();
+          "axi_reset": test_axi_reset();
+          "reset_start": test_reset_start();
+          "crossings": test_crossings();
+          "workload": test_workload();
+          "random": test_random();
+          "slots": test_slots();
+          default: fail($sformatf("unknown test %s", parts[i]));
+        endcase
+      end
+      bus.test_name = test;
       finish_run();
     endtask
 

@@ -242,6 +242,11 @@ interface dds_tb_if;
     return now >= axi_reset_first && now <= axi_reset_release + 4;
   endfunction
 
+  // Result spacing with the sink ready
+  longint sink_ready_since = NEVER;
+  int spacing_pairs = 0;
+  longint spacing_least = NEVER;
+
   // Stream port monitor
   bit out_waiting = 0;
   logic [63:0] out_waiting_data;
@@ -271,6 +276,8 @@ interface dds_tb_if;
                      now - core_reset_first, act_ready, prm_ready, out_valid));
     if (act_valid && act_ready) accept_activation();
     if (prm_valid && prm_ready) accept_parameter();
+    if (!port_out_ready) sink_ready_since = NEVER;
+    else if (sink_ready_since == NEVER) sink_ready_since = now;
     if (out_valid && port_out_ready) accept_result();
     track_parameter_stalls(now);
     if (out_waiting && !core_resetting(now)) begin
@@ -331,6 +338,27 @@ interface dds_tb_if;
     job.transfer_edge.push_back(clk_edge);
     if (int'(item.index) == job.out_width - 1) job.row0_last_edge = clk_edge;
     if (int'(item.index) == job.pixel_count() - 1) job.last_edge = clk_edge;
+    check_spacing(job, int'(item.index));
+  endfunction
+
+  // Result n + 2G trails result n by at least 6 + floor(8g / S) cycles, g being its own group's size, because a
+  // slot is free for reuse two edges after its pixel's last grant. Results that waited in the output FIFO would
+  // come closer, so a job is checked only when it starts with no result outstanding and the sink ready.
+  function automatic void check_spacing(dds_job job, int index);
+    int slots;
+    longint least;
+    longint gap;
+    slots = 2 * GROUP;
+    if (index < slots || job.transfer_edge.size() != index + 1) return;
+    if (!job.alone || job.start_edge < 0 || sink_ready_since > job.start_edge || core_reset_first >= job.start_edge)
+      return;
+    least = 6 + (8 * job.group_size(index)) / LANES;
+    gap = job.transfer_edge[index] - job.transfer_edge[index - slots];
+    spacing_pairs++;
+    if (gap < spacing_least) spacing_least = gap;
+    if (gap < least)
+      fail($sformatf("job %0d pixel %0d (x %0d, y %0d): transferred %0d cycles after pixel %0d, at least %0d expected",
+                     job.id, index, index % job.out_width, index / job.out_width, gap, index - slots, least));
   endfunction
 
   // Parameter beats wait only in the five-cycle read at a job's start. One more cycle is tolerated after a

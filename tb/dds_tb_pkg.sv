@@ -70,7 +70,8 @@ package dds_tb_pkg;
     OFFSETS_DILATED,
     OFFSETS_MIXED,
     OFFSETS_PAIRED,
-    OFFSETS_CLASH
+    OFFSETS_CLASH,
+    OFFSETS_CLASH_TAIL
   } offset_mode_t;
 
   typedef enum int {
@@ -240,6 +241,7 @@ package dds_tb_pkg;
     longint last_edge;
     longint transfer_edge[$];
     int received;
+    bit alone;
 
     function new(int id, int width, int height, int stride, int group);
       this.id = id;
@@ -257,10 +259,19 @@ package dds_tb_pkg;
       row0_last_edge = -1;
       last_edge = -1;
       received = 0;
+      alone = 0;
     endfunction
 
     function int pixel_count();
       return out_width * out_height;
+    endfunction
+
+    // Pixels in the group of a result, shorter at the end of a row
+    function int group_size(int index);
+      int xo;
+      xo = index % out_width;
+      if (xo >= out_width - out_width % GROUP) return out_width % GROUP;
+      return GROUP;
     endfunction
 
     function logic [31:0] config_word();
@@ -309,6 +320,14 @@ package dds_tb_pkg;
       return 16 * (target - (stride * yo + t / 3 - 1));
     endfunction
 
+    // The clash field in the group before a row's short group, and zero offsets elsewhere
+    function int clash_tail_offset(int axis, int xo, int yo, int t);
+      int short_start;
+      short_start = out_width - out_width % GROUP;
+      if (short_start == out_width || xo < short_start - GROUP || xo >= short_start) return 0;
+      return clash_offset(axis, xo, yo, t);
+    endfunction
+
     function int pick_offset(random_source rng, offset_mode_t mode, int axis, int xo, int yo, int t,
                              real phase);
       int kernel_step;
@@ -331,6 +350,7 @@ package dds_tb_pkg;
         OFFSETS_DILATED: return 48 * kernel_step + 8;
         OFFSETS_PAIRED: return paired_offset(axis, xo, yo, t);
         OFFSETS_CLASH: return clash_offset(axis, xo, yo, t);
+        OFFSETS_CLASH_TAIL: return clash_tail_offset(axis, xo, yo, t);
         default: begin
           case (rng.range(0, 5))
             0: return rng.range(-160, 160);
