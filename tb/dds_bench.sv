@@ -1685,13 +1685,17 @@ package dds_bench_pkg;
 
     task test_slots();
       dds_job list[$];
+      int pairs_before;
+      pairs_before = bus.spacing_pairs;
+      bus.spacing_least = NEVER;
       note("clash field before each row's short group, sink ready (Wo 9 at both strides, Wo 33)");
       list.push_back(make_job(9, 6, 1, 0, OFFSETS_CLASH_TAIL));
       list.push_back(make_job(17, 11, 2, 1, OFFSETS_CLASH_TAIL));
       list.push_back(make_job(33, 4, 1, 2, OFFSETS_CLASH_TAIL));
       run_sequence(list);
-      note($sformatf("%0d result pairs 2G apart, least spacing %0d cycles", bus.spacing_pairs, bus.spacing_least));
-      if (bus.spacing_pairs == 0) fail("no result pair was checked for spacing");
+      note($sformatf("%0d result pairs 2G apart, least spacing %0d cycles", bus.spacing_pairs - pairs_before,
+                     bus.spacing_least));
+      if (bus.spacing_pairs == pairs_before) fail("no result pair of the slots jobs was checked for spacing");
     endtask
 
     // Run control
