@@ -71,14 +71,17 @@ proc instance_timing { inst } {
 }
 
 # Find the cells that may change flavour, in order of setup slack
-# Clock tree cells and cells under dont_touch (port and SRAM hold buffers) keep their masters.
+# Clock tree cells and cells under dont_touch (port and SRAM hold buffers) keep their masters. So do
+# registers, because a register's clock pin load moves the clock arrivals, and with them the register
+# that the port budgets count from: swapped registers took 0.6 ps of hold from an input port path at
+# FF and left it under the final report's floor.
 proc flavour_candidates { flavours target } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set candidates {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || [$inst isPhysicalOnly] || [$inst isDoNotTouch]
+    if { [$master isBlock] || [$master isSequential] || [$inst isPhysicalOnly] || [$inst isDoNotTouch]
          || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
          || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour] || $flavour ni $flavours } {
       continue
