@@ -15,6 +15,7 @@ SIM_TOOL = poppy
 SIM_HOOK = $(CURDIR)/tools/simulate.sh
 EQUIV_TOOL = eqcheck
 EQUIV_HOOK = $(CURDIR)/tools/eqcheck_job.sh
+EQUIV_CMD = FLOW_HOME=$(FLOW_HOME) EQCHECK_THREADS=$(EQUIV_THREADS) EQCHECK_BUDGET_S=$(EQUIV_BUDGET_S) $(EQUIV_HOOK)
 
 # Version lines for the run records
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
