@@ -146,17 +146,21 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sha
 # Extraction of the final layout for its report and the ECO
 # OpenROAD extracts it, from the final DEF, as sign-off does. The router's own extraction gave run 011
 # 9% more net capacitance, which put its worst setup 6.2 ps under sign-off's and hold above it.
+# The stamp, not the SPEF, is the prerequisite of later steps, so that a copy of the build without its
+# large files still reads as current.
 FINAL_SPEF := $(RESULTS)/6_final_rcx.spef
-$(FINAL_SPEF): $(STAMPS)/final.done flow/extract.tcl
+$(call digest,extract,flow/extract.tcl,)
+$(STAMPS)/extract.done: $(STAMPS)/final.done $(STAMPS)/extract.sha
 	@echo "== final extraction: started $$(date +%T)"
-	@EXTRACT_LEFS="$(LEFS)" EXTRACT_DEF=$(DEFS)/final.def EXTRACT_SPEF=$@.part \
+	@EXTRACT_LEFS="$(LEFS)" EXTRACT_DEF=$(DEFS)/final.def EXTRACT_SPEF=$(FINAL_SPEF).part \
 	  PLATFORM_DIR=$(call flow_var,PLATFORM_DIR) RCX_RULES=$(call flow_var,RCX_RULES) \
 	  openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl > $(LOGS)/final_extract.log 2>&1 \
 	  || { echo "== final extraction failed, see $(LOGS)/final_extract.log"; tail -5 $(LOGS)/final_extract.log; exit 1; }
-	@mv $@.part $@
+	@mv $(FINAL_SPEF).part $(FINAL_SPEF)
+	@touch $@
 
 # Report of the final database, which the flow gate and the final check read
-$(REPORTS)/final_timing.rpt: $(STAMPS)/final.done $(STAMPS)/report.sha $(FINAL_SPEF)
+$(REPORTS)/final_timing.rpt: $(STAMPS)/final.done $(STAMPS)/report.sha $(STAMPS)/extract.done
 	$(call stage_report,6_stage_report,6_final,$@,$(FINAL_SPEF))
 
 # Layout picture of the placed design
@@ -174,7 +178,7 @@ check: $(STAMPS)/place.done
 # Checks of the built design
 # These read what the flow has written and never start it, so that a failed stage is not run again by
 # each check after it. Results that are missing or older than their sources fail the check.
-.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix eqcheck scan-sim xprop random-start congestion-map
+.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix equivalence scan-sim xprop random-start congestion-map
 require_current = @$(MAKE) --no-print-directory -q $(1) || { echo "$@: the flow's results are missing or out of date"; exit 1; }
 PLACED = $(STAMPS)/place.done
 FINISHED = $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
@@ -230,14 +234,14 @@ vt-mix:
 	exit $$failed
 
 # Equivalence of the final netlist with the RTL
-EQCHECK_THREADS ?= 8
-EQCHECK_BUDGET_S ?= 600
-$(call digest,eqcheck,$(RESULTS)/6_final.v $(SYNTH_DIR)/dds.v $(RTL) $(EQUIV_HOOK),)
-eqcheck: $(STAMPS)/eqcheck.done
-$(STAMPS)/eqcheck.done: $(STAMPS)/eqcheck.sha
+EQUIV_THREADS ?= 8
+EQUIV_BUDGET_S ?= 600
+$(call digest,equivalence,$(RESULTS)/6_final.v $(SYNTH_DIR)/dds.v $(RTL) $(EQUIV_HOOK),)
+equivalence: $(STAMPS)/equivalence.done
+$(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sha
 	$(call require_current,$(FINISHED))
-	FLOW_HOME=$(FLOW_HOME) EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_BUDGET_S=$(EQCHECK_BUDGET_S) \
-	  $(EQUIV_HOOK) $(RESULTS)/6_final.v $(BUILD)/eqcheck/final $(SYNTH_DIR)/stages
+	$(EQUIV_CMD) $(RESULTS)/6_final.v $(BUILD)/equivalence/final $(SYNTH_DIR)/stages \
+	  || { echo "equivalence: not proved equal to the RTL"; exit 1; }
 	@touch $@
 
 # Scan shift through every chain of the final netlist
@@ -262,7 +266,7 @@ random-start:
 
 # Continuous integration
 # Every step runs even after a failure, so that the closing line counts them all.
-CI_STEPS = model-test function final flow-gate eqcheck early floorplan-check final-check vt-mix scan-sim xprop random-start
+CI_STEPS = model-test function final flow-gate equivalence early floorplan-check final-check vt-mix scan-sim xprop random-start
 ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/ci_times.txt
@@ -396,7 +400,7 @@ handoff-check:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS = dds dds_vt
-SIGNOFF_OWN_CHECKS = flow-gate eqcheck floorplan-check final-check vt-mix eco-check scan-sim xprop random-start \
+SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check vt-mix eco-check scan-sim xprop random-start \
   handoff-check
 SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
 signoff-build:
@@ -478,5 +482,5 @@ versions:
 
 clean:
 	rm -rf $(BUILD)/flow $(STAMPS) $(LOGS) $(REPORTS) $(DEFS) $(SYNTH_DIR) $(BUILD)/dds.png \
-	  $(BUILD)/eqcheck $(BUILD)/scan_sim $(BUILD)/xprop $(ECO) \
+	  $(BUILD)/equivalence $(BUILD)/scan_sim $(BUILD)/xprop $(ECO) \
 	  $(HANDOFF) $(HANDOFF_CLOSED) $(BUILD)/handoff_sdc $(BUILD)/handoff_check

@@ -33,7 +33,7 @@ Both runs print the same notes. Each is listed here with what it leaves unchecke
      - each needs a better test; neither is a fault of the design
    * - rtl
      - 1,939 of 40,262 compare points (interpolator outputs) rest on 20,000 random cycles, not on a proof
-     - the project's equivalence job (``make eqcheck``) proves the final netlist equal to the RTL, with ``scan_en`` at 0, and passes only on a complete proof
+     - the project's equivalence job (``make equivalence``) proves the final netlist equal to the RTL, with ``scan_en`` at 0, and passes only on a complete proof
    * - equiv, rtl
      - compared only with ``scan_en`` at 0, and the 16 scan outputs not compared
      - the scan shift simulation covers the chains

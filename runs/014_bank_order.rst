@@ -1,7 +1,7 @@
-Run 013: global-route overflow over the bank rows
+Run 014: global-route overflow over the bank rows
 =================================================
 
-Run 013 takes the netlist, outline, pins and settings of run 011 and changes which bank stands at each place of the two bank rows. Global routing ends with 31 tracks of overflow against 58, the detailed router leaves no violation, and the flow's final report gives +7.0 ps setup and +6.3 ps hold with a TNS of 0. The overflow is not closed. Three tries were made, and this record keeps the second.
+Run 014 takes the netlist, outline, pins and settings of run 011 and changes which bank stands at each place of the two bank rows. Global routing ends with 31 tracks of overflow against 58, the detailed router leaves no violation, and the flow's final report gives +7.0 ps setup and +6.3 ps hold with a TNS of 0. The overflow is not closed. Three tries were made, and this record keeps the second.
 
 Cause
 -----
@@ -61,7 +61,7 @@ Run 011 (from its record)::
        11.3 |  .  .  .  .  .  .  4  .  6  m  .  2  5  .  m  m  .  .  .  .  .  .  .  .
         0.0 |  .  .  .  .  .  .  m  .  1  m  .  m  m  .  m  m  .  .  .  .  .  .  .  .
 
-Run 013 (``make congestion-map``)::
+Run 014 (``make congestion-map``)::
 
     congestion_map: 30 gcell edges over capacity, 31 tracks (31 horizontal, 0 vertical)
       124.7 |  m  m  .  m  m  .  m  .  m  m  .  m  m  .  m  m  .  .  .  .  .  m  m  m

@@ -1,7 +1,7 @@
-Run 013: wider SRAM straps in the power grid
+Run 015: wider SRAM straps in the power grid
 ============================================
 
-Run 013 takes the frozen RTL through the flow of run 011 with one change to the power grid, and was judged by the sign-off command's ir, grid, routing and drc checks alone.
+Run 015 takes the frozen RTL through the flow of run 011 with one change to the power grid, and was judged by the sign-off command's ir, grid, routing and drc checks alone.
 
 Cause and fix
 -------------
@@ -17,7 +17,7 @@ Results
 -------
 
 ============================================= ======================== ========================
-Figure                                        Run 011                  Run 013
+Figure                                        Run 011                  Run 015
 ============================================= ======================== ========================
 Worst drop, VDD (typical, workload)           1.78% (12.4 mV)          1.04% (7.3 mV)
 Worst drop, VSS                               1.84% (12.9 mV)          1.34% (9.4 mV)
@@ -34,7 +34,7 @@ Signal wire length (M5 / M6 / M7, um)         104,444 / 114,449 /      105,293 /
 Router violations, opens, shorts              0                        0
 ============================================= ======================== ========================
 
-The worst places of run 013 are now standard-cell rows at the corners of the bank rows, beside the SRAM clock buffers::
+The worst places of run 015 are now standard-cell rows at the corners of the bank rows, beside the SRAM clock buffers::
 
     drop/VDD  1.0434 % (at most 2), 7.3 mV at clkbuf_sram_bank_array_g_bank_15_bank_sram (197.424, 33.75)
     drop/VSS  1.339 % (at most 2), 9.37 mV at g_interp[1].interp._12930_ (79.623, 34.02)
@@ -54,9 +54,9 @@ The deck ran on 79 of the die's 392 windows, at least seven of them partly over 
 
 The windows are those of run 011 (77 of the 79 lie at the same places, by the extent of their V3), which had 49,442 such markers in 14 rules. The rules that the stacks touch counted more markers, because the stacks have three times the cuts (V5.M6.AUX.2 13,317 against 12,536, V6.M7.AUX.2 2,089 against 1,674, V7.M8.AUX.2 6,104 against 5,256), and V4.M5.AUX.2 went from 1,493 to none, because the V4 cuts under the wider straps now span the strap. The other 313 windows were not checked.
 
-The flow gate, the final check, the floorplan check and the equivalence check of the final netlist against synthesis passed on run 013.
+The flow gate, the final check, the floorplan check and the equivalence check of the final netlist against synthesis passed on run 015.
 
 Not checked
 -----------
 
-The whole sign-off run was not made on run 013, so slack, clocks, electrical, LVS, power and the goals are open, and the sign-off timing has not confirmed the flow's slack. The clock insertions above moved by 17 ps and 10 ps, so the arrivals in the Daydream-DDS integration notes and the port-register skew must be checked again. The Vt recovery ECO (run 012) was not redone on this layout. Current density in the new stacks was not checked, because sign-off does not judge it and the kit gives no limit. The drop at the row corners beside the banks was left as it is.
+The whole sign-off run was not made on run 015, so slack, clocks, electrical, LVS, power and the goals are open, and the sign-off timing has not confirmed the flow's slack. The clock insertions above moved by 17 ps and 10 ps, so the arrivals in the Daydream-DDS integration notes and the port-register skew must be checked again. The Vt recovery ECO (run 012) was not redone on this layout. Current density in the new stacks was not checked, because sign-off does not judge it and the kit gives no limit. The drop at the row corners beside the banks was left as it is.

@@ -1,7 +1,7 @@
-Run 013 (draft): flow and sign-off timing correlation
-=====================================================
+Run 016: flow and sign-off timing correlation
+=============================================
 
-Run 013 compares the flow's timing of the frozen layout (run 011) and of the Vt recovery ECO with sign-off's, endpoint by endpoint. In run 011 the final report gave +6.4 ps of setup at SS where sign-off found +12.6 ps, and in run 012 the ECO timed ``out_ready`` to ``out_fifo.credit_return`` above its 10 ps margin where sign-off found +1.8 ps. The final report and the ECO now time the layout as sign-off does. The flow was run again from the clock tree step with the changed scripts (4 threads), and its final DEF is byte for byte that of run 011, so sign-off's run 011 figures stand for the closed layout. The ECO was run again, and its slack was checked by ``signoff run signoff/dds_vt.toml --only slack`` (``build/signoff/t-2``, ``t-3`` and ``t-4``, one for each setup margin tried).
+Run 016 compares the flow's timing of the frozen layout (run 011) and of the Vt recovery ECO with sign-off's, endpoint by endpoint. In run 011 the final report gave +6.4 ps of setup at SS where sign-off found +12.6 ps, and in run 012 the ECO timed ``out_ready`` to ``out_fifo.credit_return`` above its 10 ps margin where sign-off found +1.8 ps. The final report and the ECO now time the layout as sign-off does. The flow was run again from the clock tree step with the changed scripts (4 threads), and its final DEF is byte for byte that of run 011, so sign-off's run 011 figures stand for the closed layout. The ECO was run again, and its slack was checked by ``signoff run signoff/dds_vt.toml --only slack`` (``build/signoff/t-2``, ``t-3`` and ``t-4``, one for each setup margin tried).
 
 Causes
 ------

@@ -217,8 +217,8 @@ says = "flow_gate: FAIL: setup slack at the slow corner"
 [[fault]]
 name = "gate_changed"
 build = "python3 tests/faults/gate_changed.py"
-command = "make eqcheck EQCHECK_THREADS=4"
-says = "eqcheck: FAIL (exit 1)"
+command = "make equivalence EQUIV_THREADS=4"
+says = "equivalence: not proved"
 needs = ["build/flow/results/asap7/dds/base/6_final.v", "build/synth/dds.v", "build/synth/stages/cells.v",
          "build/synth/stages/adders.v", "build/synth/stages/mapped.v"]
 release = true
