@@ -1,27 +1,27 @@
 name,figure,value
 dds,bench_sustained_pct,98
-dds,cell_area_um2,13563.8
+dds,cell_area_um2,13482.1
 dds,core_area_um2,35290.6
 dds,die_area_um2,37035.5
 dds,excepted_endpoints,0
 dds,exceptions,2
-dds,hold_slack_ns,0.006847
+dds,hold_slack_ns,0.006738
 dds,period_ns,0.68
-dds,power_mw,218.663
-dds,setup_slack_ns,0.012572
+dds,power_mw,218.559
+dds,setup_slack_ns,0.015497
 dds,synth_cells,87595
 dds,timed_endpoints,53444
-dds,wire_length_um,639398
+dds,wire_length_um,621971
 dds-vt,bench_sustained_pct,98
-dds-vt,cell_area_um2,13563.8
+dds-vt,cell_area_um2,13482.1
 dds-vt,core_area_um2,35290.6
 dds-vt,die_area_um2,37035.5
 dds-vt,excepted_endpoints,0
 dds-vt,exceptions,2
-dds-vt,hold_slack_ns,0.006419
+dds-vt,hold_slack_ns,0.006738
 dds-vt,period_ns,0.68
-dds-vt,power_mw,217.991
-dds-vt,setup_slack_ns,0.001752
+dds-vt,power_mw,218.003
+dds-vt,setup_slack_ns,0.009556
 dds-vt,synth_cells,87595
 dds-vt,timed_endpoints,53444
-dds-vt,wire_length_um,639398
+dds-vt,wire_length_um,621971
