@@ -1,7 +1,7 @@
 Daydream-DDS runs
 =================
 
-The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. Runs 011 and 012 are the ones that ``make final`` and ``make eco`` rebuild from the committed files, and ``runs/signoff.csv`` holds their sign-off figures. The earlier runs are no longer kept, and their figures are those noted when they ran.
+The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. Run 017, the release 1.0 layout, is the one that ``make final`` and ``make eco`` rebuild from the committed files, and ``runs/signoff.csv`` holds its sign-off figures. The earlier runs are no longer kept, and their figures are those noted when they ran.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +240,76 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - 0
      - 13,564 cells
      - 76.4 / 16.3 / 7.2
+   * - 013
+     - release bars on runs 011 and 012
+     - whole sign-off runs
+     - +12.6, +1.8
+     - 0
+     - +6.8, +6.4
+     -
+     - 0
+     - 13,564 cells
+     - as runs 011, 012
+   * - 014
+     - banks of one parity in each channel
+     - final
+     - +7.0
+     - 0
+     - +6.3
+     - 31
+     - 0
+     - n/r
+     - 48.9 / 37.2 / 13.9
+   * - 015
+     - 0.216 um SRAM straps, 7 x 3 stacks
+     - final
+     - +10.4
+     - 0
+     - +5.6
+     - 51
+     - 0
+     - n/r
+     - n/r
+   * - 016
+     - flow and ECO timed as sign-off
+     - ECO, sign-off timing
+     - +9.3
+     - 0
+     - +6.8
+     -
+     -
+     - n/r
+     - 77.9 / 14.8 / 7.2
+   * - 017
+     - runs 014 to 016, hold margin 10 ps
+     - final
+     - +15.5
+     - 0
+     - +6.5
+     - 38
+     - 0
+     - n/r
+     - 50.0 / 38.3 / 11.6
+   * - 017
+     -
+     - whole sign-off run
+     - +15.5
+     - 0
+     - +6.7
+     -
+     - 0
+     - 13,482 cells
+     - 50.0 / 38.3 / 11.6
+   * - 017
+     - Vt recovery ECO, registers kept
+     - whole sign-off run
+     - +9.6
+     - 0
+     - +6.7
+     -
+     - 0
+     - 13,482 cells
+     - 77.0 / 16.9 / 6.2
 
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
@@ -256,6 +326,11 @@ Each run that decided something has a record under its number:
 - Run 010: scan_en to the clock gates and shorter via stacks in the grid
 - Run 011: frozen RTL and the first whole sign-off pass
 - Run 012: Vt recovery ECO on the frozen layout
+- Run 013: release bars on the frozen layout and its ECO
+- Run 014: bank order and the global-route overflow over the bank rows
+- Run 015: wider SRAM straps in the power grid
+- Run 016: flow and sign-off timing correlation
+- Run 017: closing layout and its Vt recovery ECO
 
 Run 007
 -------
