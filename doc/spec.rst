@@ -209,19 +209,21 @@ The outline is a 2:1 rectangle, long side east-west, sized at 63% utilization of
 
 Signals use M2 to M7. The power grid has M1 and M2 followpins, straps on M5 and M6, and a mesh on M8 and M9 with the supply pins on M9. A macro grid joins the SRAMs' M4 supply pins. Static IR drop is judged at the typical corner with 1.2 mW per 128 x 64 bank and 2.5 mW per other SRAM, and may not exceed 2% on either rail.
 
-The sizes below come from the run records (Daydream-DDS runs), mostly from run 007, the flow run of the later RTL at 90,116 cells.
+The figures below come from run 017 (Daydream-DDS runs), the closing layout of the frozen RTL, unless a section names another run.
 
 Outline
 ~~~~~~~
 
 The outline is fixed at the RTL freeze (see RTL freeze below): the die is 272.16 x 136.08 um (37,035 um²) and the core 267.84 x 131.76 um (35,291 um²), inside a margin of 2.16 um. The layout flow takes these boxes as given, and the sign-off goals hold the die and core widths and heights to them.
 
-Until the freeze the flow sized the outline from each netlist. In run 007 the standard cells cover 12,845 um², each flop counted at the area of its scan twin, and the 19 SRAMs 8,859 um². At 63% the core needs 34,452 um². With a core margin of 2.16 um and a 2:1 die, the core height h satisfies (2h + 4.32 um) h = 34,452 um², so h = 130.2 um. It is rounded to 129.60 um, a multiple of 2.16 um (eight rows and 45 M4 tracks), so that macros flush with the core edges keep their pins on track. The die is then 267.84 x 133.92 um and the core 263.52 x 129.60 um, or 34,152 um². The floorplan check measures 63.4% on the floorplan of run 007. Run 008, with 87,614 cells at synthesis (cells 13,193 um², macros 8,859 um²), gives a core height of 131.76 um, a die of 272.16 x 136.08 um and 62.4% at the floorplan; the freeze keeps that outline.
+The outline was sized from the netlist in run 008 and kept at the freeze. The frozen netlist gives the same sizes in run 017. Its standard cells cover 13,193 um², each flop counted at the area of its scan twin, and the 19 SRAMs 8,859 um². At 63% the core needs 35,004 um². With a core margin of 2.16 um and a 2:1 die, the core height h satisfies (2h + 4.32 um) h = 35,004 um², so h = 131.2 um. It is rounded to 131.76 um, a multiple of 2.16 um (eight rows and 45 M4 tracks), so that macros flush with the core edges keep their pins on track. The floorplan check measures 62.4% on the floorplan of run 017. After layout, sign-off finds 63.7% of the core filled by cells, taps and SRAMs.
 
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
 
-A bank is 8.36 x 33.6 um, with its 210 signal pins on one 33.6 um edge on M4, so a pair brings 420 pins to its channel. The channel is set at 17.28 um, eight steps of 2.16 um, and measures 17.40 um once the pin edges are moved between M5 tracks, as decided in run 002. About 320 M5, 270 M7 and 480 M3 tracks run through it to take those nets to the street, and the pair's 128 read-data registers take 47 um² of its 585 um². Four pairs, with 0.44 um between back-to-back banks, fill 137.8 um of each row, from x = 68.20 um at a quarter of the core width to 206.00 um. The rows are flush with the north and south core edges, which leaves a street 62.4 um high between them. East of the banks, 59.7 um of the core width and the east end of the street remain for the interpolators, MAC lanes, requantizer and output FIFO.
+A bank is 8.36 x 33.6 um, with its 210 signal pins on one 33.6 um edge on M4, so a pair brings 420 pins to its channel. The channel is set at 17.28 um, eight steps of 2.16 um, and measures 17.40 um once the pin edges are moved between M5 tracks, as decided in run 002. About 320 M5, 270 M7 and 480 M3 tracks run through it to take those nets to the street, and the pair's 128 read-data registers take 47 um² of its 585 um². Four pairs, with 0.44 um between back-to-back banks, fill 137.8 um of each row, from x = 69.50 um, near a quarter of the core width, to 207.30 um. The rows are flush with the north and south core edges, which leaves a street 64.56 um high between them. East of the banks, 62.7 um of the core width and the east end of the street remain for the interpolators, MAC lanes, requantizer and output FIFO.
+
+From west to east the banks stand in the order 1 3 5 7 0 2 4 6 in the north row and 9 11 13 15 8 10 12 14 in the south row, mirrored and plain in turn. Each channel therefore faces two banks of one parity, with the odd banks on the two west channels of a row and the even banks on the two east ones. The order follows the write data. A beat writes its even pixel into the even banks and its odd pixel into the odd banks, so each write-data bit is one net to the four banks of a parity in a row, and over a bank only M6 is open to a net that runs east-west. With the banks in index order each of these nets reached all four channels of its row and crossed six banks. In this order it reaches two neighbouring channels and crosses only the back-to-back pair between them, which brought the global router's overflow over the bank rows from 58 to 31 tracks in run 014. Run 017, which also has the wider SRAM straps below, ends global routing with 38 tracks of overflow, 36 of them on M6, and the detailed router leaves no violation.
 
 Pins
 ~~~~
@@ -231,40 +233,53 @@ The pins of each edge lie in one span, at most one pin on every second track (0.
 ===== ================================= ==== ========================= ===== ====
 Edge  Ports                             Pins Span                      Slots Used
 ===== ================================= ==== ========================= ===== ====
-west  `act_*`, `prm_*` (M4)             262  y = 2.00 to 45.76 um      455   58%
-east  `out_*` (M4)                      66   y = 56.96 to 76.96 um     208   32%
-south AXI4-Lite, clocks, resets, scan   143  x = 2.00 to 66.20 um      668   21%
+west  `act_*`, `prm_*` (M4)             262  y = 2.00 to 47.92 um      478   55%
+east  `out_*` (M4)                      66   y = 58.04 to 78.04 um     208   32%
+south AXI4-Lite, clocks, resets, scan   143  x = 2.00 to 67.50 um      682   21%
       (M5)
 ===== ================================= ==== ========================= ===== ====
+
+The pin placer orders the pins within each span for wire length. In the final DEF of run 017 the west pins lie between y = 12.40 and 47.92 um, the east pins between y = 58.09 and 77.96 um, and the south pins between x = 2.03 and 67.40 um.
 
 Power grid
 ~~~~~~~~~~
 
-The followpins run along every row boundary. The M5 straps are 0.216 um wide, in VDD and VSS pairs at 5.4 um pitch, and leave about nine tenths of the M5 tracks to signals. The M6 straps are 0.288 um wide at 10.8 um pitch. The mesh on M8 and M9 is 1.6 um wide at 10.8 um pitch for each net, which gives 24 M9 straps of each net across the die. Each M5 strap reaches every M8 strap that it crosses through a stack of V5, V6 and V7 arrays with seven rows of cuts, because a taller stack leaves M6 pads wider than the 0.64 um that the rule deck allows.
+The followpins run along every row boundary. The M5 straps are 0.216 um wide, in VDD and VSS pairs at 5.4 um pitch, and leave about nine tenths of the M5 tracks to signals. The M6 straps are 0.288 um wide at 10.8 um pitch. The mesh on M8 and M9 is 1.6 um wide at 10.8 um pitch for each net, which gives 24 VDD and 25 VSS straps on M9 across the die. Each M5 strap reaches every M8 strap that it crosses through a stack of V5, V6 and V7 arrays with seven rows of cuts, because a taller stack leaves M6 pads wider than the 0.64 um that the rule deck allows.
 
 Each SRAM has straps of its own on M5 across its M4 supply pins. They are 0.216 um wide, in VDD and VSS pairs at 2.136 um pitch, so a bank has four pairs, and each strap joins every M8 strap above it through a stack of 7 x 3 cuts. No M6 strap crosses a bank row, because M6 is the only east-west signal layer there, and the pads of these stacks lie under the M8 straps, on tracks that no wire could take across a bank anyway.
 
-Static drop, run 013
-^^^^^^^^^^^^^^^^^^^^
+Static drop
+^^^^^^^^^^^
 
-The banks draw most of the current, about 8.1 mW (11.5 mA) each in the workload's power at the typical corner, and each bank draws it from the mesh through its own straps alone. The worst drop therefore lay at the banks until run 013 widened their straps and restored the pair that the grid had dropped on the east bank of each back-to-back pair. Sign-off feeds each net at its M9 pins as an ideal supply of 0.7 V.
+The banks draw most of the current, about 8.1 mW (11.5 mA) each in the workload's power at the typical corner, and each bank draws it from the mesh through its own straps alone. The worst drop therefore lay at the banks until run 015 widened their straps and restored the pair that the grid had dropped on the east bank of each back-to-back pair. Sign-off feeds each net at its M9 pins as an ideal supply of 0.7 V. The figures below are from the sign-off run of run 017.
 
 ======================== ================= =================
 Figure (typical corner)  VDD               VSS
 ======================== ================= =================
-worst drop               1.04% (7.3 mV)    1.34% (9.4 mV)
+worst drop               1.07% (7.5 mV)    1.08% (7.6 mV)
 worst drop at a bank     0.79% (5.5 mV)    0.79% (5.5 mV)
-margin to the limit      0.96 points       0.66 points
+margin to the limit      0.93 points       0.92 points
 ======================== ================= =================
 
-The worst drop is now in standard-cell rows beside the bank rows, where a row ends at a bank's halo up to 5 um from the nearest core M5 strap and the SRAM clock buffers sit. Those currents come from the workload and the cells' own Liberty.
+The worst drop is in standard-cell rows beside the bank rows, where a row ends at a bank's halo up to 5 um from the nearest core M5 strap and the SRAM clock buffers sit. In run 017 both rails peak at the top of the south bank row, on VDD beside the clock buffer of bank 14 and on VSS beside that of bank 9. Those currents come from the workload and the cells' own Liberty.
 
-The margin is kept for the SRAMs. The kit gives their models in one typical view only, and their power is an estimate, so a bank can draw more than the analysis assumes. At a bank the drop grows in proportion to its current, and the 5.5 mV of run 013 reaches the limit of 14 mV only at about 2.5 times the estimated bank power. The rows beside the banks share M8 straps with the banks, so part of their drop follows the bank current as well.
+The margin is kept for the SRAMs. The kit gives their models in one typical view only, and their power is an estimate, so a bank can draw more than the analysis assumes. At a bank the drop grows in proportion to its current, and the 5.5 mV of run 017 (bank 14 on VDD, bank 3 on VSS) reaches the limit of 14 mV only at about 2.5 times the estimated bank power. The rows beside the banks share M8 straps with the banks, so part of their drop follows the bank current as well.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-In run 007 the `clk` tree drives 11,149 registers through 537 leaf buffers in six to seven levels, with 333 to 348 ps of insertion at SS as the flow builds it. The `axi_clk` tree drives 134 registers in three levels with about 133 ps, so seven buffers at its root bring its mean within 12 ps of the `clk` tree's, as decided in run 003. With extracted wires, sign-off puts the mean arrival at the registers at 318 ps for `clk` and 344 ps for `axi_clk` at SS, near the 300 ps planned. The port budgets count from these means, so the insertion itself costs no budget. The margin is in the skew at the port registers, at most 14.2 ps for `clk` and 2.3 ps for `axi_clk` over the three corners, against the 30 ps allowed. The Daydream-DDS integration notes give the arrivals at every corner, which the neighbours must match.
+In run 017 the `clk` tree drives 12,310 registers through 507 leaf buffers in seven to eight levels, and the final report puts their insertion at SS at 332.1 to 393.3 ps, with a mean of 341.9 ps. The `axi_clk` tree drives 134 registers at 367.1 to 369.7 ps (mean 368.2 ps). Buffers at the `axi_clk` root bring its mean within about 12 ps of the `clk` tree's as the trees are built, as decided in run 003. Run 017 needed three, and after hold repair and routing the two means lie 26.3 ps apart. With extracted wires, sign-off puts the mean arrivals at the registers and the skew at the port registers as follows (run 017).
+
+====== ============== ================== ================== =====================
+Corner `clk` mean     `axi_clk` mean     `clk` port skew    `axi_clk` port skew
+       arrival (ps)   arrival (ps)       (ps)               (ps)
+====== ============== ================== ================== =====================
+SS     315.9          342.0              10.9               0.6
+TT     227.4          236.4              8.9                0.8
+FF     176.9          175.9              8.8                1.0
+====== ============== ================== ================== =====================
+
+The port budgets count from these means, so the insertion itself costs no budget. The margin is in the skew at the port registers (384 of `clk` and 79 of `axi_clk`), which is the largest distance of a port register's arrival from its clock's mean. It is at most 10.9 ps for `clk` and 1.0 ps for `axi_clk` over the three corners, against the 30 ps allowed. The Daydream-DDS integration notes give the arrivals that the neighbours must match.
 
 Timing budget
 -------------
@@ -310,7 +325,7 @@ setup at SS 5 ps   the ECO's setup margin of 10 ps, and a floor of 6 ps on the f
 hold at FF  4 ps   a floor of 6 ps on the final report and on the ECO's hold at FF
 =========== ====== ==========================================================================
 
-Each figure comes from the gap between the flow's slack and sign-off's in run 013 (Daydream-DDS runs), over sign-off's 20 worst endpoints of each mode and about 2,300 more. The final report reads setup at most 0.9 ps and hold at most 1.5 ps above sign-off's slack, so its floors are the reserves plus 1 and 2 ps. The ECO's own timing reads setup up to 4.5 ps above sign-off's on input paths, whose budgets count from a register that the two timers can pick apart after the swaps, so a swap must leave 10 ps. Hold repair times the router's own wires, which read hold at the SRAM write pins up to 4.6 ps above sign-off's, so it keeps a margin of 10 ps: the 4 ps reserve, the 4.6 ps of the router's wires and the 1.5 ps that the final report can read above sign-off. With a margin of 5 ps the layout of run 014 ended at +4.7 ps of hold in the final report, under its floor.
+Each figure comes from the gap between the flow's slack and sign-off's in run 016 (Daydream-DDS runs), over sign-off's 20 worst endpoints of each mode and about 2,300 more. The final report reads setup at most 0.9 ps and hold at most 1.5 ps above sign-off's slack, so its floors are the reserves plus 1 and 2 ps. The ECO's own timing reads setup up to 4.5 ps above sign-off's on input paths, whose budgets count from a register that the two timers can pick apart after the swaps, so a swap must leave 10 ps. Hold repair times the router's own wires, which read hold at the SRAM write pins up to 4.6 ps above sign-off's, so it keeps a margin of 10 ps: the 4 ps reserve, the 4.6 ps of the router's wires and the 1.5 ps that the final report can read above sign-off. With a margin of 5 ps the first pass of run 017 ended at +4.7 ps of hold in the final report, under its floor.
 
 
 Vt
