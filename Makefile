@@ -240,7 +240,8 @@ $(call digest,equivalence,$(RESULTS)/6_final.v $(SYNTH_DIR)/dds.v $(RTL) $(EQUIV
 equivalence: $(STAMPS)/equivalence.done
 $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sha
 	$(call require_current,$(FINISHED))
-	$(EQUIV_CMD) $(RESULTS)/6_final.v $(BUILD)/equivalence/final $(SYNTH_DIR)/stages \
+	@echo "equivalence: $(RESULTS)/6_final.v against the RTL"
+	@$(EQUIV_CMD) $(RESULTS)/6_final.v $(BUILD)/equivalence/final $(SYNTH_DIR)/stages \
 	  || { echo "equivalence: not proved equal to the RTL"; exit 1; }
 	@touch $@
 
