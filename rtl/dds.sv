@@ -307,6 +307,7 @@ module dds
   dds_bank_array bank_array (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .gnt        (gnt),
     .write_en   (write_en),
     .write_addr (write_addr),

@@ -5,6 +5,7 @@ module dds_bank_array
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Grant register
   input  grant_t [SAMPLE_LANES-1:0]   gnt,
@@ -45,6 +46,8 @@ module dds_bank_array
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     dds_bank_ram bank (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .read_en   (read_en[b]),
       .read_addr (read_addr[b]),
       .read_data (ram_data[b]),

@@ -229,6 +229,8 @@ module dds_prm_ingest
 
     dds_offset_ram buffer (
       .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .enable    (write_here || read_here),
       .write     (write_here),
       .addr      (write_here ? in_word : offset_read_addr),
@@ -271,6 +273,8 @@ module dds_prm_ingest
 
   dds_param_ram params (
     .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .enable    (param_write || param_read),
     .write     (param_write),
     .addr      (param_write ? write_ptr : {cfg_group, param_read_word}),
