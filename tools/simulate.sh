@@ -4,7 +4,7 @@
 set -euo pipefail
 
 if [[ $# -lt 4 ]]; then
-    echo "usage: $0 gate|xprop|random:SEED TOP FILELIST LOG [PLUSARGS...]" >&2
+    echo "usage: $0 gate|xprop|zero|random:SEED TOP FILELIST LOG [PLUSARGS...]" >&2
     exit 2
 fi
 mode=$1
@@ -16,11 +16,14 @@ shift 4
 # Gate level runs on the cell models' functions, without their timing.
 # The reset run starts from unknown state in four states; the RTL's assertions stay on, since they
 # start at the first reset.
+# A zero run keeps dds in two states from zero, as the bench's Verilator build starts it, because the
+# bench reads unknown AXI4-Lite outputs before the first reset as a failure.
 # A random run gives every variable of the design under test a random two-state start value from
 # the seed, and seeds the bench with it too.
 case $mode in
     gate) options=(-nospecify) ;;
     xprop) options=() ;;
+    zero) options=(--two-state=0 --two-state-module dds) ;;
     random:[0-9]*) seed=${mode#random:}; options=(--seed "$seed" "--two-state=random:$seed" --two-state-module dds) ;;
     *) echo "simulate: unknown mode $mode" >&2; exit 2 ;;
 esac
