@@ -178,7 +178,7 @@ check: $(STAMPS)/place.done
 # Checks of the built design
 # These read what the flow has written and never start it, so that a failed stage is not run again by
 # each check after it. Results that are missing or older than their sources fail the check.
-.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix equivalence scan-sim xprop random-start congestion-map
+.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix equivalence scan-sim xprop random-start gate-duty congestion-map
 require_current = @$(MAKE) --no-print-directory -q $(1) || { echo "$@: the flow's results are missing or out of date"; exit 1; }
 PLACED = $(STAMPS)/place.done
 FINISHED = $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
@@ -264,6 +264,12 @@ xprop:
 random-start:
 	python3 scripts/random_start.py --rtl-root $(XPROP_ROOT) --models $(wildcard rtl/macros/*.sv) \
 	  --build $(BUILD)/random_start --simulate $(SIM_HOOK)
+
+# Duty of the memory clock gates on the workload run, and the memories' clock pin power
+gate-duty:
+	@mkdir -p $(REPORTS)
+	python3 scripts/gate_duty.py --models $(wildcard rtl/macros/*.sv) --bind tests/gate_duty_bind.sv \
+	  --liberty $(KIT_LIBS) --build $(BUILD)/gate_duty --simulate $(SIM_HOOK) | tee $(REPORTS)/gate_duty.rpt
 
 # Continuous integration
 # Every step runs even after a failure, so that the closing line counts them all.
@@ -483,5 +489,5 @@ versions:
 
 clean:
 	rm -rf $(BUILD)/flow $(STAMPS) $(LOGS) $(REPORTS) $(DEFS) $(SYNTH_DIR) $(BUILD)/dds.png \
-	  $(BUILD)/equivalence $(BUILD)/scan_sim $(BUILD)/xprop $(ECO) \
+	  $(BUILD)/equivalence $(BUILD)/scan_sim $(BUILD)/xprop $(BUILD)/gate_duty $(ECO) \
 	  $(HANDOFF) $(HANDOFF_CLOSED) $(BUILD)/handoff_sdc $(BUILD)/handoff_check
