@@ -98,6 +98,49 @@ if { [info exists ::env(REPORT_PATHS)] } {
     > $::env(REPORT_PATHS)
   puts "report: paths $::env(REPORT_PATHS)"
 }
+
+# Clock arrival at each SRAM clock pin, and the mean at the registers that drive its inputs
+# The inputs of a clock pin are those that the macro's Liberty checks against it, so a bank's rclk
+# and wclk are told apart by the setup and hold arcs rather than by pin names.
+if { $::clock_tree_built } {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros [sta::db_inst_to_sta $inst]
+    }
+  }
+  set macro_names [lmap macro $macros { get_full_name $macro }]
+  set sram_clock_pins 0
+  foreach macro $macros {
+    set checked_inputs [dict create]
+    foreach edge [get_timing_edges -of_objects $macro] {
+      set from [get_property $edge from_pin]
+      set to [get_property $edge to_pin]
+      if { $to ne $from && [get_property $to direction] eq "input" } {
+        dict lappend checked_inputs $from $to
+      }
+    }
+    dict for {clock_pin inputs} $checked_inputs {
+      set arrivals {}
+      foreach pin [get_fanin -to [lsort -unique $inputs] -startpoints_only -flat] {
+        if { [get_property $pin is_register_clock] && [get_full_name [get_property $pin instance]] ni $macro_names } {
+          lappend arrivals [get_property $pin arrival_max_rise]
+        }
+      }
+      set name [get_full_name $clock_pin]
+      if { ![llength $arrivals] } {
+        puts "report: sram_clock $corner $name has no driver registers"
+      } else {
+        puts [format "report: sram_clock %s %s arrival %.1f drivers %d mean %.1f ps" $corner $name \
+          [get_property $clock_pin arrival_max_rise] [llength $arrivals] \
+          [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]]
+      }
+      incr sram_clock_pins
+    }
+  }
+  puts "report: sram_clock $corner pins $sram_clock_pins"
+}
+
 if { $timing_only } {
   exit
 }

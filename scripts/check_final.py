@@ -10,6 +10,11 @@ import check_floorplan as floorplan
 # The specification's Timing budget section allows each port register 30 ps from the mean clock
 # arrival at the port registers.
 PORT_SKEW_PS = 30.0
+# The Daydream-DDS specification, section Clock insertion, bounds the clock arrival at each SRAM clock
+# pin against the mean arrival at the registers that drive its inputs, at SS and at FF.
+SRAM_CLOCK_LIMIT_PS = 25.0
+SRAM_CLOCK_PINS = 35
+CORNERS = ("slow", "fast")
 CLOCKS = ("clk", "axi_clk")
 GROUPS = ("registers", "port_registers")
 NUMBER = r"(-?\d+(?:\.\d+)?)"
@@ -54,6 +59,53 @@ def clock_checks(figures):
               f"apart by {abs(means['clk'] - means['axi_clk']):.1f} ps")
 
 
+def read_sram_clocks(path):
+    """SRAM clock pin figures of the report, as corner: ({pin: (arrival, drivers, mean)}, pin count)."""
+    figures = {corner: ({}, 0) for corner in CORNERS}
+    with open(path) as handle:
+        for line in handle:
+            pin_match = re.fullmatch(rf"report: sram_clock (slow|fast) (\S+) arrival {NUMBER} drivers (\d+) mean {NUMBER} ps\s*",
+                                     line)
+            count_match = re.fullmatch(r"report: sram_clock (slow|fast) pins (\d+)\s*", line)
+            undriven_match = re.fullmatch(r"report: sram_clock (slow|fast) (\S+) has no driver registers\s*", line)
+            if pin_match:
+                corner, pin, arrival, drivers, mean = pin_match.groups()
+                figures[corner][0][pin] = (float(arrival), int(drivers), float(mean))
+            elif count_match:
+                corner, count = count_match.groups()
+                figures[corner] = (figures[corner][0], int(count))
+            elif undriven_match:
+                corner, pin = undriven_match.groups()
+                floorplan.check(False, f"{corner}: {pin} has driver registers")
+            elif line.startswith("report: sram_clock "):
+                floorplan.check(False, f"SRAM clock line is read: {line.strip()}")
+    return figures
+
+
+def sram_clock_checks(figures):
+    """Arrival at each SRAM clock pin against the mean of its driver registers, per corner."""
+    for corner in CORNERS:
+        pins, count = figures[corner]
+        floorplan.check(count == SRAM_CLOCK_PINS and len(pins) == SRAM_CLOCK_PINS,
+                        f"{corner}: the report gives {SRAM_CLOCK_PINS} SRAM clock pins with driver registers "
+                        f"({len(pins)} listed, {count} counted)")
+        if not pins:
+            continue
+        offsets = {}
+        for pin, (arrival, drivers, mean) in sorted(pins.items()):
+            offsets[pin] = arrival - mean
+            print(f"{floorplan.prefix}: {corner}: {pin} arrival {arrival:.1f} ps, {drivers} drivers at {mean:.1f} ps, "
+                  f"{offsets[pin]:+.1f} ps")
+        early = min(offsets, key=offsets.get)
+        late = max(offsets, key=offsets.get)
+        print(f"{floorplan.prefix}: {corner}: earliest {early} {offsets[early]:+.1f} ps, "
+              f"latest {late} {offsets[late]:+.1f} ps")
+        worst = max(abs(offsets[early]), abs(offsets[late]))
+        floorplan.check(worst <= SRAM_CLOCK_LIMIT_PS,
+                        f"{corner}: SRAM clock pins lie within {SRAM_CLOCK_LIMIT_PS:.0f} ps of their driver registers' "
+                        f"mean arrival ({worst:.1f} ps)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="stage report of the final database")
@@ -65,6 +117,7 @@ def main():
 
     print(f"check_final: reading {args.report}")
     clock_checks(read_clocks(args.report))
+    sram_clock_checks(read_sram_clocks(args.report))
 
     # Pins by edge on the final layout
     sizes = floorplan.read_lef_sizes(args.lef)

@@ -150,6 +150,12 @@ figure = "core_height_um"
 min = 131.75
 max = 131.77
 
+# Power at the typical corner on the workload, with the SRAM clocks gated (Daydream-DDS
+# specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 140
+
 # Faults that the project's own checks must catch
 # Each damages a copy of a built file or patches the RTL of a copy, and the check must then fail.
 [[fault]]
@@ -191,6 +197,13 @@ name = "port_skew"
 build = "python3 tests/faults/port_skew.py"
 command = "make final-check"
 says = "FAIL: clk port registers lie within 30 ps"
+needs = ["build/def/floorplan.def", "build/def/final.def"]
+
+[[fault]]
+name = "sram_clock_late"
+build = "python3 tests/faults/sram_clock_late.py"
+command = "make final-check"
+says = "FAIL: slow: SRAM clock pins lie within"
 needs = ["build/def/floorplan.def", "build/def/final.def"]
 
 [[fault]]
