@@ -35,11 +35,11 @@ digest = $(shell mkdir -p $(STAMPS) && { cat $(2); $(call section,$(3)); } 2>&1 
   cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; rm -f $(STAMPS)/$(1).new)
 
 $(call digest,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
-$(call digest,floorplan,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl,Floorplan)
+$(call digest,floorplan,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/sram_gates.tcl,Floorplan)
 $(call digest,pdn,flow/pdn.tcl,Power grid)
 $(call digest,place,flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/scan_enable.tcl flow/vt_budget.tcl flow/parasitics.tcl,Placement)
 $(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl,Clock tree)
-$(call digest,route,flow/grt_post.tcl flow/vt_budget.tcl,Routing)
+$(call digest,route,flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/vt_budget.tcl,Routing)
 $(call digest,final,flow/final_pre.tcl,Finishing)
 $(call digest,report,flow/report.tcl flow/parasitics.tcl flow/extract.tcl $(FUNC_SDC),Finishing)
 

@@ -79,6 +79,12 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export MACRO_PLACE_HALO = 1.08 1.08
 
+# Clock gates of the SRAM clock pins
+# At SS an ICGx8DC drives a 25 fF SRAM clock pin in 56 ps with 55 ps of slew, against 197 ps and
+# 383 ps for the ICGx1 that synthesis maps. The LVT one is about 20 ps faster again, so that a tap on
+# a leaf buffer's input net brings most SRAM pins within 15 ps of their registers.
+export SRAM_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_L
+
 # Leave sizing to placement
 # The repair that the floorplan step runs without placement swaps thousands of cells to faster Vt on
 # guessed wires, and timing-driven placement removes its buffers anyway.
@@ -101,7 +107,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_post.tcl
+
+# Global routing reserve on M6, against the stock 0.25 on every layer
+export M6_ADJUSTMENT = 0.15
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

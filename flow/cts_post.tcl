@@ -2,71 +2,145 @@
 
 set block [ord::get_db_block]
 
-# Hang the SRAM clock pins on the register tree
-# Each SRAM gets a clock buffer of its own beside its pins, fed from the parent of the leaf, among
-# those of its own registers, whose driver stands nearest. The SRAM is then clocked at the level of
-# its registers. An SRAM clock pin loads 25 fF, so the pins would overload a shared leaf.
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set sram_pins [dict create]
-foreach pin $::sram_clock_pins {
-  lassign $pin macro mterm flops
-  dict lappend sram_pins $macro [list $mterm $flops]
-}
-dict for {macro pins} $sram_pins {
-  set inst [$block findInst $macro]
-  set macro_box [$inst getBBox]
-  set iterms {}
-  set leaves [dict create]
-  foreach pin $pins {
-    lassign $pin mterm flops
-    lappend iterms [$inst findITerm $mterm]
-    foreach flop $flops {
-      set net [[[$block findInst $flop] findITerm CLK] getNet]
-      dict set leaves [$net getName] $net
-    }
-  }
-  set box [[lindex $iterms 0] getBBox]
-  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-
-  # Find the nearest leaf driver
-  set leaf ""
-  set best 0
-  dict for {name net} $leaves {
-    foreach driver [$net getITerms] {
-      if { ![$driver isOutputSignal] } { continue }
-      lassign [[$driver getInst] getLocation] x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $leaf eq "" || $distance < $best } {
-        set leaf [$driver getInst]
-        set best $distance
-      }
-    }
-  }
-  set parent [[$leaf getFirstInput] getNet]
-
-  # Add the SRAM's own buffer on the far side of its pin edge
-  set name [regsub -all {[^A-Za-z0-9_]+} $macro _]
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$name]
-  set net [odb::dbNet_create $block clknet_sram_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms { $iterm connect $net }
-  set side [expr { abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1 }]
-  $buffer setLocation [expr { $pin_x + $side * [ord::microns_to_dbu 2.0] }] $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts_post: %s clocked by %s from %s" $macro [$buffer getName] [$parent getName]]
-}
-
 # Read the constraints again with the tree in place
 # The port budgets then count from the register nearest the mean clock arrival, which the SDC picks
-# on the arrivals that it finds. Estimate the wires first, so that the new SRAM clock nets load the
-# tree as they will, and again after the SDC, whose loads the first estimate has not seen.
+# on the arrivals that it finds. Estimate the wires first, and again after the SDC, whose loads the
+# first estimate has not seen.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang the SRAM clock gates on the register tree
+# Each gate's clock pin joins the clk tree where its SRAM pin, one gate delay later, meets the mean
+# arrival of the registers that drive that pin's ports. The candidates are the nets from each leaf
+# buffer nearest the gate up three levels of the tree. A candidate's arrival at the gate is read at its sink nearest
+# the gate, and the gate's own delay is measured on the gate's first net, the nearest leaf's input.
+proc arrival { iterm } {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+proc driver_mean { macro clock_pin } {
+  set instance [get_property [sta::db_to_sta_pin [$macro findITerm $clock_pin]] instance]
+  set inputs {}
+  foreach edge [get_timing_edges -of_objects $instance] {
+    set from [get_property $edge from_pin]
+    set to [get_property $edge to_pin]
+    if { [get_property $from lib_pin_name] eq $clock_pin && [get_property $to direction] eq "input" } {
+      lappend inputs $to
+    }
+  }
+  set arrivals {}
+  foreach pin [get_fanin -to [lsort -unique $inputs] -startpoints_only -flat] {
+    if { [get_property $pin is_register_clock] && [string match SDFH* [get_property [get_property $pin instance] ref_name]] } {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if { ![llength $arrivals] } {
+    utl::error FLW 923 "cts_post: no register drives [$macro getName]/$clock_pin"
+  }
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+# Leaf buffers of the clk tree, behind no clock gate
+# Walk the tree from the clk port through buffers alone, so that no SRAM gate hangs on a branch that
+# a register clock gate switches.
+set tree [list [[$block findBTerm clk] getNet]]
+set leaves {}
+for {set index 0} {$index < [llength $tree]} {incr index} {
+  foreach iterm [[lindex $tree $index] getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output eq "NULL" } {
+      continue
+    }
+    lappend tree $output
+    foreach sink [$output getITerms] {
+      if { [string match SDFH* [[[$sink getInst] getMaster] getName]] } {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+}
+puts "cts_post: [llength $tree] clk tree nets, [llength $leaves] leaf buffers"
+
+# Nets from a leaf up to the root
+proc ancestors { leaf levels } {
+  set nets [list [[$leaf findITerm Y] getNet]]
+  set inst $leaf
+  for {set level 0} {$level < $levels} {incr level} {
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    set inst $driver
+  }
+  return $nets
+}
+
+proc nearest_leaves { leaves x y count } {
+  set ranked {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] lx ly
+    lappend ranked [list [expr { abs($lx - $x) + abs($ly - $y) }] $leaf]
+  }
+  return [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 [expr { $count - 1 }]] { lindex $entry 1 }]
+}
+
+# Try each gate on each candidate net and keep the best
+# The gates are taken one at a time, each on the nets that it has met, so that each measures its
+# branch with the loads of the gates before it.
+proc sram_offset { gate macro pin_name target } {
+  estimate_parasitics -placement
+  return [expr { [arrival [$macro findITerm $pin_name]] - $target }]
+}
+
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_name macro_name pin_name
+  set gate [$block findInst $gate_name]
+  set macro [$block findInst $macro_name]
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  set candidates {}
+  foreach leaf [nearest_leaves $leaves $x $y 6] {
+    foreach net [ancestors $leaf 3] {
+      if { $net ni $candidates } {
+        lappend candidates $net
+      }
+    }
+  }
+  set target ""
+  set best ""
+  foreach net $candidates {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    if { $target eq "" } {
+      estimate_parasitics -placement
+      set target [driver_mean $macro $pin_name]
+    }
+    set offset [sram_offset $gate $macro $pin_name $target]
+    if { $best eq "" || abs($offset) < abs($best_offset) } {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "cts_post: %s/%s on %s of %d nets, %+.1f ps from its drivers' mean %.1f ps" $macro_name $pin_name \
+    [$best getName] [llength $candidates] $best_offset $target]
+}
 estimate_parasitics -placement
 
 # Sort register clock pins by clock

@@ -1,25 +1,29 @@
 # Before the clock tree
 
-# Take the SRAM clock pins off the clock nets
-# The tree builder would hang the SRAMs on a macro tree of their own, clocked well ahead of their
-# registers. Each pin is noted with the registers that share its clock net, and is put back after the
-# tree on the nearest leaf of their tree, so that the SRAM is clocked with its own registers.
+# Take the SRAM clock gates off the clock net
+# The tree builder would balance each gate's clock pin with the registers, and the SRAM behind it
+# would then be clocked late by the gate's delay, which costs hold at the SRAM's pins. Each gate is
+# put back after the tree at a point of the register tree that is early by its branch delay.
 set block [ord::get_db_block]
-set ::sram_clock_pins {}
-set clock_nets [dict create]
+set ::sram_clock_gates {}
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
-    set net [[$inst findITerm CLK] getNet]
-    dict lappend clock_nets [$net getName] [$inst getName]
+  if { ![[$inst getMaster] isBlock] } {
+    continue
   }
-}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } { continue }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net eq "NULL" || ![dict exists $clock_nets [$net getName]] } { continue }
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [dict get $clock_nets [$net getName]]]
-    $iterm disconnect
+    if { $net eq "NULL" || ![$iterm isInputSignal] } {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if { [$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]] } {
+        set clock_pin [$gate findITerm CLK]
+        lappend ::sram_clock_gates [list [$gate getName] [$inst getName] [[$iterm getMTerm] getName] \
+          [[$clock_pin getNet] getName]]
+        $clock_pin disconnect
+      }
+    }
   }
 }
-puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins taken off their nets"
+puts "cts_pre: [llength $::sram_clock_gates] SRAM clock gates taken off their clock nets"

@@ -8,3 +8,6 @@ tapcell \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
   -row_min_width 14
+
+# Fix the SRAM clock gates beside their pins
+source $::env(FLOW_SCRIPTS)/sram_gates.tcl
