@@ -31,8 +31,11 @@ LEFS = $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIO
 # make compares dates, which a checkout or a copy sets afresh, so each stage depends on a digest of its
 # inputs' content that is rewritten only when that content changes.
 section = awk 'BEGIN { part = "" } /^\# (Synthesis|Floorplan|Power grid|Placement|Clock tree|Routing|Finishing)$$/ { part = substr($$0, 3) } part == "" || part == "$(1)"' $(CONFIG)
-digest = $(shell mkdir -p $(STAMPS) && { cat $(2); $(call section,$(3)); } 2>&1 | sha256sum > $(STAMPS)/$(1).new; \
-  cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; rm -f $(STAMPS)/$(1).new)
+# Each make writes its digest to a file of its own, so that two makes started together cannot leave a
+# half-written digest that dates a stage afresh.
+digest = $(shell mkdir -p $(STAMPS) && new=$$(mktemp $(STAMPS)/$(1).new.XXXXXX) && \
+  { cat $(2); $(call section,$(3)); } 2>&1 | sha256sum > $$new; \
+  cmp -s $$new $(STAMPS)/$(1).sha || mv $$new $(STAMPS)/$(1).sha; rm -f $$new)
 
 $(call digest,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
 $(call digest,floorplan,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/sram_gates.tcl,Floorplan)
