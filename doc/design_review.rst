@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by reading the requirements and the plan alone, looking for faults in ordinary operation, at limits, on errors and at mode changes, and against the budgets. Each finding below was worked through to a failing case. The first round (DR-1 to DR-10) changed the plan before any design work. The second round (DR-11 to DR-14) came after the plan was fixed and was taken into the specification and the tests. The last column names the testbench run, assertion or flow run that covers each case.
+The plan was reviewed by reading the requirements and the plan alone, looking for faults in ordinary operation, at limits, on errors and at mode changes, and against the budgets. Each finding below was worked through to a failing case. The first round (DR-1 to DR-10) changed the plan before any design work. The second round (DR-11 to DR-14) came after the plan was fixed and was taken into the specification and the tests. The plan of release 1.1, which gates the SRAM clocks, was reviewed in the same way, and its findings (DR-15 to DR-18) were taken into the specification, the RTL assertions and the layout flow. The last column names the testbench run, assertion, check or flow run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,23 @@ The plan was reviewed twice by reading the requirements and the plan alone, look
      - medium
      - A start stays pending in the slave until the core's start-taken toggle returns. If the slave sees the core in reset first, it drops the start and sets ABORTED.
      - bench core-reset run with a start in every cycle around the reset
+   * - DR-15
+     - The sign-off power figure may not show whether a gate works. In run 018 the command puts 168.1 mW in the SRAM group total but 141.4 mW in the SRAM instances summed, 7.92 mW of it clock-pin power in each bank. If the command timed a gated clock pin at the clock's full rate, or kept the macros' share fixed, release 1.1 would read about 219 mW, or would pass with a gate tied open.
+     - high
+     - The first gated layout goes through the command's power check, and the SRAMs' per-instance power must show each clock pin's power following its gate's duty. Where it does not, the figure is listed as a fault of the command, and the project's own power report on the workload's activity stands in.
+     - sign-off power check on the first gated layout (run 020), with the SRAMs' per-instance power in its run record; the same for the closed layout (run 021)
+   * - DR-16
+     - A gate enable stuck at 1, for example on a bank's ``rclk``, changes no read, write or result, because the macro's own enables still guard every access. The unchanged testbench passes, and the mutant survives while nothing checks the duty on which the power figure rests.
+     - medium
+     - RTL assertions hold each gated SRAM clock to pulse in exactly the cycles in which its port reads or writes, and in every cycle with ``scan_en`` high. The duty of each gate group on the workload is measured.
+     - assertion ``memory_clock_follows_access`` in every bench run; ``make gate-duty``; mutant draw of the gated RTL, with survivors 16 and 107 listed in the Daydream-DDS testbench, Known weaknesses
+   * - DR-17
+     - The flow of release 1.0 joins each SRAM clock pin to the register tree once the tree is built. With a gate in front, the joined pin is the gate's clock pin, and the SRAM pin arrives later than its neighbouring registers by the gate's delay into the 25 fF pin. Hold at FF at the 136 write-side pins of each bank loses that delay.
+     - medium
+     - Each gate's clock pin joins the tree at a point earlier than the registers by the gate's measured delay. The final check reports each SRAM clock pin's arrival against the mean arrival of the registers that drive it, at SS and FF, within the specification's limit.
+     - SRAM clock arrival limit of the final check, seen to fail on the fault ``sram_clock_late``; hold at FF at sign-off with the 4 ps reserve
+   * - DR-18
+     - The plan counted about one access a pixel for each offset buffer. The buffers are clocked about 4.75 times a pixel (2.5 words read, because a group of two pixels spans five words, and 2.25 written), so each buffer's gate is open about half the time, and the plan's estimate of the SRAM clock power should be about 37 mW, not 35 mW.
+     - low
+     - The plan gives the expected duty of each gate group, and the estimate is corrected. The 140 mW target stands.
+     - duty table of run 020's record against the plan

@@ -180,10 +180,30 @@ Clock gates
 
 Clock gates are instances of `dds_icg` around ICGx1_ASAP7_75t_R, with the test enable on `scan_en`. They gate each lane's interpolator and MAC registers, the parameter registers, the output FIFO's data and the register file. A gate whose registers have reset values is also enabled while its domain's reset is asserted, because the resets are synchronous. FIFO pointers and valid bits stay on the ungated clock. The valid bits of the interpolator and MAC stages also stay on the ungated clock, and each stage's gate is enabled by the valid of the stage before it. An accumulator slot is enabled when a lane hits it or the bias is loaded.
 
+Each of the 35 SRAM clock pins has a gate of its own, which is enabled only in the cycles in which its port reads or writes.
+
+==================== ========= ============================ ===================================================
+Macro                Clock pin Enable                       Source of the enable
+==================== ========= ============================ ===================================================
+each bank (16)       `rclk`    the bank's read enable       per-bank select from the grant register, the same
+                                                            signal as the bank's `ren_in`
+each bank (16)       `wclk`    the bank's write enable      the write register in the middle of the bank array
+each offset buffer   `clk`     read or write of the buffer  sequencer read and offset ingest write
+(2)
+parameter memory (1) `clk`     read or write                parameter read at a job's start and parameter
+                                                            ingest write
+==================== ========= ============================ ===================================================
+
+The SRAMs have no reset, so their gates are not enabled during reset, unlike the register gates. No pipeline stage is added for the gates. The enable must be stable before the rising edge at the gate, which comes earlier than the edge at the SRAM by the gate's delay (see Clock insertion), so the enable path from the grant register gives up that delay and the gate's setup time and must still keep the setup reserve at SS.
+
+The layout resizes each SRAM gate to ICGx8DC_ASAP7_75t_L and fixes it beside its macro's clock pin before placement. At SS an ICGx1 drives the 25 fF clock pin with 197 ps of delay and 383 ps of slew, an RVT ICGx8DC with about 56 ps and 55 ps, and the LVT one with about 45 ps. The flow finds the gates by their connection to the SRAM clock pins.
+
+RTL assertions (`memory_clock_follows_access`, in one `dds_gate_check` instance for each gate) hold each gated SRAM clock to pulse in exactly the cycles in which its port reads or writes, and in every cycle with `scan_en` high. They start at the first reset and run in every testbench run. A bank read gate tied open in a copy of the RTL fails the smoke run on this assertion.
+
 Test
 ----
 
-Scan is inserted in the layout flow. Every register becomes an SDFHx1 scan flop, which has only QN, so the chains invert. There are 16 chains of about equal length: chains 0 to 14 hold `clk` registers and chain 15 holds `axi_clk` registers. Chain n runs from `scan_in[n]` to `scan_out[n]`. In shift mode `scan_en` is high, both clocks run at 5 ns and every clock gate is open. In the RTL the scan outputs are tied low and the scan inputs are unread.
+Scan is inserted in the layout flow. Every register becomes an SDFHx1 scan flop, which has only QN, so the chains invert. There are 16 chains of about equal length: chains 0 to 14 hold `clk` registers and chain 15 holds `axi_clk` registers. Chain n runs from `scan_in[n]` to `scan_out[n]`. In shift mode `scan_en` is high, both clocks run at 5 ns and every clock gate is open, the SRAM gates included, because each takes `scan_en` as its test enable. In the RTL the scan outputs are tied low and the scan inputs are unread.
 
 Memories
 --------
@@ -196,7 +216,7 @@ dds_offset_ram fakeram_256x128    2     one output row of offsets each
 dds_param_ram  fakeram7_64x256    1     16 channel groups of four words
 ============== ================== ===== ==============================================
 
-A read takes one cycle. The kit has one typical Liberty view of each macro, so SRAM timing and power figures are estimates, and sign-off derates these instances by 10%.
+A read takes one cycle. The clock pin of each memory is gated on its port's enables (see Clock gates). The macros' own enables still guard every access, so a gate that stays open changes no read, write or result, and shows only in the power. The kit has one typical Liberty view of each macro, so SRAM timing and power figures are estimates, and sign-off derates these instances by 10%.
 
 Physical plan
 -------------
@@ -209,14 +229,14 @@ The outline is a 2:1 rectangle, long side east-west, sized at 63% utilization of
 
 Signals use M2 to M7. The power grid has M1 and M2 followpins, straps on M5 and M6, and a mesh on M8 and M9 with the supply pins on M9. A macro grid joins the SRAMs' M4 supply pins. Static IR drop is judged at the typical corner with 1.2 mW per 128 x 64 bank and 2.5 mW per other SRAM, and may not exceed 2% on either rail.
 
-The figures below come from run 017 (Daydream-DDS runs), the closing layout of the frozen RTL, unless a section names another run.
+The figures below come from run 017 (Daydream-DDS runs), the closing layout of release 1.0, unless a section names another run.
 
 Outline
 ~~~~~~~
 
 The outline is fixed at the RTL freeze (see RTL freeze below): the die is 272.16 x 136.08 um (37,035 um²) and the core 267.84 x 131.76 um (35,291 um²), inside a margin of 2.16 um. The layout flow takes these boxes as given, and the sign-off goals hold the die and core widths and heights to them.
 
-The outline was sized from the netlist in run 008 and kept at the freeze. The frozen netlist gives the same sizes in run 017. Its standard cells cover 13,193 um², each flop counted at the area of its scan twin, and the 19 SRAMs 8,859 um². At 63% the core needs 35,004 um². With a core margin of 2.16 um and a 2:1 die, the core height h satisfies (2h + 4.32 um) h = 35,004 um², so h = 131.2 um. It is rounded to 131.76 um, a multiple of 2.16 um (eight rows and 45 M4 tracks), so that macros flush with the core edges keep their pins on track. The floorplan check measures 62.4% on the floorplan of run 017. After layout, sign-off finds 63.7% of the core filled by cells, taps and SRAMs.
+The outline was sized from the netlist in run 008 and kept at the freeze. The netlist of the first freeze gives the same sizes in run 017. Its standard cells cover 13,193 um², each flop counted at the area of its scan twin, and the 19 SRAMs 8,859 um². At 63% the core needs 35,004 um². With a core margin of 2.16 um and a 2:1 die, the core height h satisfies (2h + 4.32 um) h = 35,004 um², so h = 131.2 um. It is rounded to 131.76 um, a multiple of 2.16 um (eight rows and 45 M4 tracks), so that macros flush with the core edges keep their pins on track. The floorplan check measures 62.4% on the floorplan of run 017. After layout, sign-off finds 63.7% of the core filled by cells, taps and SRAMs.
 
 Banks and channels
 ~~~~~~~~~~~~~~~~~~
@@ -281,6 +301,8 @@ FF     176.9          175.9              8.8                1.0
 
 The port budgets count from these means, so the insertion itself costs no budget. The margin is in the skew at the port registers (384 of `clk` and 79 of `axi_clk`), which is the largest distance of a port register's arrival from its clock's mean. It is at most 10.9 ps for `clk` and 1.0 ps for `axi_clk` over the three corners, against the 30 ps allowed. The Daydream-DDS integration notes give the arrivals that the neighbours must match.
 
+The SRAM gates are taken off the clock net while the tree is built. Each gate's clock pin is then joined to the `clk` tree at a point that is earlier than the registers by the gate's measured delay, so that the SRAM clock pin meets the mean clock arrival of the registers that drive its ports. A late SRAM clock costs hold at FF at the 136 write-side pins of each bank, where the view asks 50 ps of hold, derated by 10%. The final check reports each SRAM clock pin's arrival against that mean at SS and FF, and fails when a pin lies more than 25 ps from it.
+
 Timing budget
 -------------
 
@@ -331,12 +353,35 @@ Each figure comes from the gap between the flow's slack and sign-off's in run 01
 Vt
 --
 
-Synthesis maps with RVT and LVT. SLVT is allowed only where repair needs it and is held to 28% of cells or less after every stage. The recovery ECO on the closed database swaps cells with setup slack to RVT until RVT reaches 35% of cells; setup is then checked at SS and hold at SS and FF.
+Synthesis maps with RVT and LVT. SLVT is allowed only where repair needs it and is held to 28% of cells or less after every stage. The recovery ECO on the closed database swaps cells with setup slack to RVT until RVT reaches 35% of cells; setup is then checked at SS and hold at SS and FF. For release 1.1 the ECO is run again on the closed database of run 021.
+
+Power
+-----
+
+Power is judged by `power_mw`, the sign-off command's total at TT on the workload. The target is at most 140 mW, for the closed layout and for the Vt recovery ECO.
+
+Release 1.0 drew 218.6 mW (run 018). The kit's SRAM views charge 1.345 pJ on every edge of every clock pin, whatever the enables, so each of the 35 SRAM clock pins took 3.95 mW (1.345 pJ x 2 edges x 1.47 GHz), 138.5 mW in all. Release 1.1 gates these pins (see Clock gates), so a pin draws that power only in the cycles in which its gate is open.
+
+``make gate-duty`` counts the edges of each gate on the workload run, over every `clk` cycle after the first reset is released (15,552 cycles). Each group's power is its duty x 2 x 1.345 pJ x 1.47 GHz for each pin. The duties below are recorded in run 020.
+
+================ ===== ============ =============================== ============= ==============
+Gate group       Gates Plan         Measured duty                   Power (mW)    Ungated (mW)
+================ ===== ============ =============================== ============= ==============
+bank `rclk`      16    about 50%    32.3% (29.6% to 35.0% by bank)  20.4          63.3
+bank `wclk`      16    1.4% to 5.6% 2.5%                            1.6           63.3
+offset buffers   2     about 50%    46.9%                           3.7           7.9
+parameter memory 1     near 0       0.2%                            0.01          4.0
+total            35                                                 25.7          138.5
+================ ===== ============ =============================== ============= ==============
+
+The bank read duty lies below the plan's figure because 50% is its ceiling (at most 4S = 8 of the 16 banks are read in a cycle at S = 2), and the count also takes in cycles in which no job runs. The block is therefore expected at about 218.6 - 138.5 + 25.7 = 105.8 mW, plus the gates' own power, which is a few mW at most.
+
+The total alone cannot show whether a gate works, so the SRAMs' per-instance power in the command's report must show each clock pin's power following its gate's duty. Where it does not, the figure is listed as a fault of the command, and the project's own power report on the workload's activity stands in. The measured figures of the first gated layout (run 020) and of the closed layout and its ECO (run 021) are given in their run records. The gates lower the bank current, so the power grid stays as released.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3fb6241 ("Start the RTL assertions at the first reset, and run the bench from random start states in CI"): the files under ``rtl/`` and ``rtl/macros/`` as they stand there, at S = 2, which synthesize to 87,595 cells. The freeze fixes the outline:
+The RTL was first frozen at commit 3fb6241 ("Start the RTL assertions at the first reset, and run the bench from random start states in CI"), with the files under ``rtl/`` and ``rtl/macros/`` as they stood there, at S = 2, which synthesize to 87,595 cells. That freeze fixes the outline:
 
 =========== ============ ============ =========
 Box         Width (um)   Height (um)  Area (um²)
@@ -347,4 +392,11 @@ core        267.84       131.76       35,291
 
 The core lies 2.16 um inside the die on every side. Its height is 61 steps of 2.16 um (488 rows), so that macros flush with its north and south edges keep their pins on M4 tracks.
 
-After the freeze an RTL change needs a reason from a sign-off or run report, a design review finding or a failing test, and the commit that makes it names that reason. A change that is asked for as an ECO leaves the frozen RTL and flow scripts as they are and stands as a patch in ``eco/`` that the ECO applies to a copy.
+The RTL was reopened after that freeze for one power recovery, release 1.1, because the SRAM clock pins took 138.5 mW of release 1.0's 218.6 mW (run 018, see Power). The change is limited to these points:
+
+- a `dds_icg` gate on each of the 35 SRAM clock pins, in `dds_bank_ram`, `dds_offset_ram` and `dds_param_ram`,
+- a `dds_gate_check` instance for each gate, with the assertion `memory_clock_follows_access`.
+
+No pipeline stage is added, the ports and their behaviour are unchanged, the outline stays as fixed, and the testbench of release 1.0 is held unchanged. The RTL is frozen again at commit dff6b1f, which release 1.1 builds unchanged.
+
+After a freeze an RTL change needs a reason from a sign-off or run report, a design review finding or a failing test, and the commit that makes it names that reason. A change that is asked for as an ECO leaves the frozen RTL and flow scripts as they are and stands as a patch in ``eco/`` that the ECO applies to a copy.
