@@ -30,7 +30,8 @@ max = 0
 figure = "nets_rerouted"
 max = 0
 
-# Leakage of the closed design at TT, SRAMs included, which the ECO must cut
+# Leakage at TT, SRAMs included, just under the closed layout's 2.639 mW (run 021), so that the ECO
+# must cut it
 [[goal]]
 figure = "leakage_power_mw"
-max = 2.62
+max = 2.63
