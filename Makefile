@@ -276,7 +276,8 @@ gate-duty:
 
 # Continuous integration
 # Every step runs even after a failure, so that the closing line counts them all.
-CI_STEPS = model-test function final flow-gate equivalence early floorplan-check final-check vt-mix scan-sim xprop random-start
+CI_STEPS = model-test function final flow-gate equivalence early floorplan-check final-check vt-mix scan-sim xprop random-start \
+  gate-duty
 ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/ci_times.txt
@@ -410,7 +411,7 @@ handoff-check:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS = dds dds_vt
-SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check vt-mix eco-check scan-sim xprop random-start \
+SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check vt-mix eco-check scan-sim xprop random-start gate-duty \
   handoff-check
 SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
 signoff-build:
