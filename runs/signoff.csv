@@ -1,27 +1,27 @@
 name,figure,value
 dds,bench_sustained_pct,98
-dds,cell_area_um2,13482.1
+dds,cell_area_um2,13588.1
 dds,core_area_um2,35290.6
 dds,die_area_um2,37035.5
 dds,excepted_endpoints,0
 dds,exceptions,2
-dds,hold_slack_ns,0.006738
+dds,hold_slack_ns,0.008755
 dds,period_ns,0.68
-dds,power_mw,218.559
-dds,setup_slack_ns,0.015497
-dds,synth_cells,87595
-dds,timed_endpoints,53444
-dds,wire_length_um,621971
+dds,power_mw,106.825
+dds,setup_slack_ns,0.013646
+dds,synth_cells,86519
+dds,timed_endpoints,53514
+dds,wire_length_um,637675
 dds-vt,bench_sustained_pct,98
-dds-vt,cell_area_um2,13482.1
+dds-vt,cell_area_um2,13588.1
 dds-vt,core_area_um2,35290.6
 dds-vt,die_area_um2,37035.5
 dds-vt,excepted_endpoints,0
 dds-vt,exceptions,2
-dds-vt,hold_slack_ns,0.006738
+dds-vt,hold_slack_ns,0.008294
 dds-vt,period_ns,0.68
-dds-vt,power_mw,218.003
-dds-vt,setup_slack_ns,0.009556
-dds-vt,synth_cells,87595
-dds-vt,timed_endpoints,53444
-dds-vt,wire_length_um,621971
+dds-vt,power_mw,106.199
+dds-vt,setup_slack_ns,0.008814
+dds-vt,synth_cells,86519
+dds-vt,timed_endpoints,53514
+dds-vt,wire_length_um,637675
