@@ -38,7 +38,7 @@ digest = $(shell mkdir -p $(STAMPS) && new=$$(mktemp $(STAMPS)/$(1).new.XXXXXX) 
   cmp -s $$new $(STAMPS)/$(1).sha || mv $$new $(STAMPS)/$(1).sha; rm -f $$new)
 
 $(call digest,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
-$(call digest,floorplan,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/sram_gates.tcl,Floorplan)
+$(call digest,floorplan,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/release_pins.tcl flow/tapcell.tcl flow/sram_gates.tcl,Floorplan)
 $(call digest,pdn,flow/pdn.tcl,Power grid)
 $(call digest,place,flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/scan_enable.tcl flow/vt_budget.tcl flow/parasitics.tcl,Placement)
 $(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl,Clock tree)

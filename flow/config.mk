@@ -81,9 +81,10 @@ export MACRO_PLACE_HALO = 1.08 1.08
 
 # Clock gates of the SRAM clock pins
 # At SS an ICGx8DC drives a 25 fF SRAM clock pin in 56 ps with 55 ps of slew, against 197 ps and
-# 383 ps for the ICGx1 that synthesis maps. The LVT one is about 20 ps faster again, so that a tap on
-# a leaf buffer's input net brings most SRAM pins within 15 ps of their registers.
-export SRAM_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_L
+# 383 ps for the ICGx1 that synthesis maps. The LVT one is about 20 ps faster again, and the SLVT one
+# faster still, which the banks need where the tree arrives late (bank 7's read clock stayed 32 ps late
+# with the LVT gate on the earliest net within reach).
+export SRAM_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 
 # Leave sizing to placement
 # The repair that the floorplan step runs without placement swaps thousands of cells to faster Vt on

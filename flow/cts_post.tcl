@@ -14,9 +14,9 @@ estimate_parasitics -placement
 
 # Hang the SRAM clock gates on the register tree
 # Each gate's clock pin joins the clk tree where its SRAM pin, one gate delay later, meets the mean
-# arrival of the registers that drive that pin's ports. The candidates are the nets from each leaf
-# buffer nearest the gate up three levels of the tree. A candidate's arrival at the gate is read at its sink nearest
-# the gate, and the gate's own delay is measured on the gate's first net, the nearest leaf's input.
+# arrival of the registers that drive that pin's ports. The candidates are the nets from each of the
+# ten leaf buffers nearest the gate up five levels of the tree, and each is timed in place. Fewer left
+# the read clocks of banks 4, 6 and 7 up to 44 ps late, where the tree arrives late.
 proc arrival { iterm } {
   return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
 }
@@ -114,8 +114,8 @@ foreach entry $::sram_clock_gates {
   set clock_pin [$gate findITerm CLK]
   lassign [$gate getLocation] x y
   set candidates {}
-  foreach leaf [nearest_leaves $leaves $x $y 6] {
-    foreach net [ancestors $leaf 3] {
+  foreach leaf [nearest_leaves $leaves $x $y 10] {
+    foreach net [ancestors $leaf 5] {
       if { $net ni $candidates } {
         lappend candidates $net
       }

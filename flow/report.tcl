@@ -163,7 +163,7 @@ if { $::clock_tree_built } {
     set port_arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
       set instance [get_property $pin instance]
-      if { [get_property $instance is_macro] } {
+      if { [get_property $instance is_macro] || [get_property $instance is_memory] } {
         continue
       }
       set arrival [get_property $pin arrival_max_rise]
