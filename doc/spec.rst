@@ -196,7 +196,7 @@ parameter memory (1) `clk`     read or write                parameter read at a 
 
 The SRAMs have no reset, so their gates are not enabled during reset, unlike the register gates. No pipeline stage is added for the gates. The enable must be stable before the rising edge at the gate, which comes earlier than the edge at the SRAM by the gate's delay (see Clock insertion), so the enable path from the grant register gives up that delay and the gate's setup time and must still keep the setup reserve at SS.
 
-The layout resizes each SRAM gate to ICGx8DC_ASAP7_75t_L and fixes it beside its macro's clock pin before placement. At SS an ICGx1 drives the 25 fF clock pin with 197 ps of delay and 383 ps of slew, an RVT ICGx8DC with about 56 ps and 55 ps, and the LVT one with about 45 ps. The flow finds the gates by their connection to the SRAM clock pins.
+The layout resizes each SRAM gate to ICGx8DC_ASAP7_75t_SL and fixes it beside its macro's clock pin before placement. At SS an ICGx1 drives the 25 fF clock pin with 197 ps of delay and 383 ps of slew, an RVT ICGx8DC with about 56 ps and 55 ps, and the LVT one with about 45 ps. The SLVT one is faster still, which the banks need where the tree arrives late (run 021). The flow finds the gates by their connection to the SRAM clock pins.
 
 RTL assertions (`memory_clock_follows_access`, in one `dds_gate_check` instance for each gate) hold each gated SRAM clock to pulse in exactly the cycles in which its port reads or writes, and in every cycle with `scan_en` high. They start at the first reset and run in every testbench run. A bank read gate tied open in a copy of the RTL fails the smoke run on this assertion.
 

@@ -15,7 +15,7 @@ Four tries led to the flow of this run.
 1. The ICGx1 that synthesis maps drove an SRAM clock pin (25 fF) with 197 ps of delay and 383 ps of slew at SS. The gates are now resized to ICGx8DC (56 ps and 55 ps at SS in RVT, 45 ps in LVT) and fixed beside their pins before placement (``flow/sram_gates.tcl``).
 2. With each gate's clock pin put on the tree net that a formula predicted, several gates landed on branches behind register clock gates, and the SRAM pins were 13 to 100 ps late. The tree walk now follows buffers from the ``clk`` port alone.
 3. A prediction from the nearest sink's arrival missed by up to 74 ps either way, because the gates loaded the nets that they joined. Each gate is now timed in place on every candidate net (the nets from its six nearest leaf buffers up three levels), one gate after the other, and keeps the best (``flow/cts_post.tcl``).
-4. With the RVT gate the best candidates still left the SRAM pins 20 to 55 ps late, since the gate is slower than a leaf buffer. The LVT gate brought them within 23 ps at the clock tree step.
+4. With the RVT gate the best candidates still left the SRAM pins 20 to 55 ps late, since the gate is slower than a leaf buffer. The LVT gate brought them within 23 ps at the clock tree step. (Run 021 later needed the SLVT gate and a wider search, see there.)
 
 Global routing with the stock reserve of 25% on every layer ended with 57 tracks of overflow, against 38 in release 1.0, most of it on M6 over the banks and 14 tracks in a band across the middle of the die. The detailed router then left 11 violations at bank pins, among them shorts to the SRAMs' M4 supply pins, and the final extraction refused the layout. A region adjustment over the banks only adds to a layer's reserve (the overflow rose to 1,367 tracks, and the run was stopped). The M6 reserve is now 0.15 on the whole die, since no pin of the block lies on M6: 19 tracks of overflow. Rerouting the nets that the router leaves with violations failed on the same two write-data pins of banks 3 and 11 three times, because the neighbouring pins' wires hold the better access. The nets on the macro pins within a micron of each marker are now routed again with them (``flow/drt_post.tcl``): 58 nets in one round, 0 violations.
 
@@ -30,7 +30,9 @@ final            +13.7    0        +8.9      97,192  50.5 / 35.7 / 13.8
 ECO              +10.0    0        +8.4      97,192  76.2 / 16.3 / 7.5
 ================ ======== ======== ========= ======= ======================
 
-Setup is at SS and hold at FF. The final and ECO rows time OpenROAD's extraction of the final DEF, one corner a session. The final check found every SRAM clock pin within 17.7 ps of the mean arrival of its driving registers at SS and within 18.2 ps at FF (limit 25 ps). Run 021 gives the sign-off figures of this layout.
+Setup is at SS and hold at FF. The final and ECO rows time OpenROAD's extraction of the final DEF, one corner a session. The final check found every SRAM clock pin within 17.7 ps of the mean arrival of its driving registers at SS and within 18.2 ps at FF (limit 25 ps). Both whole sign-off runs of this layout and its ECO ended ``SIGNOFF PASS`` (dds 29 passed, dds-vt 30 passed, with ``--record``).
+
+A comparison of this layout's final DEF with release 1.0's then showed that the pin placer, run again on the new netlist, had moved 407 of the 471 signal pins within their spans, by up to 9.2 um on the west and east edges and 59.6 um on the south edge. The released pins are part of the interface, so run 021 places every pin from a table of release 1.0's final DEF (``flow/release_pins.tcl``, written by ``scripts/pin_table.py``), and this layout was not released.
 
 Power check on the first gated layout
 -------------------------------------

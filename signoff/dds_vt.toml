@@ -30,7 +30,7 @@ max = 0
 figure = "nets_rerouted"
 max = 0
 
-# Leakage at TT, SRAMs included, just under the closed layout's 2.639 mW (run 021), so that the ECO
+# Leakage at TT, SRAMs included, just under the closed layout's 2.637 mW (run 021), so that the ECO
 # must cut it
 [[goal]]
 figure = "leakage_power_mw"
