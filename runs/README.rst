@@ -1,7 +1,7 @@
 Daydream-DDS runs
 =================
 
-The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. Run 017, the release 1.0 layout, is the one that ``make final`` and ``make eco`` rebuild from the committed files, and ``runs/signoff.csv`` holds its sign-off figures. The earlier runs are no longer kept, and their figures are those noted when they ran.
+The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. The RTL of release 1.1 adds the SRAM clock gates and synthesizes to 86,519. Run 021, the release 1.1 layout, is the one that ``make final`` and ``make eco`` rebuild from the committed files, and ``runs/signoff.csv`` holds its sign-off figures. Release 1.0 (run 017) is rebuilt from tag ``v1.0``. The earlier runs are no longer kept, and their figures are those noted when they ran.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +310,66 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - 0
      - 13,482 cells
      - 77.0 / 16.9 / 6.2
+   * - 018
+     - release 1.0, ``make signoff``
+     - whole sign-off runs
+     - +15.5, +9.6
+     - 0
+     - +6.7, +6.7
+     -
+     - 0
+     - 13,482 cells
+     - as run 017
+   * - 019
+     - five DRC drawings of the release 1.0 layout
+     - DRC only
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - 020
+     - SRAM clock gates, 86,519 cells
+     - final
+     - +13.7
+     - 0
+     - +8.9
+     - 19
+     - 0
+     - n/r
+     - 50.5 / 35.7 / 13.8
+   * - 020
+     - pins moved by the pin placer
+     - whole sign-off runs
+     - +13.6, +8.8
+     - 0
+     - +8.8, +8.3
+     -
+     - 0
+     - 13,588 cells
+     - 50.5 / 35.7 / 13.8, 76.2 / 16.3 / 7.5
+   * - 021
+     - release 1.0 pins, SLVT gates
+     - final
+     - +13.3
+     - 0
+     - +8.3
+     - 17
+     - 0
+     - n/r
+     - 48.5 / 37.6 / 13.9
+   * - 021
+     -
+     - whole sign-off runs
+     - +13.3, +9.9
+     - 0
+     - +8.3, +8.3
+     -
+     - 0
+     - 13,518 cells
+     - 48.5 / 37.6 / 13.9, 76.0 / 16.4 / 7.6
 
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
@@ -331,6 +391,10 @@ Each run that decided something has a record under its number:
 - Run 015: wider SRAM straps in the power grid
 - Run 016: flow and sign-off timing correlation
 - Run 017: closing layout and its Vt recovery ECO
+- Run 018: release 1.0
+- Run 019: DRC beyond the drawn windows
+- Run 020: SRAM clock gates, first gated layout
+- Run 021: release 1.1 closing layout and its Vt recovery ECO
 
 Run 007
 -------

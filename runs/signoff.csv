@@ -1,27 +1,27 @@
 name,figure,value
 dds,bench_sustained_pct,98
-dds,cell_area_um2,13588.1
+dds,cell_area_um2,13518
 dds,core_area_um2,35290.6
 dds,die_area_um2,37035.5
 dds,excepted_endpoints,0
 dds,exceptions,2
-dds,hold_slack_ns,0.008755
+dds,hold_slack_ns,0.008265
 dds,period_ns,0.68
-dds,power_mw,106.825
-dds,setup_slack_ns,0.013646
+dds,power_mw,106.42
+dds,setup_slack_ns,0.013278
 dds,synth_cells,86519
 dds,timed_endpoints,53514
-dds,wire_length_um,637675
+dds,wire_length_um,641280
 dds-vt,bench_sustained_pct,98
-dds-vt,cell_area_um2,13588.1
+dds-vt,cell_area_um2,13518
 dds-vt,core_area_um2,35290.6
 dds-vt,die_area_um2,37035.5
 dds-vt,excepted_endpoints,0
 dds-vt,exceptions,2
-dds-vt,hold_slack_ns,0.008294
+dds-vt,hold_slack_ns,0.008265
 dds-vt,period_ns,0.68
-dds-vt,power_mw,106.199
-dds-vt,setup_slack_ns,0.008814
+dds-vt,power_mw,105.784
+dds-vt,setup_slack_ns,0.009873
 dds-vt,synth_cells,86519
 dds-vt,timed_endpoints,53514
-dds-vt,wire_length_um,637675
+dds-vt,wire_length_um,641280
