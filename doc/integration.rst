@@ -3,7 +3,9 @@ Daydream-DDS integration notes
 
 Daydream-DDS is one flat ASAP7 macro, `dds`, of 272.16 x 136.08 um with 19 SRAMs. It runs on `clk` at 680 ps and on `axi_clk` at 1360 ps, takes activations and offsets on the west edge, sends results on the east edge and has its AXI4-Lite slave, clocks, resets and scan on the south edge. The Daydream-DDS specification and the Daydream-DDS interface give its function, ports and registers.
 
-Release 1.0 is the closed layout of run 017 (RTL of commit 3fb6241) with the Vt recovery ECO on it, which the Daydream-DDS runs call run 017, ECO. The ECO changes only the Vt flavour of 28,366 cells in place and keeps the master of every register and clock buffer, so the outline, pins, wires and clock trees are those of run 017. The ECO ends ``SIGNOFF PASS`` in its whole sign-off run (run 017, ECO). The whole sign-off run of the closed layout passed every check but the faults check, whose copies of the build lacked the final extraction that the project's own checks then depended on. Once they depended on a stamp instead, the faults check passed on its own on the same build. The figures on this page come from these two runs, and each names its run. They are kept in tables so that a later run can replace them.
+Release 1.1 is the closed layout of run 021 (RTL of commit dff6b1f) with the Vt recovery ECO on it, which the Daydream-DDS runs call run 021, ECO. It adds a clock gate on each of the 35 SRAM clock pins, which halves the block's power on the workload (see SRAM clock gates). The ports and their positions, budgets and behaviour, the pipeline, the outline, the bank order and the power grid are those of release 1.0. If you still need release 1.0 (run 017 and its ECO), build it from the tag `v1.0`.
+
+The ECO changes only the Vt flavour of 28,955 cells in place and keeps the master of every register, clock buffer and clock gate, so the outline, pins, wires and clock trees are those of run 021. Both whole sign-off runs end ``SIGNOFF PASS``, with 29 checks passed on the closed layout (run 021) and 30 on the ECO (run 021, ECO), whose goals also show that no cell was added, removed or moved and no net rerouted. The figures on this page come from these two runs, and each names its run. They are kept in tables so that a later run can replace them.
 
 Views
 -----
@@ -11,20 +13,22 @@ Views
 `make handoff` writes the views of the released layout into `build/handoff/`. It reads the ECO's database (`build/eco/dds_vt.odb`) and its GDS, and runs `make eco eco-gds` first if they are out of date.
 
 =================================== ==================================== ===================================
-View                                File in `build/handoff/`             Size (run 017, ECO)
+View                                File in `build/handoff/`             Size (run 020, ECO)
 =================================== ==================================== ===================================
 abstract                            `dds.lef`                            79 kB
-timing model at SS, TT and FF       `dds_slow.lib`, `dds_typical.lib`,   1.26 to 1.27 MB each
+timing model at SS, TT and FF       `dds_slow.lib`, `dds_typical.lib`,   1.26 to 1.29 MB each
                                     `dds_fast.lib`
-netlist                             `dds.v`                              20.5 MB
-parasitics at SS, TT and FF         `dds_slow.spef`, `dds_typical.spef`, 108 MB each
+netlist                             `dds.v`                              20.0 MB
+parasitics at SS, TT and FF         `dds_slow.spef`, `dds_typical.spef`, 112 MB each
                                     `dds_fast.spef`
-constraints, functional mode        `dds_func.sdc`                       163 kB
-constraints, scan shift mode        `dds_shift.sdc`                      163 kB
-GDS                                 `dds.gds`                            130 MB
+constraints, functional mode        `dds_func.sdc`                       164 kB
+constraints, scan shift mode        `dds_shift.sdc`                      164 kB
+GDS                                 `dds.gds`                            128 MB
 =================================== ==================================== ===================================
 
-`make handoff-closed` writes the same views of the closed layout of run 017, before the ECO, into `build/handoff_closed/`. Use them only to compare the two layouts.
+The views were rebuilt from the released ECO database (run 021, ECO) and read back without a fault. The sizes above are those of the first gated layout's views (run 020, ECO), which were not measured again.
+
+`make handoff-closed` writes the same views of the closed layout of run 021, before the ECO, into `build/handoff_closed/`. Use them only to compare the two layouts.
 
 Each view is rebuilt when a digest of its inputs' content changes (the hand-off script and both mode constraints), or when the ECO is redone. You can also rebuild them by hand as follows.
 
@@ -46,17 +50,17 @@ Note the following about the views:
 - The views' constraints are the mode constraints without `set_driving_cell`. A timing model would otherwise count the clock port's driver into every arc. At chip level your own drivers take its place. The block was closed with the drivers in the port table below.
 - The port budgets refer to one register clock pin (`-reference_pin`) whose arrival stands for the mean arrival of its clock. The views' SDC chooses the register nearest the mean at all three corners on the flow's extraction, and sign-off may choose another register near the same mean.
 - The extraction rules hold one process corner, so the three SPEF files come from the same extraction. Sign-off also extracts once for all corners.
-- The models carry the clock insertion of each clock as its `min_clock_tree_path` and `max_clock_tree_path`. Their area (22,154 um² in run 017, ECO) is the instance area. Take the outline from the LEF.
+- The models carry the clock insertion of each clock as its `min_clock_tree_path` and `max_clock_tree_path`. Their area is the instance area, so take the outline from the LEF.
 
 Outline and pins
 ----------------
 
 The die is 272.16 x 136.08 um (37,035 um²) and the core 2.16 2.16 270.00 133.92, both frozen with the RTL. The abstract's class is BLOCK. Signals use M2 to M7. The abstract obstructs M1 to M9 over the whole outline, so no signal of yours can cross the block.
 
-Each signal pin lies on the edge of its interface, and none lies over a macro. The pin placer orders the pins within each span for wire length. The positions below are pin centres from the lower-left corner of the die, read from the final DEF of run 017, whose pins the ECO keeps. Each pin is 0.084 um deep and 0.024 um wide.
+Each signal pin lies on the edge of its interface, and none lies over a macro. Every signal pin of release 1.1 is at its release 1.0 position, on the same edge and layer and with the same size. The layout places each pin from a table of release 1.0's final DEF, and in the final DEF of run 021, whose pins the ECO keeps, each of the 471 signal pins has the box that the table gives it. The positions below are pin centres from the lower-left corner of the die. Each pin is 0.084 um deep and 0.024 um wide.
 
 =========================================== ===== ===== =================================
-Pins                                        Edge  Layer Position (um, run 017)
+Pins                                        Edge  Layer Position (um, run 021)
 =========================================== ===== ===== =================================
 `act_data[127:0]`                           west  M4    y = 12.396 to 25.452
 `act_ready`, `act_valid`                    west  M4    y = 30.252, 30.444
@@ -72,12 +76,12 @@ Pins                                        Edge  Layer Position (um, run 017)
 `scan_en`, `clk`                            south M5    x = 66.636, 66.732
 =========================================== ===== ===== =================================
 
-The spans of the south edge interleave. Take the exact position of each pin from the abstract of the release.
+The spans of the south edge interleave. Take the exact position of each pin from the abstract. A chip floorplan that fits release 1.0's pins fits those of release 1.1 unchanged.
 
 Power
 -----
 
-`VDD` and `VSS` are pins on M9 and M8. On M9, `VDD` has 24 straps and `VSS` 25, each 1.6 um wide, which run north-south over the full height of the block. On M8 each net has 12 straps, 1.6 um wide, which run east-west and end in pins on the west and east edges.
+`VDD` and `VSS` are pins on M9 and M8. On M9, `VDD` has 24 straps and `VSS` 25, each 1.6 um wide, which run north-south over the full height of the block. On M8 each net has 12 straps, 1.6 um wide, which run east-west and end in pins on the west and east edges. These straps are unchanged from release 1.0.
 
 ===== ============================ ================================
 Net   M9 strap centres (x)         M8 strap centres (y)
@@ -94,35 +98,36 @@ IR drop and current
 The specification allows a static drop of 2% on each rail, at the typical corner with the workload's activity. That 2% is the block's whole budget, from its M9 pins to its cells. Drops of the levels add, so your grid must keep its own drop down to these M9 pins within a share that you set apart, outside the block's 2%.
 
 ==================================== ================== ========================
-Figure, TT at 0.70 V, workload       Run 017            Run 017, ECO (release)
+Figure, TT at 0.70 V, workload       Run 021            Run 021, ECO (release)
 ==================================== ================== ========================
-power of the block                   218.6 mW           218.0 mW
-of which SRAMs                       168.1 mW           168.1 mW
-current drawn (power / 0.70 V)       312 mA             311 mA
-static drop on VDD                   7.5 mV (1.07%)     7.5 mV (1.07%)
-static drop on VSS                   7.6 mV (1.08%)     7.6 mV (1.08%)
-static drop at a bank, VDD / VSS     5.5 / 5.5 mV       5.5 / 5.5 mV
+power of the block                   106.4 mW           105.8 mW
+of which SRAMs                       55.3 mW            55.3 mW
+current drawn (power / 0.70 V)       152 mA             151 mA
+static drop on VDD                   6.05 mV (0.86%)    6.05 mV (0.86%)
+static drop on VSS                   5.58 mV (0.80%)    5.56 mV (0.79%)
+static drop at a bank, VDD / VSS     1.7 / 1.7 mV       1.7 / 1.7 mV
 budget                               14.0 mV (2%)       14.0 mV (2%)
 ==================================== ================== ========================
 
-The figures are sign-off's. The worst drop lies in the standard-cell rows at the top of the south bank row, beside the SRAM clock buffers, and 0.92 points of the budget are left on VSS. The analysis takes the SRAMs' power from their typical Liberty views, 168.1 of the 218.0 mW, where the specification sets 26.7 mW for the 19 SRAMs (1.2 mW per bank and 2.5 mW per other SRAM).
+The figures are sign-off's. In both runs the worst drop on each rail lies at a leaf buffer of the `clk` tree where a standard-cell row ends at a bank, on VDD beside bank 14 near the top of the south bank row, and on VSS beside bank 3 in the north bank row. The worst drop at a bank is on bank 14 for VDD and on bank 8 for VSS. The drop at a bank is taken at the SRAM macro itself. About 1.1 points of the budget are left on VDD. Release 1.0 drew 311 mA with 7.6 mV of drop (run 017, ECO), so release 1.1 asks less of your grid.
+
+The analysis takes the SRAMs' power from their typical Liberty views and the specification's limits. Of the SRAMs' 55.3 mW (run 021), 26.7 mW is the fixed power that those limits give the 19 SRAMs (1.2 mW per bank and 2.5 mW per other SRAM), and their clock pins draw 25.8 mW, a figure that follows the duties of their gates.
 
 Clocks
 ------
 
 `clk` and `axi_clk` must come from one root. `axi_clk` is `clk` divided by two, with rising edges aligned at the pins. The block times the two together and has no synchronizer, so every crossing inside it is a register-to-register path of one `clk` period. Any phase error between the two pins goes straight into those paths.
 
-The insertion at the registers of each clock is below, as the hand-off sessions of run 017, ECO report it (late arrival of the rising edge at each register clock pin, SRAMs excluded, on the flow's extraction). The views' constraints put no driver on the clock ports, so these figures leave out the port driver's delay, which is part of the arrivals that sign-off gives below. The closed layout of run 017 has the same clock trees, because the ECO swaps no clock buffer or register.
+The insertion at the 12,291 registers of `clk` and the 134 of `axi_clk` is below, as sign-off gives it on the released layout (run 021, ECO). Sign-off takes each register's arrival midway between early and late, on its own extraction and with BUFx2 at each clock port, and leaves out the SRAM clock pins. The closed layout of run 021 has the same clock trees, because the ECO swaps no clock buffer, clock gate or register. The timing models carry the insertion without the port driver's delay, because the views' constraints put no driver on the clock ports.
 
-====== ========= ========= ============================== ==============================
-Corner Registers Registers `clk` insertion (ps)           `axi_clk` insertion (ps)
-       of `clk`  of        min / mean / max               min / mean / max
-                 `axi_clk`
-====== ========= ========= ============================== ==============================
-SS     12,310    134       312.4 / 321.9 / 373.9          361.5 / 362.6 / 364.2
-TT     12,310    134       222.2 / 231.9 / 267.0          250.0 / 250.5 / 251.2
-FF     12,310    134       170.5 / 180.6 / 206.3          184.8 / 186.0 / 187.0
-====== ========= ========= ============================== ==============================
+====== ============================== ==============================
+Corner `clk` insertion (ps)           `axi_clk` insertion (ps)
+       min / mean / max               min / mean / max
+====== ============================== ==============================
+SS     303.8 / 316.0 / 347.7          333.6 / 334.4 / 334.9
+TT     218.0 / 227.7 / 248.8          229.9 / 231.4 / 232.3
+FF     167.4 / 177.1 / 192.3          170.8 / 172.6 / 173.6
+====== ============================== ==============================
 
 Your clock latency
 ~~~~~~~~~~~~~~~~~~
@@ -133,12 +138,65 @@ The port budgets count from the block's mean clock arrival at its registers, so 
 Corner Mean `clk`   Your `clk`       `clk` port     Mean `axi_clk` Your `axi_clk`   `axi_clk` port
        arrival      insertion        skew           arrival        insertion        skew
 ====== ============ ================ ============== ============== ================ ================
-SS     315.9 ps     286 to 346 ps    10.9 ps        342.0 ps       312 to 372 ps    0.6 ps
-TT     227.4 ps     197 to 257 ps    8.9 ps         236.4 ps       206 to 266 ps    0.8 ps
-FF     176.9 ps     147 to 207 ps    8.8 ps         175.9 ps       146 to 206 ps    1.0 ps
+SS     316.0 ps     286 to 346 ps    16.7 ps        334.4 ps       305 to 364 ps    0.5 ps
+TT     227.7 ps     198 to 257 ps    13.7 ps        231.4 ps       202 to 261 ps    0.9 ps
+FF     177.1 ps     148 to 207 ps    12.5 ps        172.6 ps       143 to 202 ps    1.0 ps
 ====== ============ ================ ============== ============== ================ ================
 
-The mean arrivals and the skews at the port registers (384 for `clk`, 79 for `axi_clk`) are sign-off's, run 017, ECO, and the closed layout of run 017 gives the same. Sign-off takes each arrival midway between early and late, on its own extraction and with the port drivers, and its means lie 4 to 21 ps below the hand-off sessions' late arrivals. The worst clock slew at a register is 26.3 ps at TT (run 017, ECO).
+The skew at the port registers (387 of `clk` and 79 of `axi_clk`) is the largest distance of a port register's arrival from its clock's mean. The figures are sign-off's, and run 021 and run 021, ECO give the same. The worst clock slew at a register is 26.4 ps at TT (run 021, ECO). The `clk` means lie within 0.3 ps of release 1.0's and the `axi_clk` means 3.3 to 7.6 ps earlier (run 017, ECO), so check your `axi_clk` insertion against this table even if it met release 1.0's.
+
+SRAM clock gates
+----------------
+
+Each of the 35 SRAM clock pins is driven by a clock gate of its own: the `rclk` and `wclk` of each of the 16 banks, and the `clk` of both offset buffers and of the parameter memory. The gates are instances of `dds_icg`, which the layout resizes to ICGx8DC_ASAP7_75t_SL (SLVT) and fixes beside the SRAM clock pin that it drives. They sit inside the block and change nothing at its ports. The budgets, the result latency and the behaviour of every port are those of release 1.0.
+
+====================== ================================================================================
+Mode                   SRAM clock gate
+====================== ================================================================================
+functional             open only in the cycles in which its port reads or writes
+shift (`scan_en` high) open in every cycle, because `scan_en` is the gates' test enable
+reset                  not forced open (the SRAMs have no reset), so each gate follows its port's
+                       enables as in functional mode
+====================== ================================================================================
+
+The SRAM gates differ from the block's register gates, which are also enabled while their domain's reset is asserted. Each gate's clock pin joins the `clk` tree at a point that is earlier than the registers by the gate's delay, so each SRAM clock pin meets the mean arrival of the registers that drive its ports. The flow's final check holds every SRAM clock pin within 25 ps of that mean at SS and FF.
+
+====== ============== ================================ ================================
+Corner Largest        Latest pin                       Earliest pin
+       distance (ps)
+====== ============== ================================ ================================
+SS     14.2           `rclk` of bank 10, +14.2 ps      `rclk` of bank 9, -12.1 ps
+FF     12.3           `rclk` of bank 10, +12.3 ps      `rclk` of bank 9, -5.2 ps
+====== ============== ================================ ================================
+
+These are the final check's figures on the closed layout (run 021). The ECO changes no cell of the clock trees, so the released layout keeps them.
+
+The gates save power in proportion to the time that they stay closed. The kit's SRAM views charge the same energy on every clock edge, so a pin whose gate is open in a fraction d of the `clk` cycles draws about d x 3.96 mW. The duties below were counted on the workload run over 15,552 `clk` cycles (run 020).
+
+================ ===== ============================== ============ ==============
+Gate group       Gates Duty                           Power (mW)   Ungated (mW)
+================ ===== ============================== ============ ==============
+bank `rclk`      16    32.3% (29.6% to 35.0% by bank) 20.4         63.3
+bank `wclk`      16    2.5%                           1.6          63.3
+offset buffers   2     46.9%                          3.7          7.9
+parameter memory 1     0.2%                           0.01         4.0
+all 35 pins                                           25.7         138.5
+================ ===== ============================== ============ ==============
+
+At sign-off the block's power on the workload compares as follows with release 1.0 (mW, TT).
+
+=============== ============ ============== ============ ==============
+Figure          Run 017      Run 017, ECO   Run 021      Run 021, ECO
+                             (release 1.0)               (release 1.1)
+=============== ============ ============== ============ ==============
+total           218.6        218.0          106.4        105.8
+SRAMs           168.1        168.1          55.3         55.3
+leakage         2.60         2.55           2.64         2.58
+=============== ============ ============== ============ ==============
+
+The 35 SRAM clock gates themselves draw 0.27 mW (run 021 and run 021, ECO).
+
+A workload of your own may read the banks more or less often than the workload run, so scale the SRAM clock power with its duties. In shift mode every gate is open, so the SRAMs are clocked in every shift cycle as in release 1.0.
 
 Port timing
 -----------
@@ -165,18 +223,20 @@ Ports                                      Clock     Budget        Driver      L
 
 BUFx2 is BUFx2_ASAP7_75t_R. The scan budgets hold in functional mode, where the scan ports idle. In shift mode the scan ports have 2500 ps, and every other port keeps its functional budget.
 
-Hold at the input ports depends on your drivers' edges. On the released layout at FF, with BUFx2 at every input, sign-off finds the block's worst hold slack, +6.7 ps, on an input (`prm_data[105]` to `prm_ingest.in_data[105]`). On the hand-off views of run 012, ideal edges took 5.0 ps from the worst input's hold (+6.9 to +1.9 ps on `scan_in[12]`), and this comparison has not been repeated on run 017. Drive the inputs with edges no faster than those of BUFx2, or time hold at chip level with your real drivers.
+Hold at the input ports depends on your drivers' edges. With BUFx2 at every input, sign-off's worst hold at FF on the released layout is +8.3 ps, on a write-address path to bank 14 inside the block, so every input keeps at least that much (run 021, ECO). With ideal edges at every input and clock port, the views of the first gated layout gave +7.4 ps of hold at FF on the flow's extraction (run 020, ECO), and this comparison has not yet been repeated on the released layout. Drive the inputs with edges no faster than those of BUFx2, or time hold at chip level with your real drivers.
 
-The margins at sign-off are below. On the released layout the worst setup path at SS is an SRAM read, from `prm_ingest.g_offset[1].buffer.sram` to `seq.group_entry[0][57]`, with 9.6 ps left.
+The margins at sign-off are below. On the released layout the worst setup path at SS runs from `xbar.corner_pixel[390]` to `g_interp[1].interp.product[270]`, with 9.9 ps left, and the worst hold path at FF from `act_writer.write_addr[7]` to `waddr_in[0]` of bank 14, with 8.3 ps left. On the closed layout the worst setup path at SS runs from `xbar.corner_pixel[193]` to `g_interp[0].interp.product[399]`, and the worst hold path is the same.
 
 ============ ====== ============================= =============================
-Mode         Corner Setup / hold (ps), run 017    Setup / hold (ps), run 017,
+Mode         Corner Setup / hold (ps), run 021    Setup / hold (ps), run 021,
                                                   ECO (release)
 ============ ====== ============================= =============================
-func         SS     +15.5 / +15.3                 +9.6 / +14.8
-func         TT     +130.8 / +12.6                +120.8 / +12.1
-func         FF     +179.9 / +6.7                 +174.0 / +6.7
-shift        SS     +2,201 / +15.3                +2,197 / +14.8
+func         SS     +13.3 / +11.1                 +9.9 / +11.0
+func         TT     +117.5 / +14.9                +114.2 / +14.7
+func         FF     +175.8 / +8.3                 +174.1 / +8.3
+shift        SS     +2,183 / +11.1                +2,183 / +11.0
+shift        TT     +2,283 / +14.9                +2,283 / +14.7
+shift        FF     +2,339 / +8.3                 +2,338 / +8.3
 ============ ====== ============================= =============================
 
 Resets
@@ -202,7 +262,7 @@ Scan
 
 Scan is inserted in the layout flow. Each register is a scan flop of the SDFH family, which has only a QN output, so each flop inverts and a chain of odd length delivers its input inverted at `scan_out`. Chains 0 to 14 hold the `clk` registers in lengths that differ by one flop at most, and chain 15 holds the 134 `axi_clk` registers alone. Chain n runs from `scan_in[n]` to `scan_out[n]`. `make scan-sim` lists each chain's length and whether it inverts.
 
-In shift mode `scan_en` is high, both clocks run at 5 ns with aligned edges and all clock gates are open. In functional mode `scan_en` must be low. The constraints hold `scan_en` constant in each mode, so its switching is not timed.
+In shift mode `scan_en` is high, both clocks run at 5 ns with aligned edges and all clock gates are open, the SRAM clock gates included. In functional mode `scan_en` must be low. The constraints hold `scan_en` constant in each mode, so its switching is not timed.
 
 SRAMs
 -----
@@ -223,8 +283,8 @@ Estimates
 The kit has only a typical Liberty view of each SRAM. Every corner uses that view, with a derate of 10% on the SRAMs' cell delays in place of 5%. The following figures therefore rest on it and are estimates:
 
 - the SRAM paths inside the block at SS and FF, and any arc of the SS and FF models whose path passes through an SRAM,
-- the SRAMs' 168.1 mW of the block's 218.0 mW, and with it the current drawn and the IR drop above (run 017, ECO),
-- the SRAMs' leakage within the block's 2.55 mW at TT (run 017, ECO).
+- the SRAMs' 55.3 mW of the block's 105.8 mW, and with it the current drawn and the IR drop above (run 021, ECO),
+- the SRAMs' leakage within the block's 2.58 mW at TT (run 021, ECO).
 
 Vt
 --
@@ -234,16 +294,16 @@ The block uses RVT, LVT and SLVT cells. The specification holds SLVT to 28% of c
 ============================ ======= ======= ======= =======
 Stage                        Cells   RVT     LVT     SLVT
 ============================ ======= ======= ======= =======
-final, run 017               98,074  50.0%   38.3%   11.6%
-Vt recovery ECO, run 017     98,074  77.0%   16.9%   6.2%
+final, run 021               97,542  48.5%   37.6%   13.9%
+Vt recovery ECO, run 021     97,542  76.0%   16.4%   7.6%
 ============================ ======= ======= ======= =======
 
-The ECO brings the standard cells' leakage at SS from 982.7 to 670.9 uW, as the flow reports it (run 017, ECO). At sign-off the block's leakage at TT falls from 2.60 mW (run 017) to 2.55 mW (run 017, ECO).
+The ECO brings the standard cells' leakage at SS from 1,224.7 to 861.1 uW, as the flow reports it (run 021, ECO). At sign-off the block's leakage at TT falls from 2.64 mW (run 021) to 2.58 mW (run 021, ECO), under the 2.63 mW that sign-off asks of the ECO.
 
 Read-back of the views
 ----------------------
 
-`make handoff-check` reads each view of `build/handoff/` back once with tools other than the one that wrote it, and fails on a missing or unparsable view. It took about 3.5 minutes on the views of run 012. It has not been run on the views of run 017, ECO, so the figures of this section are still those of run 012.
+`make handoff-check` reads each view of `build/handoff/` back once with tools other than the one that wrote it, and fails on a missing or unparsable view. It takes about 6.5 minutes.
 
 =================== ======================= ===============================================================
 View                Read by                 Checked
@@ -258,14 +318,14 @@ SDC, func           sta, at SS and FF       reads without an error or a warning,
 SDC, shift          sta, at TT              reads without an error or a warning, two clocks
 SPEF, 3 corners     sta, each at its corner every driver with a load annotated
 GDS                 KLayout                 one top cell `dds` with the die's box, and for each of the
-                                            netlist's 345 masters the netlist's instance count
+                                            netlist's masters the netlist's instance count
 =================== ======================= ===============================================================
 
-On the views of run 012 it passed. The largest clock-to-output is that of `scan_out[14]`, 532.4, 377.4 and 289.7 ps at SS, TT and FF. Each SPEF leaves 157 drivers without parasitics, all of them outputs that drive nothing (unused full-adder outputs and one repair inverter), which the extraction leaves out. The GDS holds 205,756 cell instances, the netlist's count, of which 107,564 are taps, fill and decap.
+The read-back passed on the views of the released layout (run 021, ECO). The figures below and the slack under Timing come from its run on the first gated layout (run 020, ECO), and were not read again. Each SPEF leaves out the drivers of outputs that drive nothing, which the extraction does not annotate, and the check accepts them.
 
 The read-back does not check the following:
 
-- Timing. The read-back reports slack on the views but does not judge it. On the views, without port drivers and on the flow's extraction, sta gives +6.5 ps of setup at SS and +1.9 ps of hold at FF in functional mode, against sign-off's +1.8 and +6.4 ps (run 012). Sign-off alone judges timing.
+- Timing. The read-back reports slack on the views but does not judge it. On the views, without port drivers and on the flow's extraction, sta can report less slack than sign-off does with BUFx2 at the ports. On the views of run 020, ECO it gave -6.6 ps of setup at SS in functional mode, against sign-off's +8.8 ps on that layout. Sign-off alone judges timing, so time the views at chip level with your real drivers.
 - That a timing model equals the flat netlist at chip level, with real drivers and loads. Compare the two in your chip's timing before you rely on the models for hold.
 - The arcs' values, other than the order of the corners' clock-to-output.
 - That the LEF pins lie where the GDS and DEF have them, and antenna values, which the abstract does not carry.

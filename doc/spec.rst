@@ -259,7 +259,7 @@ south AXI4-Lite, clocks, resets, scan   143  x = 2.00 to 67.50 um      682   21%
       (M5)
 ===== ================================= ==== ========================= ===== ====
 
-The pin placer orders the pins within each span for wire length. In the final DEF of run 017 the west pins lie between y = 12.40 and 47.92 um, the east pins between y = 58.09 and 77.96 um, and the south pins between x = 2.03 and 67.40 um.
+The pin placer orders the pins within each span for wire length. In the final DEF of run 017 the west pins lie between y = 12.40 and 47.92 um, the east pins between y = 58.09 and 77.96 um, and the south pins between x = 2.03 and 67.40 um. From run 021 on, the layout places each signal pin at its position in that DEF, from a table generated from it, and fixes it there.
 
 Power grid
 ~~~~~~~~~~
@@ -271,37 +271,37 @@ Each SRAM has straps of its own on M5 across its M4 supply pins. They are 0.216 
 Static drop
 ^^^^^^^^^^^
 
-The banks draw most of the current, about 8.1 mW (11.5 mA) each in the workload's power at the typical corner, and each bank draws it from the mesh through its own straps alone. The worst drop therefore lay at the banks until run 015 widened their straps and restored the pair that the grid had dropped on the east bank of each back-to-back pair. Sign-off feeds each net at its M9 pins as an ideal supply of 0.7 V. The figures below are from the sign-off run of run 017.
+Each bank draws its current from the mesh through its own straps alone. In release 1.0 a bank drew about 8.1 mW (11.5 mA) in the workload's power at the typical corner, and the worst drop lay at the banks until run 015 widened their straps and restored the pair that the grid had dropped on the east bank of each back-to-back pair. With the SRAM clock gates a bank draws 2.6 to 2.9 mW (3.7 to 4.1 mA) in the analysis: the fixed 1.2 mW and, for most of the rest, the power of its clock pins, which follows the duties of its gates. Sign-off feeds each net at its M9 pins as an ideal supply of 0.7 V. The figures below are from the sign-off run of run 021.
 
 ======================== ================= =================
 Figure (typical corner)  VDD               VSS
 ======================== ================= =================
-worst drop               1.07% (7.5 mV)    1.08% (7.6 mV)
-worst drop at a bank     0.79% (5.5 mV)    0.79% (5.5 mV)
-margin to the limit      0.93 points       0.92 points
+worst drop               0.86% (6.05 mV)   0.80% (5.58 mV)
+worst drop at a bank     0.24% (1.69 mV)   0.24% (1.68 mV)
+margin to the limit      1.14 points       1.20 points
 ======================== ================= =================
 
-The worst drop is in standard-cell rows beside the bank rows, where a row ends at a bank's halo up to 5 um from the nearest core M5 strap and the SRAM clock buffers sit. In run 017 both rails peak at the top of the south bank row, on VDD beside the clock buffer of bank 14 and on VSS beside that of bank 9. Those currents come from the workload and the cells' own Liberty.
+The worst drop is in standard-cell rows beside the bank rows, where a row ends at a bank's halo up to 5 um from the nearest core M5 strap. In run 021 both rails peak at leaf buffers of the `clk` tree on such row ends, on VDD beside the west edge of bank 14 near the top of the south bank row, and on VSS beside the west edge of bank 3 in the north bank row. Those currents come from the workload and the cells' own Liberty.
 
-The margin is kept for the SRAMs. The kit gives their models in one typical view only, and their power is an estimate, so a bank can draw more than the analysis assumes. At a bank the drop grows in proportion to its current, and the 5.5 mV of run 017 (bank 14 on VDD, bank 3 on VSS) reaches the limit of 14 mV only at about 2.5 times the estimated bank power. The rows beside the banks share M8 straps with the banks, so part of their drop follows the bank current as well.
+The margin is kept for the SRAMs. The kit gives their models in one typical view only, and their power is an estimate, so a bank can draw more than the analysis assumes. At a bank the drop grows in proportion to its current, and the 1.7 mV of run 021 (bank 14 on VDD, bank 8 on VSS) reaches the limit of 14 mV only at about 8 times the estimated bank power. In release 1.0 a bank reached it at about 2.5 times (5.5 mV, run 017). The rows beside the banks share M8 straps with the banks, so part of their drop follows the bank current as well.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-In run 017 the `clk` tree drives 12,310 registers through 507 leaf buffers in seven to eight levels, and the final report puts their insertion at SS at 332.1 to 393.3 ps, with a mean of 341.9 ps. The `axi_clk` tree drives 134 registers at 367.1 to 369.7 ps (mean 368.2 ps). Buffers at the `axi_clk` root bring its mean within about 12 ps of the `clk` tree's as the trees are built, as decided in run 003. Run 017 needed three, and after hold repair and routing the two means lie 26.3 ps apart. With extracted wires, sign-off puts the mean arrivals at the registers and the skew at the port registers as follows (run 017).
+In run 021 the `clk` tree drives 12,291 registers through 544 leaf buffers in up to seven levels, and the final report puts their insertion at SS at 329.4 to 377.7 ps, with a mean of 342.4 ps. The `axi_clk` tree drives 134 registers at 358.5 to 360.0 ps (mean 359.1 ps). Buffers at the `axi_clk` root bring its mean within about 12 ps of the `clk` tree's as the trees are built, as decided in run 003. Run 021 needed two, and after hold repair and routing the two means lie 16.7 ps apart (26.3 ps in run 017). With extracted wires, sign-off puts the mean arrivals at the registers and the skew at the port registers as follows (run 021).
 
 ====== ============== ================== ================== =====================
 Corner `clk` mean     `axi_clk` mean     `clk` port skew    `axi_clk` port skew
        arrival (ps)   arrival (ps)       (ps)               (ps)
 ====== ============== ================== ================== =====================
-SS     315.9          342.0              10.9               0.6
-TT     227.4          236.4              8.9                0.8
-FF     176.9          175.9              8.8                1.0
+SS     316.0          334.4              16.7               0.5
+TT     227.7          231.4              13.7               0.9
+FF     177.1          172.6              12.5               1.0
 ====== ============== ================== ================== =====================
 
-The port budgets count from these means, so the insertion itself costs no budget. The margin is in the skew at the port registers (384 of `clk` and 79 of `axi_clk`), which is the largest distance of a port register's arrival from its clock's mean. It is at most 10.9 ps for `clk` and 1.0 ps for `axi_clk` over the three corners, against the 30 ps allowed. The Daydream-DDS integration notes give the arrivals that the neighbours must match.
+The port budgets count from these means, so the insertion itself costs no budget. The margin is in the skew at the port registers (387 of `clk` and 79 of `axi_clk`), which is the largest distance of a port register's arrival from its clock's mean. It is at most 16.7 ps for `clk` and 1.0 ps for `axi_clk` over the three corners, against the 30 ps allowed. The `clk` means are within 0.3 ps of run 017's, and the `axi_clk` means 3.3 to 7.6 ps earlier. The Daydream-DDS integration notes give the arrivals that the neighbours must match.
 
-The SRAM gates are taken off the clock net while the tree is built. Each gate's clock pin is then joined to the `clk` tree at a point that is earlier than the registers by the gate's measured delay, so that the SRAM clock pin meets the mean clock arrival of the registers that drive its ports. A late SRAM clock costs hold at FF at the 136 write-side pins of each bank, where the view asks 50 ps of hold, derated by 10%. The final check reports each SRAM clock pin's arrival against that mean at SS and FF, and fails when a pin lies more than 25 ps from it.
+The SRAM gates are taken off the clock net while the tree is built. Each gate's clock pin is then joined to the `clk` tree at a point that is earlier than the registers by the gate's measured delay, so that the SRAM clock pin meets the mean clock arrival of the registers that drive its ports. A late SRAM clock costs hold at FF at the 136 write-side pins of each bank, where the view asks 50 ps of hold, derated by 10%. The final check reports each SRAM clock pin's arrival against that mean at SS and FF, and fails when a pin lies more than 25 ps from it. In run 021, with the SLVT gates, every pin lies within 14.2 ps of its mean at SS (from -12.1 ps at the `rclk` of bank 9 to +14.2 ps at that of bank 10) and within 12.3 ps at FF.
 
 Timing budget
 -------------

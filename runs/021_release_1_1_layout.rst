@@ -100,6 +100,8 @@ Both configurations ran in full with ``--record`` on one build, the closed layou
     SIGNOFF PASS dds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS dds-vt: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+The ECO then ran at the release bars on the same build (``--release``, 29.5 minutes, 25.8 GiB) and ended ``SIGNOFF PASS dds-vt: 31 passed; not applicable: antenna, rebuilt, levels``. The closed layout did not run at the release bars.
+
 ============ ====== ===================== =====================
 Mode         Corner Setup (ps)            Hold (ps)
                     closed / ECO          closed / ECO
@@ -121,7 +123,7 @@ internal / switching           169.0 / 20.3 mW         56.7 / 20.3 mW          5
 Leakage at TT                  2.60 mW                 2.64 mW                 2.58 mW
 Static IR drop, VDD (TT)       1.07% (7.5 mV)          0.86% (6.05 mV)         0.86% (6.05 mV)
 Static IR drop, VSS (TT)       1.08% (7.6 mV)          0.80% (5.58 mV)         0.79% (5.56 mV)
-Worst drop at a bank, VDD/VSS  5.5 / 5.5 mV            6.0 / 3.5 mV            6.0 / 3.5 mV
+Worst drop at a bank, VDD/VSS  5.5 / 5.5 mV            1.69 / 1.68 mV          1.69 / 1.68 mV
 Port-register skew, ``clk``    10.9 ps (limit 34)      16.7 ps                 16.7 ps
 Clock slew at TT               26.3 ps (limit 60)      26.4 ps                 26.4 ps
 Cell area                      13,482 um²              13,518 um²              13,518 um²
@@ -132,7 +134,7 @@ Mutants caught                 30 of 30, 19 of 20      29 of 30, 19 of 20      2
 
 The power target of at most 140 mW holds for both layouts, with 105.8 mW for the ECO. The expected figure is 105.8 mW (the specification, Power); the closed layout draws 0.6 mW more, of which the 35 SLVT gates take 0.27 mW. The SRAM group is 26.7 mW of fixed array power from the specification's limits plus 28.6 mW summed over the SRAM instances, whose clock pins take 25.8 mW.
 
-The worst static drop on VDD lies at the clock buffer ``clkbuf_6_41__f_clk`` (196.2, 31.6), beside the top corner of bank 14, and on VSS at ``clkbuf_6_25__f_clk`` (93.6, 110.2), beside bank 3. At the banks the worst drop is 6.0 mV on VDD (bank 14) and 3.5 mV on VSS (bank 9). The bank current fell by about 80%, yet bank 14's VDD figure rose from 5.5 mV to 6.0 mV; its neighbourhood's current was not broken down, so the cause is not known. The margin to the 14 mV limit is 1.14 points on VDD.
+The worst static drop on VDD lies at the clock buffer ``clkbuf_6_41__f_clk`` (196.2, 31.6), beside the top corner of bank 14, and on VSS at ``clkbuf_6_25__f_clk`` (93.6, 110.2), beside bank 3. At the macros the worst drop is 1.69 mV on VDD (bank 14) and 1.68 mV on VSS (bank 8). The tie cells beside each bank, whose names also contain ``sram``, reach 6.0 and 3.5 mV; release 1.0's 5.5 mV was not traced to either kind. The margin to the 14 mV limit is 1.14 points on VDD.
 
 Per-SRAM power at TT on the workload (mW), with each gate's duty (``make gate-duty``):
 
