@@ -13,20 +13,20 @@ Views
 `make handoff` writes the views of the released layout into `build/handoff/`. It reads the ECO's database (`build/eco/dds_vt.odb`) and its GDS, and runs `make eco eco-gds` first if they are out of date.
 
 =================================== ==================================== ===================================
-View                                File in `build/handoff/`             Size (run 020, ECO)
+View                                File in `build/handoff/`             Size (run 022, ECO)
 =================================== ==================================== ===================================
 abstract                            `dds.lef`                            79 kB
-timing model at SS, TT and FF       `dds_slow.lib`, `dds_typical.lib`,   1.26 to 1.29 MB each
+timing model at SS, TT and FF       `dds_slow.lib`, `dds_typical.lib`,   1.25 to 1.26 MB each
                                     `dds_fast.lib`
-netlist                             `dds.v`                              20.0 MB
+netlist                             `dds.v`                              20.2 MB
 parasitics at SS, TT and FF         `dds_slow.spef`, `dds_typical.spef`, 112 MB each
                                     `dds_fast.spef`
-constraints, functional mode        `dds_func.sdc`                       164 kB
-constraints, scan shift mode        `dds_shift.sdc`                      164 kB
+constraints, functional mode        `dds_func.sdc`                       166 kB
+constraints, scan shift mode        `dds_shift.sdc`                      166 kB
 GDS                                 `dds.gds`                            128 MB
 =================================== ==================================== ===================================
 
-The views were rebuilt from the released ECO database (run 021, ECO) and read back without a fault. The sizes above are those of the first gated layout's views (run 020, ECO), which were not measured again.
+The views were rebuilt from the released ECO database by the release run of release 1.1 (run 022, which rebuilt the layout of run 021 from a clean checkout) and read back without a fault. The sizes above are those of that run's views.
 
 `make handoff-closed` writes the same views of the closed layout of run 021, before the ECO, into `build/handoff_closed/`. Use them only to compare the two layouts.
 
@@ -171,7 +171,7 @@ FF     12.3           `rclk` of bank 10, +12.3 ps      `rclk` of bank 9, -5.2 ps
 
 These are the final check's figures on the closed layout (run 021). The ECO changes no cell of the clock trees, so the released layout keeps them.
 
-The gates save power in proportion to the time that they stay closed. The kit's SRAM views charge the same energy on every clock edge, so a pin whose gate is open in a fraction d of the `clk` cycles draws about d x 3.96 mW. The duties below were counted on the workload run over 15,552 `clk` cycles (run 020).
+The gates save power in proportion to the time that they stay closed. The kit's SRAM views charge the same energy on every clock edge, so a pin whose gate is open in a fraction d of the `clk` cycles draws about d x 3.96 mW. The duties below were counted on the workload run over 15,552 `clk` cycles (run 020), and the release run (run 022) counted the same.
 
 ================ ===== ============================== ============ ==============
 Gate group       Gates Duty                           Power (mW)   Ungated (mW)
@@ -223,7 +223,7 @@ Ports                                      Clock     Budget        Driver      L
 
 BUFx2 is BUFx2_ASAP7_75t_R. The scan budgets hold in functional mode, where the scan ports idle. In shift mode the scan ports have 2500 ps, and every other port keeps its functional budget.
 
-Hold at the input ports depends on your drivers' edges. With BUFx2 at every input, sign-off's worst hold at FF on the released layout is +8.3 ps, on a write-address path to bank 14 inside the block, so every input keeps at least that much (run 021, ECO). With ideal edges at every input and clock port, the views of the first gated layout gave +7.4 ps of hold at FF on the flow's extraction (run 020, ECO), and this comparison has not yet been repeated on the released layout. Drive the inputs with edges no faster than those of BUFx2, or time hold at chip level with your real drivers.
+Hold at the input ports depends on your drivers' edges. With BUFx2 at every input, sign-off's worst hold at FF on the released layout is +8.3 ps, on a write-address path to bank 14 inside the block, so every input keeps at least that much (run 021, ECO). With ideal edges at every input and clock port, the views of the released layout gave +7.8 ps of hold at FF in functional mode on the flow's extraction (run 022, ECO). Drive the inputs with edges no faster than those of BUFx2, or time hold at chip level with your real drivers.
 
 The margins at sign-off are below. On the released layout the worst setup path at SS runs from `xbar.corner_pixel[390]` to `g_interp[1].interp.product[270]`, with 9.9 ps left, and the worst hold path at FF from `act_writer.write_addr[7]` to `waddr_in[0]` of bank 14, with 8.3 ps left. On the closed layout the worst setup path at SS runs from `xbar.corner_pixel[193]` to `g_interp[0].interp.product[399]`, and the worst hold path is the same.
 
@@ -303,7 +303,7 @@ The ECO brings the standard cells' leakage at SS from 1,224.7 to 861.1 uW, as th
 Read-back of the views
 ----------------------
 
-`make handoff-check` reads each view of `build/handoff/` back once with tools other than the one that wrote it, and fails on a missing or unparsable view. It takes about 6.5 minutes.
+`make handoff-check` reads each view of `build/handoff/` back once with tools other than the one that wrote it, and fails on a missing or unparsable view. It took 4.8 minutes in run 022.
 
 =================== ======================= ===============================================================
 View                Read by                 Checked
@@ -321,11 +321,11 @@ GDS                 KLayout                 one top cell `dds` with the die's bo
                                             netlist's masters the netlist's instance count
 =================== ======================= ===============================================================
 
-The read-back passed on the views of the released layout (run 021, ECO). The figures below and the slack under Timing come from its run on the first gated layout (run 020, ECO), and were not read again. Each SPEF leaves out the drivers of outputs that drive nothing, which the extraction does not annotate, and the check accepts them.
+The read-back passed on the views of the released layout in the release run (run 022, ECO), which the figures below and the slack under Timing come from. Each SPEF leaves out the drivers of outputs that drive nothing, which the extraction does not annotate, and the check accepts them.
 
 The read-back does not check the following:
 
-- Timing. The read-back reports slack on the views but does not judge it. On the views, without port drivers and on the flow's extraction, sta can report less slack than sign-off does with BUFx2 at the ports. On the views of run 020, ECO it gave -6.6 ps of setup at SS in functional mode, against sign-off's +8.8 ps on that layout. Sign-off alone judges timing, so time the views at chip level with your real drivers.
+- Timing. The read-back reports slack on the views but does not judge it. On the views, without port drivers and on the flow's extraction, sta can report less slack than sign-off does with BUFx2 at the ports. On the views of the released layout (run 022, ECO) it gave -7.8 ps of setup and +2.2 ps of hold at SS in functional mode, +7.8 ps of hold at FF in functional mode and +9.8 ps of hold at TT in shift mode, against sign-off's +9.9 ps of setup at SS and +8.3 ps of hold at FF on that layout. Sign-off alone judges timing, so time the views at chip level with your real drivers.
 - That a timing model equals the flat netlist at chip level, with real drivers and loads. Compare the two in your chip's timing before you rely on the models for hold.
 - The arcs' values, other than the order of the corners' clock-to-output.
 - That the LEF pins lie where the GDS and DEF have them, and antenna values, which the abstract does not carry.

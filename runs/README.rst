@@ -370,6 +370,16 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - 0
      - 13,518 cells
      - 48.5 / 37.6 / 13.9, 76.0 / 16.4 / 7.6
+   * - 022
+     - release 1.1, ``make signoff``
+     - whole sign-off runs
+     - +13.3, +9.9
+     - 0
+     - +8.3, +8.3
+     - 17
+     - 0
+     - 13,518 cells
+     - as run 021
 
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
@@ -395,6 +405,7 @@ Each run that decided something has a record under its number:
 - Run 019: DRC beyond the drawn windows
 - Run 020: SRAM clock gates, first gated layout
 - Run 021: release 1.1 closing layout and its Vt recovery ECO
+- Run 022: release 1.1
 
 Run 007
 -------
