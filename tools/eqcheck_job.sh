@@ -18,7 +18,8 @@ if [[ $# -eq 3 ]]; then
     [[ -d $hints ]] || { echo "eqcheck: no hints folder $3" >&2; exit 2; }
 fi
 [[ -f $netlist ]] || { echo "eqcheck: no netlist $1" >&2; exit 2; }
-[[ -f $root/design.json ]] || { echo "eqcheck: run from the project's root" >&2; exit 2; }
+design=${EQCHECK_DESIGN:-design.json}
+[[ -f $root/$design ]] || { echo "eqcheck: no $design under $root; run from the project's root" >&2; exit 2; }
 
 # Collect the SS libraries of every flavour the flow may use, and the macros
 lib_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
@@ -37,8 +38,8 @@ done
 rm -rf "$out/in" "$out/report"
 mkdir -p "$out/in" "$out/report"
 
-# Write the reference from the RTL in design.json, without the scan outputs
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# Write the reference from the RTL of the design description, without the scan outputs
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/$design")
 echo "eqcheck: reference from ${#sources[@]} RTL files"
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
