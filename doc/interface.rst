@@ -122,7 +122,7 @@ An offset word is accepted while a job runs, up to the job's last offset word, w
 Result stream
 -------------
 
-A result beat is one output pixel. Channel c is in bits 8c+7 to 8c, as a signed INT8. Pixels leave in raster order of the output image: Ho rows of Wo pixels. `out_valid` stays high until the transfer, whatever `out_ready` does.
+A result beat is one output pixel. Channel c is in bits 8c+7 to 8c, as a signed INT8. In a job started with RELU set in CONFIG, a channel that would be negative leaves as 0. Pixels leave in raster order of the output image: Ho rows of Wo pixels. `out_valid` stays high until the transfer, whatever `out_ready` does.
 
 From the grant of a pixel's last sample to its result at `out_data` the latency is 11 edges when `out_ready` has been high since that grant, and never more than 13. Backpressure on `out_ready` stops the issue of new samples before it can delay a pixel that is past its grant; a pixel only waits in the output FIFO behind pixels that the east port has not accepted.
 
@@ -137,16 +137,20 @@ Address Name       Access Reset        Fields
 0x000   CTRL       W      0            bit 0 START: writing 1 requests a job. Reads 0.
 0x004   STATUS     R/W1C  0x0000_0000  bit 0 BUSY (R), bit 1 DONE (W1C), bit 2 ABORTED
                                        (W1C), bit 3 START_IGNORED (W1C), bit 4 CORE_RESET (R)
-0x008   CONFIG     R/W    0x0000_003F  bits 5:0 WIDTH_M1, bit 8 STRIDE2, bits 15:12 GROUP,
-                                       bits 25:16 HEIGHT_M1
+0x008   CONFIG     R/W    0x0000_003F  bits 5:0 WIDTH_M1, bit 8 STRIDE2, bit 9 RELU,
+                                       bits 15:12 GROUP, bits 25:16 HEIGHT_M1
 0x00C   JOB_CYCLES R      0            core cycles of the running or last job
 0x010   JOB_PIXELS R      0            result pixels sent by the running or last job
-0x014   ID         R      0x0DD5_01S   bits 31:16 0x0DD5, bits 15:8 version 1, bits 7:0 S
+0x014   ID         R      0x0DD5_02S   bits 31:16 0x0DD5, bits 15:8 version 2, bits 7:0 S
 ======= ========== ====== ============ ===================================================
 
 Unused bits read 0 and ignore writes. A write takes effect on the bytes whose WSTRB bit is set. CTRL and STATUS act only on byte 0.
 
 CONFIG gives the next job's input width W = WIDTH_M1 + 1 (1 to 64), input height H = HEIGHT_M1 + 1 (1 to 1024), stride s = 2 when STRIDE2 is set and 1 otherwise, and channel group GROUP. The output image is Wo = floor((W - 1) / s) + 1 by Ho = floor((H - 1) / s) + 1 pixels.
+
+RELU (reset 0) turns on a ReLU for the next job. Each channel's INT8 result q then leaves as max(q, 0), taken after rounding and saturation, so every result byte with bit 7 set becomes 0. A small negative product that rounds to 0 stays 0. The ReLU changes neither the latency nor the throughput.
+
+ID reads 0x0DD5_0202 at S = 2. The release 1.1 block reads version 1 (0x0DD5_0102), ignores a write of CONFIG bit 9 and reads that bit as 0, so you can tell from ID whether RELU is there.
 
 STATUS fields:
 
@@ -184,11 +188,15 @@ START while BUSY                                 ignored, START_IGNORED is set, 
 START at the edge that a job ends in the core    the job end is seen first: BUSY stays high for the new job, DONE is set
 START while CORE_RESET is high                   the start is dropped and ABORTED is set
 CONFIG written while BUSY                        stored for the next job; the running job keeps its copy
+RELU written while BUSY                          stored for the next job; the running job keeps the RELU that it started with
+RELU at a START                                  the slave takes RELU into its snapshot with the rest of CONFIG when it accepts the START, and the core copies the snapshot at the start edge
 W1C of DONE at the edge that sets DONE           DONE ends set
 STATUS read at the edge that sets DONE           the read returns BUSY high and DONE low for that job, and the next read shows DONE
 Core reset with a start pending                  the start is dropped and ABORTED is set
 Core reset during a job                          the job is dropped and ABORTED is set when the core reset is seen
 Configuration reset during a job                 the job goes on with its copy; DONE is set if it ends after the reset
+Configuration reset with RELU set                RELU reads 0 afterwards; a running job keeps its copy, ReLU included, to its end
+Core reset with RELU set                         RELU, its snapshot and the job's copy are kept, and the next job uses RELU as it was written
 Both resets overlapping during a job             the job is dropped, and afterwards BUSY, DONE and ABORTED read 0, so no flag records it
 Parameter beat during a job's parameter read     waits, `prm_ready` low
 Parameter write to the running job's group       stored; the running job keeps the parameters read at its start
@@ -217,4 +225,4 @@ AXI4-Lite readies high at the earliest           `axi_clk` edge 4 after the firs
 
 The minimum reset lengths are 16 `clk` cycles for `rst_n` and 8 `axi_clk` cycles for `axi_rst_n`. Either may be asserted alone or together with the other, at any time.
 
-A core reset drops the running job, the output FIFO, the row buffer contents and the offsets. It keeps the parameter memory contents. While the core is in reset the slave holds AWREADY and WREADY low and still serves reads. A configuration reset returns the register file to its defaults and leaves a running job to finish with its own copy of the configuration. A start accepted before the reset's first edge still reaches the core, because the core takes a start one `clk` cycle after the slave accepts it. Neither reset alone ever raises a start or a completion in the other domain.
+A core reset drops the running job, the output FIFO, the row buffer contents and the offsets. It keeps the parameter memory contents. While the core is in reset the slave holds AWREADY and WREADY low and still serves reads. A configuration reset returns the register file to its defaults, RELU cleared, and leaves a running job to finish with its own copy of the configuration. A core reset leaves CONFIG as it is. A start accepted before the reset's first edge still reaches the core, because the core takes a start one `clk` cycle after the slave accepts it. Neither reset alone ever raises a start or a completion in the other domain.

@@ -93,6 +93,11 @@ def requantize(acc, scale, shift):
     return min(max(product, -128), 127)
 
 
+# ReLU of release 1.2, for a job with RELU set
+def rectify(value):
+    return max(value, 0)
+
+
 # Plain integer inputs
 # Array inputs are converted to Python integers first, because fixed-width array
 # types overflow in the shifts and products below.
@@ -123,7 +128,7 @@ def check_params(params):
         assert 0 <= params.shift[channel] <= 63
 
 
-def compute_pixel(width, height, stride, params, image, entries, xo, yo):
+def compute_pixel(width, height, stride, params, image, entries, xo, yo, relu=False):
     acc = list(params.bias)
     for tap in range(TAPS):
         dy, dx = entries[tap]
@@ -131,16 +136,17 @@ def compute_pixel(width, height, stride, params, image, entries, xo, yo):
         values = interpolate(image, corners)
         for channel in range(CHANNELS):
             acc[channel] = wrap32(acc[channel] + values[channel] * params.kernel[tap][channel])
-    return [requantize(acc[channel], params.scale[channel], params.shift[channel])
-            for channel in range(CHANNELS)]
+    pixel = [requantize(acc[channel], params.scale[channel], params.shift[channel])
+             for channel in range(CHANNELS)]
+    return [rectify(value) for value in pixel] if relu else pixel
 
 
-def run_job(width, height, stride, params, image, offsets):
+def run_job(width, height, stride, params, image, offsets, relu=False):
     image = plain_image(image)
     offsets = plain_offsets(offsets)
     params = plain_params(params)
     out_width, out_height = output_size(width, height, stride)
-    return [[compute_pixel(width, height, stride, params, image, offsets[yo][xo], xo, yo)
+    return [[compute_pixel(width, height, stride, params, image, offsets[yo][xo], xo, yo, relu)
              for xo in range(out_width)]
             for yo in range(out_height)]
 
@@ -605,6 +611,22 @@ def selftest_cases():
     params = flat_params(kernel_tap=4, bias=(1 << 31) - 1, shift=24)
     out = run_job(1, 1, 1, params, image, zero_offsets(1, 1, 1))
     cases.append(("accumulator wrap", out[0][0][0], -128))
+
+    # ReLU, on a single pixel from the bias alone
+    def bias_only(bias, shift=8, relu=False):
+        return run_job(1, 1, 1, flat_params(bias=bias, shift=shift), [[[0] * CHANNELS]],
+                       zero_offsets(1, 1, 1), relu)[0][0][0]
+
+    cases.append(("negative product rounds to 0", bias_only(-4, shift=3), 0))
+    cases.append(("ReLU on a zero from -4", bias_only(-4, shift=3, relu=True), 0))
+    cases.append(("ReLU off keeps -1", bias_only(-5, shift=3), -1))
+    cases.append(("ReLU clears -1", bias_only(-5, shift=3, relu=True), 0))
+    cases.append(("ReLU after saturating low", bias_only(-129 * 256, relu=True), 0))
+    cases.append(("ReLU after saturating high", bias_only(128 * 256, relu=True), 127))
+    image = ramp_image(3, 3)
+    params = flat_params(kernel_tap=4, kernel_value=-3, bias=40 * 256, shift=8)
+    out = run_job(3, 3, 1, params, image, zero_offsets(3, 3, 1), relu=True)
+    cases.append(("ReLU per channel", out[1][1], [7, 4, 1, 0, 0, 0, 0, 0]))
 
     # arbiter
     def entry(reads, last=False):
