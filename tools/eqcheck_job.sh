@@ -47,9 +47,9 @@ gatesyn ref --top dds "${lib_args[@]}" --remove-port scan_out \
     --findings "$out/in/ref.findings" -o "$out/in/ref.v" "${sources[@]/#/$root/}" \
     > "$out/report/ref.log" 2>&1 || { tail -20 "$out/report/ref.log" >&2; exit 2; }
 
-# Copy the netlist with scan_out turned into a wire, so that chains stay driven but are not compared
-echo "eqcheck: netlist $netlist"
-python3 - "$netlist" "$out/in/net.v" <<'EOF'
+# Copy a netlist with scan_out turned into a wire, so that chains stay driven but are not compared
+strip_scan_out() {
+python3 - "$1" "$2" <<'EOF'
 import re
 import sys
 
@@ -65,10 +65,24 @@ if count != 1:
     sys.exit(f"eqcheck: expected one scan_out declaration in the netlist, found {count}")
 open(sys.argv[2], "w").write(text)
 EOF
+}
+echo "eqcheck: netlist $netlist"
+strip_scan_out "$netlist" "$out/in/net.v"
+
+# Take a netlist of the same RTL as the golden in place of the reference, when one is named
+# The RTL's reference still gives the macros' boxes.
+golden=in/ref.v
+if [[ -n ${EQCHECK_GOLDEN_NETLIST:-} ]]; then
+    golden_netlist=$(readlink -f "$EQCHECK_GOLDEN_NETLIST")
+    [[ -f $golden_netlist ]] || { echo "eqcheck: no golden netlist $EQCHECK_GOLDEN_NETLIST" >&2; exit 2; }
+    echo "eqcheck: golden netlist $golden_netlist"
+    strip_scan_out "$golden_netlist" "$out/in/golden.v"
+    golden=in/golden.v
+fi
 
 # Let an x of the RTL match any value where the reference has one, as the checker needs then
 golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$out/in/ref.findings"; then
+if [[ $golden == in/ref.v ]] && grep -Eq '^(x|undriven|full_case|parallel_case) ' "$out/in/ref.findings"; then
     golden_x=dont_care
     echo "eqcheck: the reference holds x values, so golden_x is dont_care:"
     grep -E '^(x|undriven|full_case|parallel_case) ' "$out/in/ref.findings" | sed 's/^/    /'
@@ -77,7 +91,7 @@ fi
 # Write the job
 {
     echo "input_paths:"
-    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['$golden', 'in/ref.v.boxes']"
     echo "  - ['in/net.v', 'in/ref.v.boxes']"
     echo "verilog_design1_top: dds"
     echo "verilog_design2_top: dds"
