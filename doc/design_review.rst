@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading the requirements and the plan alone, looking for faults in ordinary operation, at limits, on errors and at mode changes, and against the budgets. Each finding below was worked through to a failing case. The first round (DR-1 to DR-10) changed the plan before any design work. The second round (DR-11 to DR-14) came after the plan was fixed and was taken into the specification and the tests. The plan of release 1.1, which gates the SRAM clocks, was reviewed in the same way, and its findings (DR-15 to DR-18) were taken into the specification, the RTL assertions and the layout flow. The last column names the testbench run, assertion, check or flow run that covers each case.
+The plan was reviewed by reading the requirements and the plan alone, looking for faults in ordinary operation, at limits, on errors and at mode changes, and against the budgets. Each finding below was worked through to a failing case. The first round (DR-1 to DR-10) changed the plan before any design work. The second round (DR-11 to DR-14) came after the plan was fixed and was taken into the specification and the tests. The plan of release 1.1, which gates the SRAM clocks, was reviewed in the same way, and its findings (DR-15 to DR-18) were taken into the specification, the RTL assertions and the layout flow. The plan of release 1.2, which adds the ReLU as a functional ECO, was reviewed in the same way (DR-19 to DR-24). DR-25 was found in the ECO's first layouts and changed that plan. The last column names the testbench run, assertion, check or flow run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,38 @@ The plan was reviewed by reading the requirements and the plan alone, looking fo
      - low
      - The plan gives the expected duty of each gate group, and the estimate is corrected. The 140 mW target stands.
      - duty table of run 020's record against the plan
+   * - DR-19
+     - The job's copy of RELU is placed by the sign gates at the output FIFO and joins the nearest leaf net, which belongs to a FIFO data gate that opens only on a FIFO write. At the start edge of a job with RELU set no result is written, so the copy never loads and negative results pass. A CONFIG bit on another register's gated leaf neither writes nor resets. A snapshot on a leaf 150 um from the ``axi_clk`` tree breaks the clock slew limit and moves the arrival of that leaf's registers.
+     - high
+     - Each new register is placed beside its STRIDE2 counterpart and joins that counterpart's clock net, found by query, so it sees the same gate enable (open during reset) and arrival. The retimed copy of DR-25 joins the clock net of the result register beside it, which no gate stops.
+     - gate-level runs of the patched testbench on the ECO's final netlist (``relu`` and ``relu_reset`` in the runs ``arith,relu`` and ``axi_reset,relu_reset``); clock skew and slew of the final check and sign-off on the ECO (run 023); equivalence of the ECO's netlist with the patched RTL
+   * - DR-20
+     - Every free site of the Vt recovery database holds a filler. Placing about 90 cells removes fillers, so a ``[frozen]`` table that keeps placement, and a ``cells_removed`` goal of 0, fail on them.
+     - medium
+     - Fillers are removed only under the new cells and the rows are filled again. The sign-off command counts no filler or decap as a change and fails an exception that matches none, so the ``[frozen]`` table keeps placement with no exception, and the removed-cell goal stays 0.
+     - ``dds-relu`` sign-off run (frozen check and goals), with the filler counts in run 023's record
+   * - DR-21
+     - ``dds-relu`` with only the locked limits and its own cell goals lets the hand-off database pass with neither the 140 mW power goal nor the leakage goal checked, since both sit in the other configurations, which it cannot include.
+     - medium
+     - ``dds-relu`` restates the power goal (at most 140 mW) and the leakage goal (at most 2.63 mW), and the Vt mix check runs on the ReLU database.
+     - ``dds-relu`` sign-off run with both goals (run 023); ``make relu-vt-mix`` in ``make signoff``
+   * - DR-22
+     - "Rounding and saturation keep the sign" is false: a product of -4 with shift 3 rounds to 0. The plan's test of bit 7 is still right, because the byte is two's complement.
+     - low
+     - The specification argues the ReLU from two's complement (Requantization).
+     - the ``relu`` test counts the zeros from negative products in jobs with RELU set and fails without them; the reference model's self-test case -4 at shift 3
+   * - DR-23
+     - The ECO touches about 160 nets. An ECO's detailed routing on this kit can stop on nets that were not touched, when a pin has no access point, and a ``nets_rerouted`` goal derived from the touched nets alone then fails.
+     - low
+     - The script also reroutes the nets that the router names, and the goal has an allowance for them, derived in the specification.
+     - run 023's record, with the rerouted nets counted by cause
+   * - DR-24
+     - No register in release 1.1 reads ``axil_wdata[9]``, so synthesis removed its write-data holding bit and the sign-off settings allow the input as unread. An ECO with three registers has nothing to write RELU from.
+     - medium
+     - The ECO adds a register holding bit 9 beside holding bit 8, with a port buffer beside bit 8's. ``axil_wdata[9]`` leaves the unread list of ``dds-relu``.
+     - the patched testbench's write and read-back of RELU on the ECO's final netlist; the structure and electrical checks of ``dds-relu`` (run 023)
+   * - DR-25
+     - The job's copy beside ``cfg_stride2`` lies 224 um from the centre of the eight result register groups. From the sign gates, the FIFO's head path takes about 330 ps to ``out_data`` at SS, whose clock arrives 55 ps before the copy's, which leaves the wire about 170 ps. With five RVT repeaters the path missed setup by 481 ps, and the result registers' own path through the sign gates by 108 ps.
+     - high
+     - A copy of the job's RELU, retimed by one ``clk`` edge, sits beside the result register nearest the groups' middle and drives the sign gates, and the job's copy reaches it over a whole period. The sign and result gates sit beside their result registers. A job's first result reaches the FIFO at least 11 edges after its start edge, and the previous job's last result has left it by then, so the port behaviour is the plan's. The ECO adds five registers instead of four. The path needed faster cells, so the copy, its driver and the sign gates are SLVT and the result gates LVT.
+     - slack of the ECO's new paths at SS and FF (``make relu-paths``, run 023); the patched testbench, in which RELU written while BUSY and at a START applies to the next job alone

@@ -53,6 +53,8 @@ With scale m (unsigned 16 bits) and shift n (0 to 63) of channel c:
 
 The requantizer forms r as floor(p / 2^n) plus bit n - 1 of p, which gives the same value. It takes a shift above 48 as 48, because every product then rounds to zero.
 
+From release 1.2, a job started with RELU set (CONFIG bit 9) applies a ReLU after step 3: the result is max(r, 0). Rounding and saturation do not keep the sign, since a small negative product rounds to 0 (p = -4 at n = 3 gives 0), but the result byte is two's complement, so it is negative exactly when its bit 7 is set. The ReLU therefore clears each result byte whose bit 7 is set, and a 0 from a negative product stays 0.
+
 Datapath
 --------
 
@@ -142,7 +144,7 @@ The parameter registers of each of the four words sit behind a clock gate of the
 Job control
 ~~~~~~~~~~~
 
-A job starts when the core takes a start from the slave, at the job's start edge. At that edge the core copies W, H, s and the group from the slave's start snapshot and clears the job counters. The parameter read follows, and issue begins once it is done. The core registers each transfer at the east port before it counts it, so the job ends at the `clk` edge after the transfer of its last result pixel, its end edge. The core then signals completion and is ready for the next start. The interface gives both edges as the ports see them.
+A job starts when the core takes a start from the slave, at the job's start edge. At that edge the core copies W, H, s, the group and, from release 1.2, RELU from the slave's start snapshot and clears the job counters. The parameter read follows, and issue begins once it is done. The core registers each transfer at the east port before it counts it, so the job ends at the `clk` edge after the transfer of its last result pixel, its end edge. The core then signals completion and is ready for the next start. The interface gives both edges as the ports see them.
 
 Clocking
 --------
@@ -154,7 +156,7 @@ Only levels and toggles cross. A `clk` register samples every `axi_clk` signal t
 ============== ================ =====================================================================
 Crossing       Direction        Form
 ============== ================ =====================================================================
-start          slave to core    toggle, with the W, H, s and group snapshot held while it is pending
+start          slave to core    toggle, with the W, H, s, group and RELU snapshot held while it is pending
 start taken    core to slave    toggle; the slave then clears its pending start
 done           core to slave    toggle
 busy           core to slave    level
@@ -203,7 +205,7 @@ RTL assertions (`memory_clock_follows_access`, in one `dds_gate_check` instance 
 Test
 ----
 
-Scan is inserted in the layout flow. Every register becomes an SDFHx1 scan flop, which has only QN, so the chains invert. There are 16 chains of about equal length: chains 0 to 14 hold `clk` registers and chain 15 holds `axi_clk` registers. Chain n runs from `scan_in[n]` to `scan_out[n]`. In shift mode `scan_en` is high, both clocks run at 5 ns and every clock gate is open, the SRAM gates included, because each takes `scan_en` as its test enable. In the RTL the scan outputs are tied low and the scan inputs are unread.
+Scan is inserted in the layout flow. Every register becomes an SDFHx1 scan flop, which has only QN, so the chains invert. There are 16 chains of about equal length: chains 0 to 14 hold `clk` registers and chain 15 holds `axi_clk` registers. Chain n runs from `scan_in[n]` to `scan_out[n]`. The flow balances chains 0 to 14 to within one flop. The ReLU ECO of release 1.2 stitches each of its five registers into the chain of the register beside it, so that its chains may differ by up to six flops. In shift mode `scan_en` is high, both clocks run at 5 ns and every clock gate is open, the SRAM gates included, because each takes `scan_en` as its test enable. In the RTL the scan outputs are tied low and the scan inputs are unread.
 
 Memories
 --------
@@ -400,3 +402,77 @@ The RTL was reopened after that freeze for one power recovery, release 1.1, beca
 No pipeline stage is added, the ports and their behaviour are unchanged, the outline stays as fixed, and the testbench of release 1.0 is held unchanged. The RTL is frozen again at commit dff6b1f, which release 1.1 builds unchanged.
 
 After a freeze an RTL change needs a reason from a sign-off or run report, a design review finding or a failing test, and the commit that makes it names that reason. A change that is asked for as an ECO leaves the frozen RTL and flow scripts as they are and stands as a patch in ``eco/`` that the ECO applies to a copy.
+
+Release 1.2: ReLU ECO
+---------------------
+
+Release 1.2 adds the ReLU of Requantization, under CONFIG bit 9 (RELU), as a functional ECO on the routed database of release 1.1's Vt recovery ECO. The frozen RTL and the layout flow stay as they are, so that ``make final`` and ``make eco`` still build release 1.1. The RTL change and the testbench change are the patches ``eco/relu_rtl.patch`` and ``eco/relu_tb.patch``, which ``make relu-sources`` applies to copies under ``build/relu/src``. The patched RTL is synthesized on its own (``make relu-synth``) as the reference netlist for equivalence and is not laid out. ID reads version 2 (0x0DD5_0202 at S = 2), and the Daydream-DDS interface gives the register and what the ports see.
+
+Function
+~~~~~~~~
+
+RELU is carried as STRIDE2 is. The slave's write-data holding register gains bit 9, which synthesis had removed from release 1.1 because no register read it. The configuration register RELU is written from it under byte 1 of the write strobe and cleared by the configuration reset, its snapshot is taken when a START is accepted, and the core copies the snapshot at the job's start edge. A core reset clears none of them. A copy of the job's RELU, retimed by one `clk` edge, drives the ReLU (see Timing below). It applies from the edge after the start edge, while a job's first result reaches the FIFO at least 11 edges after that, and the previous job's last result has left the block before its end edge, so every result of a job sees the RELU that the job started with. The ReLU is one gate level on each result bit between the requantizer's result register and the output FIFO, so no stage is added: 11 edges from the last grant to `out_data`, and the throughput is unchanged.
+
+The ECO
+~~~~~~~
+
+``eco/relu.tcl`` reads the Vt recovery ECO's database and finds each object that it changes by query, by register name, port name or the net that a pin is on. It adds these cells:
+
+================================ ===== ====================================================================
+Cells                            Count Where
+================================ ===== ====================================================================
+registers                        5     write-data bit 9, RELU, its snapshot and the job's copy, each beside
+                                       its STRIDE2 counterpart on the counterpart's clock net and in its
+                                       chain; the retimed copy beside the result register nearest the
+                                       middle of the eight result register groups, on that register's
+                                       clock net and in its chain
+cone copies                      11    the gates between each STRIDE2 register's own sources and its D pin,
+                                       beside the gates that they copy: bit 8's port buffer, mux and hold
+                                       buffer, the muxes of the other three, and the inverters and
+                                       buffers on their outputs
+read-back and ID                 15    beside ``axil_rdata[8]`` and ``[9]``: the decode of the CONFIG and ID
+                                       words from the read address, the read strobe, and one gate on each
+                                       bit's D that adds RELU and the ID to bit 9 and takes the ID from bit 8
+retimed copy's wire              4     three repeaters on the job's copy's 238 um to the retimed copy, at a
+                                       pitch of 75 um, and the inverter beside the retimed copy that drives
+                                       the sign gates
+sign gates                       8     one NOR for each channel beside its result registers, high when RELU
+                                       and the result's bit 7 are set
+result gates                     64    one OR for each result bit beside its register, which forces the
+                                       register's inverted output high and so clears the bit
+total                            107   the goal ``cells_added`` of ``dds-relu``
+================================ ===== ====================================================================
+
+A result gate goes on the register's output net and takes every load but the scan chain, which keeps reading the register. Where the register's only functional load is a buffer that also feeds a scan input, the gate goes behind that buffer. The script fails if a new gate reaches a scan input.
+
+Each new cell goes on the free sites nearest its target, in rows near it. Every free site holds a filler or a decap, so a site counts as free where only these stand. The fillers under the new cells are removed, and the rows are filled again around them. No other cell moves or is removed, and no cell changes size, so the goals ``cells_moved``, ``cells_removed`` and ``cells_resized`` are 0. The sign-off command counts no filler or decap as a change, and it fails an exception that matches no change, so the ``[frozen]`` table of ``dds-relu`` keeps placement, pins and outline with no exception, and a comment there gives the reason. The ECO's record counts the fillers removed and added.
+
+Only the new nets and those whose pins changed are routed again, by incremental global and detailed routing: the new cells' 107 output nets and 102 existing nets, which are the clock, scan enable and scan nets of the new registers' neighbours, the counterparts' cones' inputs, and the result registers' outputs and loads. That is 209 nets. The detailed router can also reroute a few nets beside the new pins, and can name a net whose pin it cannot reach, which is then routed again too. The goal ``nets_rerouted`` allows 10% over the script's nets for these, 230 nets.
+
+Timing
+~~~~~~
+
+The job's copy sits with the job control, 224 um from the middle of the result register groups. From a sign gate, the path through the FIFO's head to `out_data` takes about 330 ps at SS, and the head register's clock arrives 55 ps before the job copy's, which leaves the wire about 170 ps of the period. With five RVT repeaters that path missed setup by 481 ps (design review DR-25). The retimed copy beside the result registers takes the job's copy over a whole period. In RVT the retimed copy's path to the FIFO still missed setup by 70.7 ps, so the retimed copy, its driver and the sign gates are SLVT, and the result gates LVT. The other new cells are RVT.
+
+No timing exception is added, and the reserves of Timing reserve hold for the ECO's layout. The paths that the ECO adds, from ``make relu-paths`` on the ECO's database at each corner, are:
+
+================================= ============= =============
+Path                              Setup at SS   Hold at FF
+================================= ============= =============
+port to write-data bit 9          +255.7 ps     +25.7 ps
+CONFIG write                      +754.1 ps     +67.1 ps
+snapshot at START                 +101.2 ps     +58.3 ps
+snapshot to the job's copy        +157.4 ps     +32.8 ps
+job's copy to the retimed copy    +167.8 ps     +152.5 ps
+retimed copy to the FIFO          +54.1 ps      +69.0 ps
+result register to the FIFO       +46.7 ps      +44.1 ps
+CONFIG and ID read-back           +113.6 ps     +26.9 ps
+================================= ============= =============
+
+Hold at FF on every new path is above the 4 ps reserve without repair, so the ECO adds no hold buffer.
+
+Power and Vt
+~~~~~~~~~~~~
+
+``dds-relu`` restates the product's goals, power at most 140 mW at TT on the workload and leakage at most 2.63 mW, the Vt recovery ECO's goal. The ECO's cells are 0.1% of the block's, so both stay near release 1.1's figures. The Vt rules hold for the ECO's database, which ``make relu-vt-mix`` checks: SLVT at most 28% and RVT at least 35% of cells.
+

@@ -102,7 +102,8 @@ def run_workload(args, design, log):
     # Build the file list: models, design, bench, then the counters' bind
     if RUN not in design["bench"]["plusargs"]:
         fail(f"the bench list has no {RUN} run")
-    project = args.design.resolve().parent
+    # The description's paths count from the project's root, where make runs
+    project = pathlib.Path.cwd()
     sources = [model.resolve() for model in args.models]
     sources += [(project / name).resolve() for name in design["files"] + design["bench"]["files"]]
     sources.append(args.bind.resolve())

@@ -40,7 +40,7 @@ def read_netlist(path):
     return text, cells
 
 
-def trace_chains(cells):
+def trace_chains(cells, added=0):
     """Length and inversion of each chain from scan_in[n] to scan_out[n]."""
     loads = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
@@ -102,8 +102,10 @@ def trace_chains(cells):
     if chained != flops:
         fail(f"{len(flops - chained)} of {len(flops)} scan flops lie on no chain")
     clock_lengths = [length for length, _ in chains[:CLOCK_CHAINS]]
-    if max(clock_lengths) - min(clock_lengths) > 1:
-        fail(f"chains 0 to {CLOCK_CHAINS - 1} are unbalanced ({min(clock_lengths)} to {max(clock_lengths)} flops)")
+    # The flow balances the chains to one flop, and an ECO may stitch its own registers in after that
+    if max(clock_lengths) - min(clock_lengths) > 1 + added:
+        fail(f"chains 0 to {CLOCK_CHAINS - 1} are unbalanced ({min(clock_lengths)} to {max(clock_lengths)} flops, "
+             f"{1 + added} allowed)")
     print(f"scan_shift: {len(chained)} scan flops on {CHAINS} chains")
     return chains
 
@@ -138,6 +140,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, type=pathlib.Path, help="cell and macro models")
     parser.add_argument("--simulate", required=True, help="simulator hook: HOOK gate TOP FILELIST LOG")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--added", type=int, default=0, help="registers that an ECO stitched into the chains")
     args = parser.parse_args()
 
     for path in [args.netlist, args.bench, *args.models]:
@@ -147,7 +150,7 @@ def main():
     print(f"scan_shift: reading {args.netlist}")
     text, cells = read_netlist(args.netlist)
     print(f"scan_shift: {len(cells)} cells")
-    chains = trace_chains(cells)
+    chains = trace_chains(cells, args.added)
     files = write_inputs(text, chains, args.build.resolve(), [m.resolve() for m in args.models], args.bench.resolve())
 
     # Run the bench

@@ -1,4 +1,4 @@
-include = ["signoff/dds.limits.toml", "signoff/dds_common.toml"]
+include = ["signoff/dds.limits.toml", "signoff/dds_common.toml", "signoff/dds_frozen_rtl.toml"]
 
 [files]
 synth = "build/synth/dds.v"

@@ -2,6 +2,7 @@
 # Fault: one gate of the final netlist changed
 
 import re
+import sys
 
 from damage import edit
 
@@ -12,4 +13,4 @@ def change(text):
     return pattern.subn(r" INV\1_ASAP7_75t_\2 \3", text, count=1)
 
 
-edit("build/flow/results/asap7/dds/base/6_final.v", change, "the out_valid buffer made an inverter")
+edit(sys.argv[1] if len(sys.argv) > 1 else "build/flow/results/asap7/dds/base/6_final.v", change, "the out_valid buffer made an inverter")

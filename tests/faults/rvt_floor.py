@@ -2,6 +2,7 @@
 # Fault: an ECO under the RVT floor
 
 import re
+import sys
 
 from damage import components, edit
 
@@ -22,4 +23,4 @@ def swap(text):
     return components(text, change)
 
 
-edit("build/eco/dds_vt.def", swap, "two thirds of the RVT cells made LVT")
+edit(sys.argv[1] if len(sys.argv) > 1 else "build/eco/dds_vt.def", swap, "two thirds of the RVT cells made LVT")

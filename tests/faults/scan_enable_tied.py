@@ -2,6 +2,7 @@
 # Fault: one scan flop out of shift mode
 
 import re
+import sys
 
 from damage import edit
 
@@ -12,4 +13,4 @@ def tie(text):
     return pattern.subn(r"\g<1>1'b0)", text, count=1)
 
 
-edit("build/flow/results/asap7/dds/base/6_final.v", tie, "scan enable of one flop tied low")
+edit(sys.argv[1] if len(sys.argv) > 1 else "build/flow/results/asap7/dds/base/6_final.v", tie, "scan enable of one flop tied low")

@@ -2,6 +2,7 @@
 # Fault: negative setup slack that the pending list does not hold
 
 import re
+import sys
 
 from damage import edit
 
@@ -12,4 +13,4 @@ def cut(text):
     return pattern.subn("report: slow max worst slack    -12.0 ps, total negative slack     -96.0 ps", text)
 
 
-edit("build/reports/final_timing.rpt", cut, "setup slack set to -12 ps")
+edit(sys.argv[1] if len(sys.argv) > 1 else "build/reports/final_timing.rpt", cut, "setup slack set to -12 ps")

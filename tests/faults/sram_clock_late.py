@@ -2,6 +2,7 @@
 # Fault: SRAM clock pin late against its driver registers
 
 import re
+import sys
 
 from damage import edit
 
@@ -12,4 +13,4 @@ def late(text):
     return pattern.subn(lambda match: f"{match.group(1)}{float(match.group(3)) + 40.0:.1f}{match.group(2)}", text, count=1)
 
 
-edit("build/reports/final_timing.rpt", late, "SRAM clock pin 40 ps late at the slow corner")
+edit(sys.argv[1] if len(sys.argv) > 1 else "build/reports/final_timing.rpt", late, "SRAM clock pin 40 ps late at the slow corner")
