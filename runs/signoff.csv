@@ -12,6 +12,19 @@ dds,setup_slack_ns,0.013278
 dds,synth_cells,86519
 dds,timed_endpoints,53514
 dds,wire_length_um,641280
+dds-relu,bench_sustained_pct,98
+dds-relu,cell_area_um2,13529.2
+dds-relu,core_area_um2,35290.6
+dds-relu,die_area_um2,37035.5
+dds-relu,excepted_endpoints,0
+dds-relu,exceptions,2
+dds-relu,hold_slack_ns,0.008299
+dds-relu,period_ns,0.68
+dds-relu,power_mw,105.799
+dds-relu,setup_slack_ns,0.008187
+dds-relu,synth_cells,87076
+dds-relu,timed_endpoints,53534
+dds-relu,wire_length_um,642293
 dds-vt,bench_sustained_pct,98
 dds-vt,cell_area_um2,13518
 dds-vt,core_area_um2,35290.6

@@ -2,10 +2,8 @@
 """DRC windows that hold a cell or a rerouted wire of the ReLU ECO, and the drawings that cover them."""
 
 import argparse
-import collections
 import pathlib
 import re
-import statistics
 import sys
 
 from drc_windows import window_boxes
@@ -83,10 +81,12 @@ def main():
     parser.add_argument("--def", dest="design", required=True, help="DEF of the ECO")
     parser.add_argument("--cells", required=True, help="the ECO's list of added cells and routed nets")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("runs", nargs="+", help="output folders of signoff run --only drc")
+    parser.add_argument("--runs", nargs="+", required=True, help="output folders of signoff run --only drc")
     args = parser.parse_args()
 
-    # Window grid, from the drawn windows
+    # Windows of each drawing
+    # The command's window grid is not given, so an object counts as drawn where it touches a drawn
+    # window's box, which lies inside that window.
     drawn = {}
     for run in map(pathlib.Path, args.runs):
         if not (run / "drc").is_dir():
@@ -94,40 +94,40 @@ def main():
         drawn[run.name] = window_boxes(run / "drc")
         if not drawn[run.name]:
             fail(f"{run} holds no window")
-    all_boxes = set().union(*drawn.values())
-    pitch = statistics.median(box[2] - box[0] for box in all_boxes)
-    print(f"eco_windows: window pitch {pitch:.2f} um, from {len(all_boxes)} drawn windows")
 
-    def window(x, y):
-        return (int(x // pitch), int(y // pitch))
-
-    # Windows of the new cells and the rerouted wires
     sizes = read_sizes(args.lef)
     cells, nets = eco_objects(args.cells)
     boxes, segments = eco_shapes(args.design, sizes, cells, nets)
-    targets = collections.Counter()
-    for left, bottom, right, top in boxes:
-        for column in range(int(left // pitch), int(right // pitch) + 1):
-            for row in range(int(bottom // pitch), int(top // pitch) + 1):
-                targets[(column, row)] += 1
-    for (x0, y0), (x1, y1) in segments:
-        steps = max(1, int(max(abs(x1 - x0), abs(y1 - y0)) / (pitch / 4)))
-        for step in range(steps + 1):
-            targets[window(x0 + (x1 - x0) * step / steps, y0 + (y1 - y0) * step / steps)] += 0
-    print(f"eco_windows: {len(boxes)} new cells and {len(nets)} rerouted nets lie in {len(targets)} windows")
+    print(f"eco_windows: {len(boxes)} new cells and {len(nets)} rerouted nets, "
+          f"{sum(length(segment) for segment in segments):.0f} um of their wire")
 
-    # Drawings that cover them
-    covered = set()
-    for name, boxes_drawn in drawn.items():
-        windows = {window((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in boxes_drawn}
-        hits = set(targets) & windows
-        covered |= hits
-        print(f"eco_windows: {name}: {len(hits)} of the ECO's windows, {len(covered)} in all")
-    missing = sorted(set(targets) - covered)
-    for column, row in missing:
-        print(f"eco_windows: not drawn: window at x {column * pitch:.2f} um, y {row * pitch:.2f} um")
-    print(f"eco_windows: {len(covered)} of {len(targets)} windows of the ECO drawn")
+    covered_cells = set()
+    covered_length = 0.0
+    counted = set()
+    for name, windows in drawn.items():
+        for index, box in enumerate(boxes):
+            if any(touches(box, window) for window in windows):
+                covered_cells.add(index)
+        for index, segment in enumerate(segments):
+            if index in counted:
+                continue
+            (x0, y0), (x1, y1) = segment
+            box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+            if any(touches(box, window) for window in windows):
+                counted.add(index)
+                covered_length += length(segment)
+        print(f"eco_windows: up to {name}: {len(covered_cells)} of {len(boxes)} new cells and "
+              f"{covered_length:.0f} um of rerouted wire in segments that touch a drawn window")
     return 0
+
+
+def length(segment):
+    (x0, y0), (x1, y1) = segment
+    return abs(x1 - x0) + abs(y1 - y0)
+
+
+def touches(box, window):
+    return box[0] <= window[2] and box[2] >= window[0] and box[1] <= window[3] and box[3] >= window[1]
 
 
 if __name__ == "__main__":
