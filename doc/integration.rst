@@ -5,12 +5,19 @@ Daydream-DDS is one flat ASAP7 macro, `dds`, of 272.16 x 136.08 um with 19 SRAMs
 
 Release 1.1 is the closed layout of run 021 (RTL of commit dff6b1f) with the Vt recovery ECO on it, which the Daydream-DDS runs call run 021, ECO. It adds a clock gate on each of the 35 SRAM clock pins, which halves the block's power on the workload (see SRAM clock gates). The ports and their positions, budgets and behaviour, the pipeline, the outline, the bank order and the power grid are those of release 1.0. If you still need release 1.0 (run 017 and its ECO), build it from the tag `v1.0`.
 
-The ECO changes only the Vt flavour of 28,955 cells in place and keeps the master of every register, clock buffer and clock gate, so the outline, pins, wires and clock trees are those of run 021. Both whole sign-off runs end ``SIGNOFF PASS``, with 29 checks passed on the closed layout (run 021) and 30 on the ECO (run 021, ECO), whose goals also show that no cell was added, removed or moved and no net rerouted. The figures on this page come from these two runs, and each names its run. They are kept in tables so that a later run can replace them.
+Release 1.2 is the ReLU ECO of run 023 on that Vt recovery ECO, and its database is the one that these notes and the hand-off views describe. CONFIG bit 9 (RELU) turns on a ReLU of each INT8 result for the next job, and ID reads 0x0DD5_0202 (version 2), so your software can tell the two databases apart; the Daydream-DDS interface gives the register and its behaviour at resets and while BUSY. With RELU clear, the block behaves as release 1.1 at every port. The ECO adds 107 cells and moves none, and the outline, pins, port budgets, power grid and pipeline latency are unchanged. What you can see of it at integration:
+
+- `axil_wdata[9]` is now read, through a port buffer, and feeds one more `axi_clk` port register (80 in all).
+- Setup at SS is +8.2 ps at sign-off (+9.9 ps in release 1.1), and hold at FF +8.3 ps as before.
+- Power at TT on the workload is 105.80 mW (105.78 mW) and leakage 2.581 mW (2.58 mW). The static IR drop is unchanged.
+- The mean `axi_clk` arrival is up to 0.5 ps later than in release 1.1, because five new registers join existing clock nets. The `clk` means are unchanged to 0.1 ps.
+
+The Vt recovery ECO changes only the Vt flavour of 28,955 cells in place and keeps the master of every register, clock buffer and clock gate, so the outline, pins, wires and clock trees are those of run 021. Both whole sign-off runs end ``SIGNOFF PASS``, with 29 checks passed on the closed layout (run 021) and 30 on the ECO (run 021, ECO), whose goals also show that no cell was added, removed or moved and no net rerouted. The figures on this page come from these two runs, and each names its run. They are kept in tables so that a later run can replace them.
 
 Views
 -----
 
-`make handoff` writes the views of the released layout into `build/handoff/`. It reads the ECO's database (`build/eco/dds_vt.odb`) and its GDS, and runs `make eco eco-gds` first if they are out of date.
+`make handoff` writes the views of the released layout into `build/handoff/`. It reads the ReLU ECO's database (`build/relu/eco/dds_relu.odb`) and its GDS, and runs `make relu-gds` first if they are out of date. `make handoff-vt` writes release 1.1's views, of the Vt recovery ECO, into `build/handoff_vt/`.
 
 =================================== ==================================== ===================================
 View                                File in `build/handoff/`             Size (run 022, ECO)
@@ -40,8 +47,8 @@ timing model and parasitics         one session a corner on the ECO's database: 
 abstract and netlist                in the SS session, by `write_abstract_lef` and `write_verilog`
 SDC of each mode                    one session a mode with all three corners on their parasitics, by
                                     `write_sdc`
-GDS                                 copied from `build/flow/results/asap7/dds/eco/6_final.gds`, which
-                                    `make eco-gds` streams from the ECO's DEF
+GDS                                 copied from `build/flow/results/asap7/dds/relu/6_final.gds`, which
+                                    `make relu-gds` streams from the ReLU ECO's DEF
 =================================== =====================================================================
 
 Note the following about the views:
@@ -118,7 +125,7 @@ Clocks
 
 `clk` and `axi_clk` must come from one root. `axi_clk` is `clk` divided by two, with rising edges aligned at the pins. The block times the two together and has no synchronizer, so every crossing inside it is a register-to-register path of one `clk` period. Any phase error between the two pins goes straight into those paths.
 
-The insertion at the 12,291 registers of `clk` and the 134 of `axi_clk` is below, as sign-off gives it on the released layout (run 021, ECO). Sign-off takes each register's arrival midway between early and late, on its own extraction and with BUFx2 at each clock port, and leaves out the SRAM clock pins. The closed layout of run 021 has the same clock trees, because the ECO swaps no clock buffer, clock gate or register. The timing models carry the insertion without the port driver's delay, because the views' constraints put no driver on the clock ports.
+The insertion at the 12,291 registers of `clk` and the 134 of `axi_clk` is below, as sign-off gives it on release 1.1's layout (run 021, ECO). Sign-off takes each register's arrival midway between early and late, on its own extraction and with BUFx2 at each clock port, and leaves out the SRAM clock pins. The closed layout of run 021 has the same clock trees, because the ECO swaps no clock buffer, clock gate or register. On release 1.2's ReLU ECO (run 023), whose five new registers join existing clock nets, sign-off gives the same `clk` means to 0.1 ps and `axi_clk` means of 334.9, 231.7 and 172.9 ps at SS, TT and FF, 0.3 to 0.5 ps later; its worst port register skew (16.7 ps, `clk` at SS) and clock slew (26.4 ps) are unchanged. The minima and maxima below were not read again for run 023. The timing models carry the insertion without the port driver's delay, because the views' constraints put no driver on the clock ports.
 
 ====== ============================== ==============================
 Corner `clk` insertion (ps)           `axi_clk` insertion (ps)
@@ -296,9 +303,10 @@ Stage                        Cells   RVT     LVT     SLVT
 ============================ ======= ======= ======= =======
 final, run 021               97,542  48.5%   37.6%   13.9%
 Vt recovery ECO, run 021     97,542  76.0%   16.4%   7.6%
+ReLU ECO, run 023            97,649  75.9%   16.5%   7.6%
 ============================ ======= ======= ======= =======
 
-The ECO brings the standard cells' leakage at SS from 1,224.7 to 861.1 uW, as the flow reports it (run 021, ECO). At sign-off the block's leakage at TT falls from 2.64 mW (run 021) to 2.58 mW (run 021, ECO), under the 2.63 mW that sign-off asks of the ECO.
+The ECO brings the standard cells' leakage at SS from 1,224.7 to 861.1 uW, as the flow reports it (run 021, ECO). At sign-off the block's leakage at TT falls from 2.64 mW (run 021) to 2.58 mW (run 021, ECO), under the 2.63 mW that sign-off asks of the ECO. The ReLU ECO's 107 cells, 74 of them LVT or SLVT on its sign path, leave it at 2.581 mW (run 023).
 
 Read-back of the views
 ----------------------

@@ -1,7 +1,7 @@
 Daydream-DDS runs
 =================
 
-The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. The RTL of release 1.1 adds the SRAM clock gates and synthesizes to 86,519. Run 021, the release 1.1 layout, is the one that ``make final`` and ``make eco`` rebuild from the committed files, and ``runs/signoff.csv`` holds its sign-off figures. Release 1.0 (run 017) is rebuilt from tag ``v1.0``. The earlier runs are no longer kept, and their figures are those noted when they ran.
+The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. The RTL of release 1.1 adds the SRAM clock gates and synthesizes to 86,519. Run 021, the release 1.1 layout, is the one that ``make final`` and ``make eco`` rebuild from the committed files, and ``runs/signoff.csv`` holds its sign-off figures. Run 023 is release 1.2's ReLU ECO on that layout, which ``make relu-eco`` rebuilds, and ``runs/signoff.csv`` holds its figures under ``dds-relu``. Release 1.0 (run 017) is rebuilt from tag ``v1.0``. The earlier runs are no longer kept, and their figures are those noted when they ran.
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +380,16 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - 0
      - 13,518 cells
      - as run 021
+   * - 023
+     - release 1.2, ReLU ECO on run 022's Vt recovery ECO, patched RTL 87,076 cells
+     - whole sign-off run (``dds-relu``)
+     - +8.2
+     - 0
+     - +8.3
+     - 17
+     - 0
+     - 13,529 cells
+     - 75.9 / 16.5 / 7.6%
 
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
@@ -406,6 +416,7 @@ Each run that decided something has a record under its number:
 - Run 020: SRAM clock gates, first gated layout
 - Run 021: release 1.1 closing layout and its Vt recovery ECO
 - Run 022: release 1.1
+- Run 023: ReLU ECO
 
 Run 007
 -------
