@@ -433,7 +433,7 @@ cone copies                      11    the gates between each STRIDE2 register's
 read-back and ID                 15    beside ``axil_rdata[8]`` and ``[9]``: the decode of the CONFIG and ID
                                        words from the read address, the read strobe, and one gate on each
                                        bit's D that adds RELU and the ID to bit 9 and takes the ID from bit 8
-retimed copy's wire              4     three repeaters on the job's copy's 238 um to the retimed copy, at a
+retimed copy's wire              4     three repeaters, the first an inverter, on the job's copy's 238 um to the retimed copy, at a
                                        pitch of 75 um, and the inverter beside the retimed copy that drives
                                        the sign gates
 sign gates                       8     one NOR for each channel beside its result registers, high when RELU
@@ -452,9 +452,9 @@ Only the new nets and those whose pins changed are routed again, by incremental 
 Timing
 ~~~~~~
 
-The job's copy sits with the job control, 224 um from the middle of the result register groups. From a sign gate, the path through the FIFO's head to `out_data` takes about 330 ps at SS, and the head register's clock arrives 55 ps before the job copy's, which leaves the wire about 170 ps of the period. With five RVT repeaters that path missed setup by 481 ps (design review DR-25). The retimed copy beside the result registers takes the job's copy over a whole period. In RVT the retimed copy's path to the FIFO still missed setup by 70.7 ps, so the retimed copy, its driver and the sign gates are SLVT, and the result gates LVT. The other new cells are RVT.
+The job's copy sits with the job control, 224 um from the middle of the result register groups. From a sign gate, the path through the FIFO's head to `out_data` takes about 330 ps at SS, and the head register's clock arrives 55 ps before the job copy's, which leaves the wire about 170 ps of the period. With five RVT repeaters that path missed setup by 481 ps (design review DR-25). The retimed copy beside the result registers takes the job's copy over a whole period. In RVT the retimed copy's path to the FIFO still missed setup by 70.7 ps, so the retimed copy, its driver and the sign gates are SLVT, and the result gates LVT. The first repeater inverts, so that the retimed copy holds RELU itself, as the RTL's register does. The other new cells are RVT.
 
-No timing exception is added, and the reserves of Timing reserve hold for the ECO's layout. The paths that the ECO adds, from ``make relu-paths`` on the ECO's database at each corner, are:
+No timing exception is added, and the reserves of Timing reserve hold for the ECO's layout. The paths that the ECO adds, from ``make relu-paths`` on the ECO's database at each corner (run 023), are:
 
 ================================= ============= =============
 Path                              Setup at SS   Hold at FF
@@ -463,9 +463,9 @@ port to write-data bit 9          +255.7 ps     +25.7 ps
 CONFIG write                      +754.1 ps     +67.1 ps
 snapshot at START                 +101.2 ps     +58.3 ps
 snapshot to the job's copy        +157.4 ps     +32.8 ps
-job's copy to the retimed copy    +167.8 ps     +152.5 ps
-retimed copy to the FIFO          +54.1 ps      +69.0 ps
-result register to the FIFO       +46.7 ps      +44.1 ps
+job's copy to the retimed copy    +181.0 ps     +142.7 ps
+retimed copy to the FIFO          +63.7 ps      +67.3 ps
+result register to the FIFO       +46.9 ps      +44.1 ps
 CONFIG and ID read-back           +113.6 ps     +26.9 ps
 ================================= ============= =============
 
