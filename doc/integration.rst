@@ -20,10 +20,10 @@ Views
 `make handoff` writes the views of the released layout into `build/handoff/`. It reads the ReLU ECO's database (`build/relu/eco/dds_relu.odb`) and its GDS, and runs `make relu-gds` first if they are out of date. `make handoff-vt` writes release 1.1's views, of the Vt recovery ECO, into `build/handoff_vt/`.
 
 =================================== ==================================== ===================================
-View                                File in `build/handoff/`             Size (run 022, ECO)
+View                                File in `build/handoff/`             Size (run 024, ReLU ECO)
 =================================== ==================================== ===================================
 abstract                            `dds.lef`                            79 kB
-timing model at SS, TT and FF       `dds_slow.lib`, `dds_typical.lib`,   1.25 to 1.26 MB each
+timing model at SS, TT and FF       `dds_slow.lib`, `dds_typical.lib`,   1.26 to 1.27 MB each
                                     `dds_fast.lib`
 netlist                             `dds.v`                              20.2 MB
 parasitics at SS, TT and FF         `dds_slow.spef`, `dds_typical.spef`, 112 MB each
@@ -33,7 +33,7 @@ constraints, scan shift mode        `dds_shift.sdc`                      166 kB
 GDS                                 `dds.gds`                            128 MB
 =================================== ==================================== ===================================
 
-The views were rebuilt from the released ECO database by the release run of release 1.1 (run 022, which rebuilt the layout of run 021 from a clean checkout) and read back without a fault. The sizes above are those of that run's views.
+The views were rebuilt from the ReLU ECO's database by the release run of release 1.2 (run 024, on a clean checkout of tag ``v1.2``) and read back without a fault. The sizes above are those of that run's views.
 
 `make handoff-closed` writes the same views of the closed layout of run 021, before the ECO, into `build/handoff_closed/`. Use them only to compare the two layouts.
 

@@ -390,6 +390,16 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - 0
      - 13,529 cells
      - 75.9 / 16.5 / 7.6%
+   * - 024
+     - release 1.2, ``make signoff``
+     - whole sign-off runs of the three configurations
+     - +13.3, +9.9, +8.2
+     - 0
+     - +8.3, +8.3, +8.3
+     - 17
+     - 0
+     - 13,518 / 13,529 cells
+     - as runs 021 and 023
 
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
@@ -417,6 +427,7 @@ Each run that decided something has a record under its number:
 - Run 021: release 1.1 closing layout and its Vt recovery ECO
 - Run 022: release 1.1
 - Run 023: ReLU ECO
+- Run 024: release 1.2
 
 Run 007
 -------
