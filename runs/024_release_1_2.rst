@@ -61,4 +61,4 @@ seed 2    PASS    0      170     23 of 107  994
 seed 3    PASS    0      195     23 of 107  1,081
 ========= ======= ====== ======= ========== ===================
 
-Each drawing took 46 to 49 minutes beside the release run. 84 of the 107 new cells, and about three fifths of the rerouted wire, lie in windows that no drawing reached, so they are not DRC-checked. The window counts are those of release 1.1's drawings with the same seeds (run 022), because a seed draws the same windows on every layout. The router's own check found no violation on the whole layout (sign-off's routing check), and the cells are the kit's own, placed on free sites by the legal row grid, but that does not stand in for the deck. A seed 4 drawing was running when this record was written, and further seeds are needed to reach the rest.
+Each drawing took 46 to 49 minutes beside the release run. 84 of the 107 new cells, and about three fifths of the rerouted wire, lie in windows that no drawing reached, so they are not DRC-checked. The window counts are those of release 1.1's drawings with the same seeds (run 022), because a seed draws the same windows on every layout. The router's own check found no violation on the whole layout (sign-off's routing check), and the cells are the kit's own, placed on free sites by the legal row grid, but that does not stand in for the deck. A seed 4 drawing was stopped before it ended, for lack of time, and further seeds are needed to reach the rest.
