@@ -92,6 +92,17 @@ def die_area(text):
     return units, (x0, y0, x1, y1)
 
 
+def net_routes(text):
+    """Each net's routed wiring as written in a DEF."""
+    start = text.index("\nNETS ")
+    body = text[start:text.index("\nEND NETS", start)]
+    routes = {}
+    for block in re.split(r"\n\s*- ", body)[1:]:
+        name = block.split(None, 1)[0]
+        routes[name] = block.split("+ ROUTED", 1)[1] if "+ ROUTED" in block else ""
+    return routes
+
+
 def eco_shapes(text, units, sizes, cells, nets):
     """Boxes of the new cells, and the segments of the rerouted nets' wires, in um."""
     boxes = []
@@ -185,6 +196,7 @@ def main():
     parser.add_argument("--def", dest="design", required=True, help="DEF of the ECO, for the die and the ECO's shapes")
     parser.add_argument("--cells", help="the ECO's list of added cells and routed nets")
     parser.add_argument("--lef", nargs="+", help="LEF files with the cells' sizes")
+    parser.add_argument("--before", help="DEF before the ECO: each net whose wiring differs from it counts as rerouted too")
     parser.add_argument("--runs", nargs="+", required=True, help="output folders of signoff run --only drc")
     parser.add_argument("--windows-only", action="store_true",
                         help="list each drawing's windows (finished or not); with --cells, the ECO windows that each adds")
@@ -215,6 +227,12 @@ def main():
             fail("--cells needs --lef")
         sizes = read_sizes(args.lef)
         cells, nets = eco_objects(args.cells)
+        if args.before:
+            before, after = net_routes(open(args.before).read()), net_routes(text)
+            changed = {name for name, route in after.items() if before.get(name) != route}
+            print(f"eco_windows: {len(changed)} nets are new or rerouted against {args.before}, "
+                  f"{len(changed - nets)} of them not in {args.cells}")
+            nets |= changed
         boxes, segments = eco_shapes(text, units, sizes, cells, nets)
         for name, box in boxes:
             for window in grid.touched(box):
