@@ -553,10 +553,10 @@ relu-equivalence: $(STAMPS)/relu_equivalence.done
 $(STAMPS)/relu_equivalence.done: $(STAMPS)/relu_equivalence.sha
 	$(call require_current,$(STAMPS)/relu_gds.done $(STAMPS)/relu_synth.done)
 	@echo "equivalence: $(RELU_SYNTH)/dds.v against the patched RTL"
-	@EQCHECK_DESIGN=$(RELU_DESIGN) $(EQUIV_CMD) $(RELU_SYNTH)/dds.v $(BUILD)/equivalence/relu_synth $(RELU_SYNTH)/stages \
+	@$(call EQUIV_DESIGN_CMD,$(RELU_DESIGN)) $(RELU_SYNTH)/dds.v $(BUILD)/equivalence/relu_synth $(RELU_SYNTH)/stages \
 	  || { echo "equivalence: the patched RTL's netlist is not proved equal to it"; exit 1; }
 	@echo "equivalence: $(RELU_RESULTS)/6_final.v against $(RELU_SYNTH)/dds.v"
-	@EQCHECK_DESIGN=$(RELU_DESIGN) EQCHECK_GOLDEN_NETLIST=$(RELU_SYNTH)/dds.v $(EQUIV_CMD) $(RELU_RESULTS)/6_final.v \
+	@$(call EQUIV_DESIGN_CMD,$(RELU_DESIGN),$(RELU_SYNTH)/dds.v) $(RELU_RESULTS)/6_final.v \
 	  $(BUILD)/equivalence/relu \
 	  || { echo "equivalence: not proved equal to the patched RTL's netlist"; exit 1; }
 	@touch $@
@@ -577,6 +577,22 @@ relu-gate-duty:
 	python3 scripts/gate_duty.py --design $(RELU_DESIGN) --models $(wildcard rtl/macros/*.sv) --bind tests/gate_duty_bind.sv \
 	  --liberty $(KIT_LIBS) --build $(BUILD)/gate_duty_relu --simulate $(SIM_HOOK) | tee $(REPORTS)/relu_gate_duty.rpt
 
+# DRC of the ReLU ECO's windows that the sign-off DRC drawing does not reach
+# Windows inside or mostly inside an SRAM were drawn by none of the seeds tried (run 025), though
+# rerouted wires of the ECO cross them. The script clips each of them, with a margin, out of the GDS
+# of the Vt recovery ECO and of the ReLU ECO, runs the flow's KLayout deck for the kit on both clips
+# and fails on a marker of the ReLU clip that no marker of the same rule in the other clip overlaps,
+# unless its rule stands in the violation list of a passing sign-off drawing (a rule that sign-off
+# does not judge; RELU_UNJUDGED_FROM, the release run's by default).
+.PHONY: relu-drc-undrawn
+RELU_UNDRAWN_WINDOWS = 14,2 25,9 25,10 25,11 25,12
+RELU_UNJUDGED_FROM ?= $(BUILD)/signoff/release-dds_relu
+relu-drc-undrawn:
+	$(call require_current,$(STAMPS)/relu_gds.done $(STAMPS)/eco_gds.done)
+	$(PYTHON_EXE) scripts/eco_clip_drc.py --def $(RELU_RESULTS)/6_final.def --before $(ECO_RESULTS)/6_final.gds \
+	  --after $(RELU_RESULTS)/6_final.gds --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+	  --windows $(RELU_UNDRAWN_WINDOWS) --out $(BUILD)/relu_drc_undrawn --unjudged-from $(RELU_UNJUDGED_FROM)
+
 # Sign-off of the patched RTL and testbench
 relu-function: $(STAMPS)/relu_sources.done
 	signoff run signoff/dds_relu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-relu-function -j 8
@@ -591,7 +607,8 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS = dds dds_vt dds_relu
 SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check vt-mix eco-check scan-sim xprop random-start gate-duty \
-  relu-flow-gate relu-equivalence relu-final-check relu-vt-mix relu-scan-sim relu-xprop relu-gate-duty handoff-check
+  relu-flow-gate relu-equivalence relu-final-check relu-vt-mix relu-scan-sim relu-xprop relu-gate-duty relu-drc-undrawn \
+  handoff-check
 SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
 signoff-build:
 	$(MAKE) --no-print-directory final eco eco-gds relu-sources relu-synth relu-eco relu-gds relu-report relu-paths handoff
