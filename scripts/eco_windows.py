@@ -179,6 +179,14 @@ class Grid:
         return found[0]
 
 
+def clipped_length(box, window):
+    """Length of a wire segment (a degenerate box) inside a window."""
+    x0, y0, x1, y1 = max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3])
+    if x1 < x0 or y1 < y0:
+        return 0.0
+    return (x1 - x0) + (y1 - y0)
+
+
 def drawing_verdict(run):
     report = run / "report.json"
     if not report.is_file():
@@ -260,6 +268,12 @@ def main():
     if not targets:
         return 0
 
+    drawn_all = set().union(*(windows for windows, _ in drawn.values()))
+    cells_in = sum(1 for _, box in boxes if grid.touched(box) <= drawn_all)
+    wire_in = sum(clipped_length(box, grid.box(window)) for _, box in segments for window in grid.touched(box) & drawn_all)
+    wire_shared = sum(clipped_length(box, grid.box(window)) for _, box in segments for window in grid.touched(box))
+    print(f"eco_windows: {cells_in} of {len(boxes)} new cells lie in drawn windows alone; "
+          f"{wire_in:.0f} of {wire_shared:.0f} um of rerouted wire, counted in each window that it crosses, lies in drawn windows")
     missing = sorted(set(targets) - covered)
     for window in sorted(targets):
         by = [name for name, (windows, _) in drawn.items() if window in windows]
