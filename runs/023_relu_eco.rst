@@ -19,7 +19,7 @@ the same, fast cells on the sign path          +54.1 ps                         
 
 The path from a sign gate through the FIFO's head to ``out_data`` takes about 330 ps at SS, and the head register's clock arrives 55 ps before the job copy's, which leaves the 224 um wire about 170 ps. Five RVT repeaters took 360 ps. The result registers' own path through the sign gates lost a further 100 ps because the sign and result gates sat at the middle of each bit's loads, spread over the FIFO, so that each sign gate drove 20 fF of wire. The fix (design review DR-25) keeps the four planned registers as planned, adds a copy of the job's RELU retimed by one edge beside the result register nearest the middle of the eight channel groups, on that register's clock net, and puts each sign gate beside its channel's registers and each result gate beside its register. The retimed copy, its driver and the sign gates are SLVT and the result gates LVT, because in RVT that path still missed by 70.7 ps. The job's copy reaches the retimed copy over three repeaters at a pitch of 75 um with a whole period (+181.0 ps).
 
-Two more faults were found on the way. A result register's only functional load was, in one case, a slew buffer that also fed a scan input, so the first script put a scan chain through a result gate; the gate now goes behind such a buffer, and the script fails if a new gate reaches a scan input. The retimed copy first held the complement of RELU, which eqcheck proved equal (it pairs registers freely) but which sign-off's register by register proof failed on 513 registers: its first repeater is now an inverter, so that it holds RELU as the RTL does.
+Two more faults were found on the way. A result register's only functional load was, in one case, a slew buffer that also fed a scan input, so the first script put a scan chain through a result gate; the gate now goes behind such a buffer, and the script fails if a new gate reaches a scan input. The retimed copy first held the complement of RELU, which the equivalence checker proved equal (it pairs registers freely) but which sign-off's register by register proof failed on 513 registers: its first repeater is now an inverter, so that it holds RELU as the RTL does.
 
 The ECO
 -------
@@ -92,4 +92,4 @@ coverage, lines and branches 100%, 100%                   100%, 100%
 
 The worst setup path moved from +9.9 ps to +8.2 ps at a MAC accumulator (``mac.g_slot[0].acc_q[251]``), which the ECO did not touch. Its cause was not looked into; the clock nets that gained a register and the rerouted neighbours are the likely ones. The gate-level runs of the patched testbench on the final netlist passed from all four starts, so RELU set, cleared, changed between jobs, written while BUSY and across each reset behave on the layout as in the RTL. The default DRC drawing passed with no judged marker, and it reached 8 of the 107 new cells (see the release run's record for the further drawings).
 
-Own checks on the same build, run by hand: flow gate, final check (SRAM clock pins within 14.2 ps at SS and 12.3 ps at FF), Vt mix and recovery floor, scan shift through all 16 chains with the five new flops, four-state reset run on the patched RTL, gate duties (unchanged, 25.71 mW) and equivalence, all PASS. eqcheck did not decide the ECO's netlist against the patched RTL in one proof (no answer in 900 s, with and without the synthesis stages as hints), so ``make relu-equivalence`` proves it in two: the patched RTL against its own netlist, with the stages as hints, and that netlist against the ECO's (EQUIVALENT in 103 s together).
+Own checks on the same build, run by hand: flow gate, final check (SRAM clock pins within 14.2 ps at SS and 12.3 ps at FF), Vt mix and recovery floor, scan shift through all 16 chains with the five new flops, four-state reset run on the patched RTL, gate duties (unchanged, 25.71 mW) and equivalence, all PASS. The equivalence checker did not decide the ECO's netlist against the patched RTL in one proof (no answer in 900 s, with and without the synthesis stages as hints), so ``make relu-equivalence`` proves it in two: the patched RTL against its own netlist, with the stages as hints, and that netlist against the ECO's (EQUIVALENT in 103 s together).

@@ -400,6 +400,16 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - 0
      - 13,518 / 13,529 cells
      - as runs 021 and 023
+   * - 025
+     - ReLU ECO of run 023, DRC of its changed region
+     - 17 DRC drawings; own check on 5 windows
+     - +8.2
+     - 0
+     - +8.3
+     - 17
+     - 0
+     - as run 023
+     - as run 023
 
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
@@ -428,6 +438,7 @@ Each run that decided something has a record under its number:
 - Run 022: release 1.1
 - Run 023: ReLU ECO
 - Run 024: release 1.2
+- Run 025: DRC of the ReLU ECO's changed region, and its setup loss
 
 Run 007
 -------
