@@ -548,10 +548,15 @@ relu-vt-mix:
 	python3 scripts/vt_mix.py --stage relu $(RELU_RESULTS)/6_final.def
 	python3 scripts/check_vt_recovery.py $(RELU_RESULTS)/6_final.def
 
+# Equivalence of the ReLU ECO's netlist with the patched RTL: in one step, and again in two steps
+# through the patched RTL's own netlist, which was the only proof that decided before run 025.
 $(call digest,relu_equivalence,$(RELU_RESULTS)/6_final.v $(RELU_SYNTH)/dds.v $(RELU_PATCHES) $(EQUIV_HOOK),)
 relu-equivalence: $(STAMPS)/relu_equivalence.done
 $(STAMPS)/relu_equivalence.done: $(STAMPS)/relu_equivalence.sha
 	$(call require_current,$(STAMPS)/relu_gds.done $(STAMPS)/relu_synth.done)
+	@echo "equivalence: $(RELU_RESULTS)/6_final.v against the patched RTL"
+	@$(call EQUIV_DESIGN_CMD,$(RELU_DESIGN)) $(RELU_RESULTS)/6_final.v $(BUILD)/equivalence/relu_rtl $(RELU_SYNTH)/stages \
+	  || { echo "equivalence: the ECO's netlist is not proved equal to the patched RTL"; exit 1; }
 	@echo "equivalence: $(RELU_SYNTH)/dds.v against the patched RTL"
 	@$(call EQUIV_DESIGN_CMD,$(RELU_DESIGN)) $(RELU_SYNTH)/dds.v $(BUILD)/equivalence/relu_synth $(RELU_SYNTH)/stages \
 	  || { echo "equivalence: the patched RTL's netlist is not proved equal to it"; exit 1; }
