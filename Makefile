@@ -556,7 +556,7 @@ $(STAMPS)/relu_equivalence.done: $(STAMPS)/relu_equivalence.sha
 	$(call require_current,$(STAMPS)/relu_gds.done $(STAMPS)/relu_synth.done)
 	@echo "equivalence: $(RELU_RESULTS)/6_final.v against the patched RTL"
 	@$(call EQUIV_DESIGN_CMD,$(RELU_DESIGN)) $(RELU_RESULTS)/6_final.v $(BUILD)/equivalence/relu_rtl $(RELU_SYNTH)/stages \
-	  || { echo "equivalence: the ECO's netlist is not proved equal to the patched RTL"; exit 1; }
+	  || { echo "equivalence: not proved equal to the patched RTL in one step"; exit 1; }
 	@echo "equivalence: $(RELU_SYNTH)/dds.v against the patched RTL"
 	@$(call EQUIV_DESIGN_CMD,$(RELU_DESIGN)) $(RELU_SYNTH)/dds.v $(BUILD)/equivalence/relu_synth $(RELU_SYNTH)/stages \
 	  || { echo "equivalence: the patched RTL's netlist is not proved equal to it"; exit 1; }
