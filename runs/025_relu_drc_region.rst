@@ -85,3 +85,24 @@ The setup loss
 --------------
 
 The worst setup path of the ReLU ECO at sign-off, +8.2 ps at SS, runs from ``mac.reload[60]`` to ``mac.g_slot[0].acc_q[251]``, cells that the ECO did not touch. Timing that path alone, from the release run's sign-off databases and SS parasitics (run 024) in an OpenROAD session of one corner with the functional constraints, gave +11.5 ps on the Vt recovery ECO and +8.2 ps on the ReLU ECO. The clock arrivals are equal; the data arrives 3.3 ps later. The wiring of the two nets at the path's start, ``mac._01693_`` (the register's QN) and ``mac._01710_`` (its INVx3's output), is the same in both DEFs, but their capacitance rose from 11.78 to 12.44 fF and from 9.65 to 10.25 fF, which slows the register by 0.7 ps, the inverter by 1.5 ps and the next gate by 1.0 ps. The ECO's new net ``eco_relu_sign_driver_out``, from the driver of the retimed RELU copy to the sign gates, runs on a neighbouring track of the same layer, within 0.2 um, for 9.8 um beside the first net and 9.0 um beside the second, in window 19,10. Its coupling is the cause. The path keeps 3.2 ps more than the specification's 5 ps reserve, so nothing was changed.
+
+Equivalence in one step
+-----------------------
+
+In run 023 the equivalence checker gave no answer on the ReLU ECO's netlist against the patched RTL at once within 900 s, so ``make relu-equivalence`` proved it in two steps through the patched RTL's own netlist. On this run's build the same one-step proof, with the synthesis stages as hints, 4 threads and a budget of 3600 s, ended EQUIVALENT in 58 s, with the registers free rather than paired one to one and ``scan_en`` held at 0. ``make relu-equivalence`` now runs the one-step proof first and the two steps after it, and fails unless all three end equivalent.
+
+Rebuild
+-------
+
+Moving the equivalence call's options into the tool commands changed the synthesis stage's inputs, so ``make signoff-build`` rebuilt every result here (934 s). The final DEF of each of the three layouts, the ReLU ECO's final netlist and the patched RTL's netlist came out byte for byte the same as those that the drawings above read. The GDS files carry their write dates: the rebuilt ReLU GDS differs from run 024's in 2,888 bytes, all of them in the date fields of its 361 library and structure headers.
+
+Sign-off on the rebuilt layout
+------------------------------
+
+With the tool row in ``signoff/pending`` and the new equivalence recipe, ``signoff run signoff/dds_relu.toml --release -j 6`` on the rebuilt layout (commit c03af8b's files) took 50.1 minutes, its largest process peaking at 11.1 GiB, and ended::
+
+    SIGNOFF PASS dds-relu: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures equal run 023's (setup +8.187 ps at SS, hold +8.299 ps at FF, 105.8 mW, 13,529 um² of cells). The faults check caught 6 of 6 faults, the changed gate among them, which the one-step proof now reports. ``make relu-drc-undrawn`` with that run's DRC folder as the list of unjudged rules (as ``make signoff`` runs it) ended ``PASS on 5 windows``, with the same 13 unjudged rules and the same five new V5.M6.AUX.2 markers. CI passed 21 of 21 steps on commit ee25399 from a clean checkout with an empty ``HOME`` in 31.1 minutes, the one-step proof of the ReLU ECO in 45 s of it.
+
+Not run here: a whole ``make signoff`` on the final commit, and DRC of the release 1.1 layouts beyond run 022's drawings.
