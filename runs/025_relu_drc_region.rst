@@ -103,6 +103,6 @@ With the tool row in ``signoff/pending`` and the new equivalence recipe, ``signo
 
     SIGNOFF PASS dds-relu: 31 passed; not applicable: antenna, rebuilt, levels
 
-Its figures equal run 023's (setup +8.187 ps at SS, hold +8.299 ps at FF, 105.8 mW, 13,529 um² of cells). The faults check caught 6 of 6 faults, the changed gate among them, which the one-step proof now reports. ``make relu-drc-undrawn`` with that run's DRC folder as the list of unjudged rules (as ``make signoff`` runs it) ended ``PASS on 5 windows``, with the same 13 unjudged rules and the same five new V5.M6.AUX.2 markers. CI passed 21 of 21 steps on commit ee25399 from a clean checkout with an empty ``HOME`` in 31.1 minutes, the one-step proof of the ReLU ECO in 45 s of it.
+Its figures equal run 023's (setup +8.187 ps at SS, hold +8.299 ps at FF, 105.8 mW, 13,529 um² of cells). The faults check caught 6 of 6 faults, the changed gate among them, which the one-step proof now reports. ``make relu-drc-undrawn`` with that run's DRC folder as the list of unjudged rules (as ``make signoff`` runs it) ended ``PASS on 5 windows``, with the same 13 unjudged rules and the same five new V5.M6.AUX.2 markers. CI passed 21 of 21 steps on commit ee25399 from a clean checkout with an empty ``HOME`` in 31.1 minutes, the one-step proof of the ReLU ECO in 45 s of it, and again on commit 6d8e5a1, this record's commit before this line, in 27.4 minutes.
 
 Not run here: a whole ``make signoff`` on the final commit, and DRC of the release 1.1 layouts beyond run 022's drawings.
