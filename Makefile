@@ -81,7 +81,7 @@ define stage_report
 	@grep -E "^report: ([0-9]|slow |fast |clock |parasitics |extraction )" $(3)
 endef
 
-.PHONY: synth floorplan pdn place cts route final image check clean versions handoff handoff-vt handoff-closed handoff-check
+.PHONY: synth floorplan pdn place cts route final image check clean versions handoff handoff-closed handoff-check
 
 # Synthesis
 synth: $(STAMPS)/synth.done
@@ -276,8 +276,8 @@ gate-duty:
 
 # Continuous integration
 # Every step runs even after a failure, so that the closing line counts them all.
-CI_STEPS = model-test function relu-function final flow-gate equivalence early floorplan-check final-check vt-mix scan-sim xprop \
-  random-start gate-duty eco relu-synth relu-eco relu-gds relu-equivalence relu-vt-mix relu-scan-sim
+CI_STEPS = model-test function final flow-gate equivalence early floorplan-check final-check vt-mix scan-sim xprop \
+  random-start gate-duty eco eco-check
 ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/ci_times.txt
@@ -375,21 +375,12 @@ define handoff_views
 	@ls -l $(3)
 endef
 
-# Views of the released layout, the ReLU ECO
-# Its database is defined further down, with the ECO's other stages.
+# Views of the released layout, the Vt recovery ECO
 HANDOFF := $(BUILD)/handoff
 $(call digest,handoff,flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC),)
 handoff: $(STAMPS)/handoff.done
-$(STAMPS)/handoff.done: $(STAMPS)/relu_gds.done $(STAMPS)/handoff.sha
-	$(call handoff_views,$(RELU_ECO)/dds_relu.odb,$(RELU_RESULTS)/6_final.gds,$(HANDOFF),handoff)
-	@touch $@
-
-# Views of release 1.1's layout, the Vt recovery ECO
-HANDOFF_VT := $(BUILD)/handoff_vt
-$(call digest,handoff_vt,flow/handoff.tcl $(FUNC_SDC) $(SHIFT_SDC),)
-handoff-vt: $(STAMPS)/handoff_vt.done
-$(STAMPS)/handoff_vt.done: $(STAMPS)/eco_gds.done $(STAMPS)/handoff_vt.sha
-	$(call handoff_views,$(ECO)/dds_vt.odb,$(ECO_RESULTS)/6_final.gds,$(HANDOFF_VT),handoff_vt)
+$(STAMPS)/handoff.done: $(STAMPS)/eco_gds.done $(STAMPS)/handoff.sha
+	$(call handoff_views,$(ECO)/dds_vt.odb,$(ECO_RESULTS)/6_final.gds,$(HANDOFF),handoff)
 	@touch $@
 
 # Views of the closed layout before the ECO
@@ -411,197 +402,6 @@ handoff-check:
 	  --tech-lef $(call flow_var,TECH_LEF) --cell-lefs $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS) \
 	  --slow-libs $(call flow_var,SLOW_LIB_FILES) --fast-libs $(call flow_var,FAST_LIB_FILES)
 
-# Release 1.2: the ReLU as a functional ECO
-# The frozen RTL and the release 1.0 testbench stay as they are. Their patches are applied to a copy, whose
-# RTL is synthesized on its own as the reference netlist of the ECO and is not laid out.
-.PHONY: relu-sources
-RELU := $(BUILD)/relu
-RELU_SRC := $(RELU)/src
-RELU_PATCHES = eco/relu_rtl.patch eco/relu_tb.patch
-RELU_COPIED = $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
-$(call digest,relu_sources,$(RELU_COPIED) $(RELU_PATCHES),)
-relu-sources: $(STAMPS)/relu_sources.done
-$(STAMPS)/relu_sources.done: $(STAMPS)/relu_sources.sha
-	@rm -rf $(RELU_SRC) && mkdir -p $(RELU_SRC)/rtl $(RELU_SRC)/tb
-	@cp $(wildcard rtl/*.sv) $(RELU_SRC)/rtl
-	@cp $(wildcard tb/*.sv) $(RELU_SRC)/tb
-	@for patch in $(RELU_PATCHES); do \
-	  echo "relu-sources: applying $$patch"; \
-	  patch -p1 -d $(RELU_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@touch $@
-
-# ReLU ECO on the Vt recovery ECO's routed database
-RELU_ECO := $(RELU)/eco
-RELU_RESULTS := $(BUILD)/flow/results/asap7/dds/relu
-RELU_THREADS ?= 8
-
-include eco/relu_settings.mk
-.PHONY: relu-eco relu-synth relu-gds relu-report relu-paths
-$(call digest,relu_eco,eco/relu.tcl eco/relu_settings.mk $(CONFIG),)
-relu-eco: $(STAMPS)/relu_eco.done
-$(STAMPS)/relu_eco.done: $(STAMPS)/eco.done $(STAMPS)/relu_eco.sha
-	@rm -rf $(RELU_ECO) && mkdir -p $(RELU_ECO)
-	$(call run_stage,relu_eco,$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/relu.tcl RUN_LOG_NAME_STEM=8_relu_eco \
-	  CORNERS=slow NUM_CORES=$(RELU_THREADS) RELU_START_DB=$(ECO)/dds_vt.odb RELU_DIR=$(RELU_ECO) \
-	  RELU_RETIMED_CELL=$(RELU_RETIMED_CELL) RELU_SIGN_DRIVER_CELL=$(RELU_SIGN_DRIVER_CELL) RELU_SIGN_CELL=$(RELU_SIGN_CELL) \
-	  RELU_RESULT_CELL=$(RELU_RESULT_CELL) RELU_FIRST_REPEATER_CELL=$(RELU_FIRST_REPEATER_CELL) \
-	  RELU_REPEATER_CELL=$(RELU_REPEATER_CELL) \
-	  RELU_REPEATER_PITCH=$(RELU_REPEATER_PITCH))
-	@grep "^relu_eco: " $(LOGS)/relu_eco.log | tee $(REPORTS)/relu_eco.rpt
-	@touch $@
-
-# Reference netlist of the patched RTL
-# It is synthesized as the frozen RTL is, and is not laid out.
-RELU_DESIGN = eco/dds_relu.json
-RELU_SYNTH := $(RELU)/synth
-RELU_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELU_DESIGN)"))["files"]))')
-$(call digest,relu_synth,$(RELU_PATCHES) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
-relu-synth: $(STAMPS)/relu_synth.done
-$(STAMPS)/relu_synth.done: $(STAMPS)/relu_sources.done $(STAMPS)/relu_synth.sha
-	$(call run_stage,relu_synth, \
-	  mkdir -p $(RELU_SYNTH) && \
-	  DESIGN_NAME=dds SYNTH_DIR=$(RELU_SYNTH) NUM_CORES=$(call flow_var,NUM_CORES) SDC_FILE=$(FUNC_SDC) \
-	  SYNTH_SOURCES="$(RELU_RTL)" SYNTH_SDC_DIRS=/opt/signoff \
-	  SYNTH_LIB_FILES="$(call flow_var,SYNTH_LIB_FILES)" \
-	  SYNTH_DONT_USE="$(call flow_var,SYNTH_DONT_USE)" \
-	  $(SYNTH_CMD))
-	@python3 scripts/cell_count.py $(RELU_SYNTH)/dds.v | tee $(REPORTS)/relu_synth_units.rpt
-	@touch $@
-
-# GDS, extraction and report of the ReLU ECO
-# The database goes to a flow variant of its own, whose GDS the flow's merge streams from its DEF.
-RELU_FLOW = $(FLOW) FLOW_VARIANT=relu
-relu-gds: $(STAMPS)/relu_gds.done
-$(STAMPS)/relu_gds.done: $(STAMPS)/relu_eco.done
-	@mkdir -p $(RELU_RESULTS) $(BUILD)/flow/logs/asap7/dds/relu $(BUILD)/flow/reports/asap7/dds/relu
-	@cp $(RELU_ECO)/dds_relu.def $(RELU_RESULTS)/6_final.def
-	@cp $(RELU_ECO)/dds_relu.odb $(RELU_RESULTS)/6_final.odb
-	@cp $(RELU_ECO)/dds_relu.v $(RELU_RESULTS)/6_final.v
-	@cp $(RESULTS)/6_final.sdc $(RELU_RESULTS)/6_final.sdc
-	$(call run_stage,relu_gds,$(RELU_FLOW) do-gds)
-	@ls -l $(RELU_RESULTS)/6_final.gds
-	@touch $@
-
-RELU_SPEF := $(RELU_RESULTS)/6_final_rcx.spef
-$(STAMPS)/relu_extract.done: $(STAMPS)/relu_eco.done $(STAMPS)/extract.sha
-	@echo "== ReLU extraction: started $$(date +%T)"
-	@EXTRACT_LEFS="$(LEFS)" EXTRACT_DEF=$(RELU_ECO)/dds_relu.def EXTRACT_SPEF=$(RELU_SPEF).part \
-	  PLATFORM_DIR=$(call flow_var,PLATFORM_DIR) RCX_RULES=$(call flow_var,RCX_RULES) \
-	  openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl > $(LOGS)/relu_extract.log 2>&1 \
-	  || { echo "== ReLU extraction failed, see $(LOGS)/relu_extract.log"; tail -5 $(LOGS)/relu_extract.log; exit 1; }
-	@mv $(RELU_SPEF).part $(RELU_SPEF)
-	@touch $@
-
-# Each corner in a session of its own, the fast one first, as for the other layouts
-RELU_TIMING = $(REPORTS)/relu_timing.rpt
-relu-report: $(RELU_TIMING)
-$(RELU_TIMING): $(STAMPS)/relu_gds.done $(STAMPS)/relu_extract.done $(STAMPS)/report.sha
-	@{ $(RELU_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=8_relu_report_fast REPORT_STAGE=6_final \
-	     CORNERS=fast REPORT_PART=timing REPORT_SPEF=$(RELU_SPEF) \
-	  && $(RELU_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=8_relu_report REPORT_STAGE=6_final \
-	     CORNERS=slow REPORT_SPEF=$(RELU_SPEF); } > $@.part 2>&1 \
-	  || { mv $@.part $@; echo "== report of the ReLU ECO failed, see $@"; tail -5 $@; exit 1; }
-	@mv $@.part $@
-	@grep -E "^report: ([0-9]|slow |fast |clock |parasitics |extraction )" $@
-
-# Slack of the ECO's new paths, at each corner in a session of its own
-RELU_PATHS = $(REPORTS)/relu_paths.rpt
-relu-paths: $(RELU_PATHS)
-$(RELU_PATHS): $(STAMPS)/relu_gds.done $(STAMPS)/relu_extract.done eco/relu_paths.tcl
-	@rm -f $@.part
-	@for corner in slow fast; do \
-	  $(RELU_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/relu_paths.tcl RUN_LOG_NAME_STEM=8_relu_paths_$$corner CORNERS=$$corner \
-	    REPORT_DB=$(RELU_ECO)/dds_relu.odb REPORT_SPEF=$(RELU_SPEF) REPORT_SDC=$(FUNC_SDC) > $(LOGS)/relu_paths_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/relu_paths_$$corner.log; exit 1; }; \
-	  grep "^relu_paths: " $(LOGS)/relu_paths_$$corner.log >> $@.part; \
-	done
-	@mv $@.part $@
-	@cat $@
-
-# Pictures of the ReLU ECO's cells, over the die and over the region of its result gates
-.PHONY: relu-image
-RELU_IMAGE_REGION = 40 10 272 130
-relu-image: $(STAMPS)/relu_gds.done scripts/eco_image.py
-	python3 scripts/eco_image.py --def $(RELU_RESULTS)/6_final.def --lef $(LEFS) --image $(BUILD)/dds_relu.png
-	python3 scripts/eco_image.py --def $(RELU_RESULTS)/6_final.def --lef $(LEFS) --image $(BUILD)/dds_relu_region.png \
-	  --area $(RELU_IMAGE_REGION)
-
-# Own checks of the ReLU ECO, as for the other layouts
-# Each reads what the ECO's stages have written and never starts them. The ECO's netlist is proved in
-# two steps, the patched RTL against its own netlist and that netlist against the ECO's: proved against
-# the RTL at once, with or without the synthesis stages as hints, it ended with no answer in 900 s.
-.PHONY: relu-flow-gate relu-final-check relu-vt-mix relu-equivalence relu-scan-sim relu-xprop relu-gate-duty
-RELU_FINISHED = $(STAMPS)/relu_gds.done $(RELU_TIMING)
-relu-flow-gate:
-	$(call require_current,$(RELU_FINISHED))
-	python3 scripts/flow_gate.py $(RELU_TIMING) --pending signoff/pending \
-	  --setup-floor $(FINAL_SETUP_FLOOR) --hold-floor $(FINAL_HOLD_FLOOR)
-
-relu-final-check:
-	$(call require_current,$(RELU_FINISHED))
-	python3 scripts/check_final.py --report $(RELU_TIMING) --final $(RELU_RESULTS)/6_final.def \
-	  --floorplan $(DEFS)/floorplan.def --lef $(LEFS)
-
-relu-vt-mix:
-	$(call require_current,$(STAMPS)/relu_gds.done)
-	python3 scripts/vt_mix.py --stage relu $(RELU_RESULTS)/6_final.def
-	python3 scripts/check_vt_recovery.py $(RELU_RESULTS)/6_final.def
-
-# Equivalence of the ReLU ECO's netlist with the patched RTL: in one step, and again in two steps
-# through the patched RTL's own netlist, which was the only proof that decided before run 025.
-$(call digest,relu_equivalence,$(RELU_RESULTS)/6_final.v $(RELU_SYNTH)/dds.v $(RELU_PATCHES) $(EQUIV_HOOK),)
-relu-equivalence: $(STAMPS)/relu_equivalence.done
-$(STAMPS)/relu_equivalence.done: $(STAMPS)/relu_equivalence.sha
-	$(call require_current,$(STAMPS)/relu_gds.done $(STAMPS)/relu_synth.done)
-	@echo "equivalence: $(RELU_RESULTS)/6_final.v against the patched RTL"
-	@$(call EQUIV_DESIGN_CMD,$(RELU_DESIGN)) $(RELU_RESULTS)/6_final.v $(BUILD)/equivalence/relu_rtl $(RELU_SYNTH)/stages \
-	  || { echo "equivalence: not proved equal to the patched RTL in one step"; exit 1; }
-	@echo "equivalence: $(RELU_SYNTH)/dds.v against the patched RTL"
-	@$(call EQUIV_DESIGN_CMD,$(RELU_DESIGN)) $(RELU_SYNTH)/dds.v $(BUILD)/equivalence/relu_synth $(RELU_SYNTH)/stages \
-	  || { echo "equivalence: the patched RTL's netlist is not proved equal to it"; exit 1; }
-	@echo "equivalence: $(RELU_RESULTS)/6_final.v against $(RELU_SYNTH)/dds.v"
-	@$(call EQUIV_DESIGN_CMD,$(RELU_DESIGN),$(RELU_SYNTH)/dds.v) $(RELU_RESULTS)/6_final.v \
-	  $(BUILD)/equivalence/relu \
-	  || { echo "equivalence: not proved equal to the patched RTL's netlist"; exit 1; }
-	@touch $@
-
-relu-scan-sim:
-	$(call require_current,$(STAMPS)/relu_gds.done)
-	python3 scripts/scan_sim.py --netlist $(RELU_RESULTS)/6_final.v --bench tests/scan_shift_tb.sv \
-	  --build $(BUILD)/scan_sim_relu --models $(CELL_MODELS) $(MACRO_MODELS) --simulate $(SIM_HOOK) --added $(RELU_REGISTERS)
-
-relu-xprop:
-	$(call require_current,$(STAMPS)/relu_sources.done)
-	python3 scripts/reset_xprop.py --design $(RELU_DESIGN) --rtl-root $(XPROP_ROOT) --models $(wildcard rtl/macros/*.sv) \
-	  --bench tests/reset_xprop_tb.sv --build $(BUILD)/xprop_relu --simulate $(SIM_HOOK)
-
-relu-gate-duty:
-	$(call require_current,$(STAMPS)/relu_sources.done)
-	@mkdir -p $(REPORTS)
-	python3 scripts/gate_duty.py --design $(RELU_DESIGN) --models $(wildcard rtl/macros/*.sv) --bind tests/gate_duty_bind.sv \
-	  --liberty $(KIT_LIBS) --build $(BUILD)/gate_duty_relu --simulate $(SIM_HOOK) | tee $(REPORTS)/relu_gate_duty.rpt
-
-# DRC of the ReLU ECO's windows that the sign-off DRC drawing does not reach
-# Windows inside or mostly inside an SRAM were drawn by none of the seeds tried (run 025), though
-# rerouted wires of the ECO cross them. The script clips each of them, with a margin, out of the GDS
-# of the Vt recovery ECO and of the ReLU ECO, runs the flow's KLayout deck for the kit on both clips
-# and fails on a marker of the ReLU clip that no marker of the same rule in the other clip overlaps,
-# unless its rule stands in the violation list of a passing sign-off drawing (a rule that sign-off
-# does not judge; RELU_UNJUDGED_FROM, the release run's by default).
-.PHONY: relu-drc-undrawn
-RELU_UNDRAWN_WINDOWS = 14,2 25,9 25,10 25,11 25,12
-RELU_UNJUDGED_FROM ?= $(BUILD)/signoff/release-dds_relu
-relu-drc-undrawn:
-	$(call require_current,$(STAMPS)/relu_gds.done $(STAMPS)/eco_gds.done)
-	$(PYTHON_EXE) scripts/eco_clip_drc.py --def $(RELU_RESULTS)/6_final.def --before $(ECO_RESULTS)/6_final.gds \
-	  --after $(RELU_RESULTS)/6_final.gds --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
-	  --windows $(RELU_UNDRAWN_WINDOWS) --out $(BUILD)/relu_drc_undrawn --unjudged-from $(RELU_UNJUDGED_FROM)
-
-# Sign-off of the patched RTL and testbench
-relu-function: $(STAMPS)/relu_sources.done
-	signoff run signoff/dds_relu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-relu-function -j 8
-
 # Whole sign-off
 # Rebuilds every result from the committed files, the hand-off views included, judges the closed
 # layout and its Vt recovery ECO with the sign-off command, and runs the project's own checks on the
@@ -610,13 +410,12 @@ relu-function: $(STAMPS)/relu_sources.done
 .PHONY: signoff signoff-build
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
-SIGNOFF_CONFIGS = dds dds_vt dds_relu
+SIGNOFF_CONFIGS = dds dds_vt
 SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check vt-mix eco-check scan-sim xprop random-start gate-duty \
-  relu-flow-gate relu-equivalence relu-final-check relu-vt-mix relu-scan-sim relu-xprop relu-gate-duty relu-drc-undrawn \
   handoff-check
 SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
 signoff-build:
-	$(MAKE) --no-print-directory final eco eco-gds relu-sources relu-synth relu-eco relu-gds relu-report relu-paths handoff
+	$(MAKE) --no-print-directory final eco eco-gds handoff
 
 signoff:
 	@mkdir -p $(LOGS)

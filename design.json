@@ -63,12 +63,12 @@
     "plusargs": [
       "+test=smoke",
       "+test=shapes,slots",
-      "+test=arith",
+      "+test=arith,relu",
       "+test=backpressure",
       "+test=axil",
       "+test=params",
       "+test=core_reset",
-      "+test=axi_reset",
+      "+test=axi_reset,relu_reset",
       "+test=reset_start",
       "+test=crossings",
       "+test=workload",

@@ -81,6 +81,7 @@ module dds
   logic [5:0]  snap_width_m1;
   logic [9:0]  snap_height_m1;
   logic        snap_stride2;
+  logic        snap_relu;
   logic [3:0]  snap_group;
   logic        taken_toggle;
   logic        done_toggle;
@@ -123,6 +124,7 @@ module dds
     .snap_width_m1  (snap_width_m1),
     .snap_height_m1 (snap_height_m1),
     .snap_stride2   (snap_stride2),
+    .snap_relu      (snap_relu),
     .snap_group     (snap_group)
   );
 
@@ -132,6 +134,7 @@ module dds
   logic [5:0]  cfg_width_m1;
   logic [9:0]  cfg_height_m1;
   logic        cfg_stride2;
+  logic        cfg_relu;
   logic [3:0]  cfg_group;
   logic        credit_return;
 
@@ -144,6 +147,7 @@ module dds
     .snap_width_m1  (snap_width_m1),
     .snap_height_m1 (snap_height_m1),
     .snap_stride2   (snap_stride2),
+    .snap_relu      (snap_relu),
     .snap_group     (snap_group),
     .taken_toggle   (taken_toggle),
     .done_toggle    (done_toggle),
@@ -156,6 +160,7 @@ module dds
     .cfg_width_m1   (cfg_width_m1),
     .cfg_height_m1  (cfg_height_m1),
     .cfg_stride2    (cfg_stride2),
+    .cfg_relu       (cfg_relu),
     .cfg_group      (cfg_group),
     .transferred    (credit_return)
   );
@@ -410,6 +415,8 @@ module dds
   // Requantizer
   logic                        result_valid;
   logic [CHANNELS-1:0][7:0]    result;
+  logic [CHANNELS-1:0][7:0]    rectified;
+  logic                        relu_retimed;
 
   dds_requant requant (
     .clk       (clk),
@@ -422,6 +429,17 @@ module dds
     .out_pixel (result)
   );
 
+  // ReLU on a copy of the job's RELU beside the result register.
+  // The job's copy sits with the job control, too far from the FIFO for one clk period through the
+  // FIFO's head path, so a copy retimed by one edge drives the sign gates. A job's first result reaches
+  // the FIFO at least 11 edges after its start, and the previous job's last result has left it by then.
+  always_ff @(posedge clk)
+    relu_retimed <= cfg_relu;
+
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_relu
+    assign rectified[channel] = (relu_retimed & result[channel][7]) ? 8'd0 : result[channel];
+  end
+
   // Output FIFO
   dds_out_fifo out_fifo (
     .clk           (clk),
@@ -429,7 +447,7 @@ module dds
     .port_rst_n    (core_port_rst_n),
     .scan_en       (scan_en),
     .in_valid      (result_valid),
-    .in_data       (result),
+    .in_data       (rectified),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_data      (out_data),

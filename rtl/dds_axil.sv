@@ -42,6 +42,7 @@ module dds_axil
   output logic [5:0]    snap_width_m1,
   output logic [9:0]    snap_height_m1,
   output logic          snap_stride2,
+  output logic          snap_relu,
   output logic [3:0]    snap_group
 );
 
@@ -72,6 +73,7 @@ module dds_axil
   logic [5:0]    width_m1;
   logic [9:0]    height_m1;
   logic          stride2;
+  logic          relu;
   logic [3:0]    group;
   logic          file_clk;
 
@@ -145,6 +147,7 @@ module dds_axil
     if (!rst_n) begin
       width_m1 <= 6'h3f;
       stride2 <= 1'b0;
+      relu <= 1'b0;
       group <= '0;
       height_m1 <= '0;
     end else if (write_word == CONFIG) begin
@@ -152,6 +155,7 @@ module dds_axil
         width_m1 <= write_data[5:0];
       if (write_strobe[1]) begin
         stride2 <= write_data[8];
+        relu <= write_data[9];
         group <= write_data[15:12];
       end
       if (write_strobe[2])
@@ -167,6 +171,7 @@ module dds_axil
       snap_width_m1 <= width_m1;
       snap_height_m1 <= height_m1;
       snap_stride2 <= stride2;
+      snap_relu <= relu;
       snap_group <= group;
     end
   end
@@ -222,7 +227,7 @@ module dds_axil
   always_comb begin
     case (read_word)
       STATUS:     read_value = status_value;
-      CONFIG:     read_value = {6'd0, height_m1, group, 3'd0, stride2, 2'd0, width_m1};
+      CONFIG:     read_value = {6'd0, height_m1, group, 2'd0, relu, stride2, 2'd0, width_m1};
       JOB_CYCLES: read_value = job_cycles;
       JOB_PIXELS: read_value = {15'd0, job_pixels};
       ID:         read_value = ID_VALUE;

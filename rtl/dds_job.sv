@@ -11,6 +11,7 @@ module dds_job (
   input  logic [5:0]    snap_width_m1,
   input  logic [9:0]    snap_height_m1,
   input  logic          snap_stride2,
+  input  logic          snap_relu,
   input  logic [3:0]    snap_group,
 
   // To the slave
@@ -27,6 +28,7 @@ module dds_job (
   output logic [5:0]    cfg_width_m1,
   output logic [9:0]    cfg_height_m1,
   output logic          cfg_stride2,
+  output logic          cfg_relu,
   output logic [3:0]    cfg_group,
 
   // Transfer at the east port, registered
@@ -58,6 +60,7 @@ module dds_job (
       cfg_width_m1 <= snap_width_m1;
       cfg_height_m1 <= snap_height_m1;
       cfg_stride2 <= snap_stride2;
+      cfg_relu <= snap_relu;
       cfg_group <= snap_group;
       last_column <= snap_stride2 ? {1'b0, snap_width_m1[5:1]} : snap_width_m1;
       last_row <= snap_stride2 ? {1'b0, snap_height_m1[9:1]} : snap_height_m1;

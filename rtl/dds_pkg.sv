@@ -30,7 +30,7 @@ package dds_pkg;
   parameter int TAP_W = 4;
 
   // Identification
-  parameter logic [31:0] ID_VALUE = {16'h0DD5, 8'h01, 8'(SAMPLE_LANES)};
+  parameter logic [31:0] ID_VALUE = {16'h0DD5, 8'h02, 8'(SAMPLE_LANES)};
 
   // Radix-4 Booth digit of a multiplier, from -2 to +2
   typedef struct packed {

@@ -5,7 +5,7 @@ design = "design.json"
 # Write-data bits that no register reads
 [[allow]]
 what = "unread_input"
-names = ["axil_wdata[6]", "axil_wdata[7]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]",
+names = ["axil_wdata[6]", "axil_wdata[7]", "axil_wdata[10]", "axil_wdata[11]",
          "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
 reason = "no writable register has a field at these bits, and unused bits ignore writes"
 

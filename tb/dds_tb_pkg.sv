@@ -15,8 +15,10 @@ package dds_tb_pkg;
   localparam logic [11:0] ADDR_JOB_PIXELS = 12'h010;
   localparam logic [11:0] ADDR_ID = 12'h014;
 
-  localparam logic [31:0] CONFIG_MASK = 32'h03FF_F13F;
+  localparam logic [31:0] CONFIG_MASK = 32'h03FF_F33F;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_003F;
+  localparam int CONFIG_RELU = 9;
+  localparam logic [31:0] ID_EXPECTED = {16'h0DD5, 8'h02, 8'(LANES)};
 
   // STATUS bits
   localparam int BUSY = 0;
@@ -224,6 +226,7 @@ package dds_tb_pkg;
     int height;
     int stride;
     int group;
+    bit relu;
     int out_width;
     int out_height;
     byte pixels[];
@@ -233,6 +236,8 @@ package dds_tb_pkg;
     bit [127:0] act_beats[$];
     bit [127:0] offset_words[$];
     logic [63:0] expected[$];
+    int below_zero;
+    int rounded_to_zero;
 
     // Bookkeeping of the run
     longint params_end;
@@ -249,6 +254,7 @@ package dds_tb_pkg;
       this.height = height;
       this.stride = stride;
       this.group = group;
+      relu = 0;
       out_width = (width - 1) / stride + 1;
       out_height = (height - 1) / stride + 1;
       pixels = new[width * height * 8];
@@ -275,7 +281,7 @@ package dds_tb_pkg;
     endfunction
 
     function logic [31:0] config_word();
-      return {6'd0, 10'(height - 1), 4'(group), 3'd0, stride == 2, 2'd0, 6'(width - 1)};
+      return {6'd0, 10'(height - 1), 4'(group), 2'd0, relu, stride == 2, 2'd0, 6'(width - 1)};
     endfunction
 
     function int extreme_offset(random_source rng);
@@ -446,7 +452,10 @@ package dds_tb_pkg;
       int cy;
       int weight;
       logic [63:0] result;
+      logic [7:0] value;
       expected.delete();
+      below_zero = 0;
+      rounded_to_zero = 0;
       for (int yo = 0; yo < out_height; yo++) begin
         for (int xo = 0; xo < out_width; xo++) begin
           for (int c = 0; c < 8; c++) acc[c] = p.bias[c];
@@ -468,7 +477,13 @@ package dds_tb_pkg;
             end
             for (int c = 0; c < 8; c++) acc[c] += sample[c] * p.kernel[t][c];
           end
-          for (int c = 0; c < 8; c++) result[8*c +: 8] = requantize(acc[c], p.scale[c], p.shift[c]);
+          for (int c = 0; c < 8; c++) begin
+            value = requantize(acc[c], p.scale[c], p.shift[c]);
+            if (value[7]) below_zero++;
+            if (longint'(acc[c]) * longint'(p.scale[c]) < 0 && value == 8'h00) rounded_to_zero++;
+            if (relu && value[7]) value = 8'h00;
+            result[8*c +: 8] = value;
+          end
           expected.push_back(result);
         end
       end
