@@ -9,6 +9,7 @@
     "rtl/dds_coord.sv",
     "rtl/dds_icg.sv",
     "rtl/dds_gate_check.sv",
+    "rtl/dds_id_version.sv",
     "rtl/dds_interp.sv",
     "rtl/dds_job.sv",
     "rtl/dds_mac.sv",

@@ -44,3 +44,19 @@ if { ![env_var_exists_and_non_empty DIE_AREA] } {
 } else {
   puts "outline: DIE_AREA is fixed at $::env(DIE_AREA)"
 }
+
+# Keep the ID's version tie cells
+# Each version bit of ID comes from a tie cell of its own (instances *u_id_version.g_bit[N]*.tie), which
+# a later version changes in metal. The floorplan's tie repair would replace each tie cell with a copy
+# beside its load, under another name, so these are kept as synthesized, one load each.
+set version_ties 0
+foreach inst [$block getInsts] {
+  if { [string match "TIE*" [[$inst getMaster] getName]] && [string match "*u_id_version.*" [$inst getName]] } {
+    $inst setDoNotTouch 1
+    incr version_ties
+  }
+}
+puts "outline: $version_ties ID version tie cells kept"
+if { $version_ties != 8 } {
+  error "outline: found $version_ties ID version tie cells, not 8"
+}

@@ -97,6 +97,7 @@ module dds_axil
   logic [31:0]   status_value;
   logic [9:0]    read_word;
   logic [31:0]   read_value;
+  logic [7:0]    id_version;
 
   // Address and data holding registers
   assign aw_take = axil_awvalid & axil_awready;
@@ -224,13 +225,16 @@ module dds_axil
   assign status_value = {27'd0, core_reset_q, ignored_flag, aborted_flag, done_flag,
                          (pending | core_busy_q) & ~core_reset_q};
 
+  // Version bits of ID, each from a tie cell of its own
+  dds_id_version u_id_version (.version(id_version));
+
   always_comb begin
     case (read_word)
       STATUS:     read_value = status_value;
       CONFIG:     read_value = {6'd0, height_m1, group, 2'd0, relu, stride2, 2'd0, width_m1};
       JOB_CYCLES: read_value = job_cycles;
       JOB_PIXELS: read_value = {15'd0, job_pixels};
-      ID:         read_value = ID_VALUE;
+      ID:         read_value = {ID_VALUE[31:16], id_version, ID_VALUE[7:0]};
       default:    read_value = '0;
     endcase
   end

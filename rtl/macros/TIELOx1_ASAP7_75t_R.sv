@@ -1,0 +1,9 @@
+// Tie-low cell, simulation model for the project's own simulations
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
