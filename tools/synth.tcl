@@ -50,6 +50,11 @@ set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 puts "synth: [llength $gates] clock gates kept"
 if { [llength $gates] } { set_dont_touch $gates }
 
+# Keep the tie cells of the RTL (the ID version bits), one for each bit and never shared
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+puts "synth: [llength $ties] tie cells of the RTL kept"
+if { [llength $ties] } { set_dont_touch $ties }
+
 # Build
 synthesize -effort [setting SYNTH_EFFORT medium] -stages $out/stages
 
