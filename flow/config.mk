@@ -99,8 +99,34 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_R
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gpl_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# Spare cells
+# Groups on a grid over the standard-cell area, made after global placement and scan stitching
+# (spares.tcl), away from the macro halos, the pin edges and the channels between them, and the
+# mouths of those channels (SPARE_PIN_REACH, um). The placement steps drop the floorplan's settings,
+# so the halo is passed on as SPARE_MACRO_HALO. Each region's groups hold the cells of its CELLS
+# row, each given as CELL:FLAVOURS with one flavour a copy. The regions of SPARE_REGIONS take, in
+# turn, their GROUPS free grid points nearest the placed cells that match their UNIT, and the core
+# takes the rest. SPARE_SHARE is the planned share of the placed cells (%), which the spare check
+# holds to within SPARE_SHARE_TOLERANCE points.
+export SPARE_PITCH = 13.5
+export SPARE_PIN_REACH = 4.32
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export SPARE_SHARE = 1.5
+export SPARE_SHARE_TOLERANCE = 0.2
+export SPARE_REGIONS = result fifo axil
+export SPARE_CORE_CELLS = SDFHx1:R,R INVx1:R,R NAND2x1:R,R NOR2x1:R,R AOI22x1:R OAI22x1:R XOR2x1:R BUFx4:R TIEHIx1:R TIELOx1:R
+export SPARE_RESULT_UNIT = requant.out_pixel*
+export SPARE_RESULT_GROUPS = 4
+export SPARE_RESULT_CELLS = SDFHx1:R,R INVx1:L,SL NAND2x1:L,SL NOR2x1:L,SL AOI22x1:L OAI22x1:L XOR2x1:L BUFx4:L TIEHIx1:R TIELOx1:R
+export SPARE_FIFO_UNIT = out_fifo.*
+export SPARE_FIFO_GROUPS = 2
+export SPARE_FIFO_CELLS = SDFHx1:R,R INVx1:L,SL NAND2x1:L,SL NOR2x1:L,SL AOI22x1:L OAI22x1:L XOR2x1:L BUFx4:L TIEHIx1:R TIELOx1:R
+export SPARE_AXIL_UNIT = slave.*
+export SPARE_AXIL_GROUPS = 2
+export SPARE_AXIL_CELLS = SDFHx1:R,R INVx1:L,SL NAND2x1:L,SL NOR2x1:L,SL AOI22x1:L OAI22x1:L XOR2x1:L BUFx4:L TIEHIx1:R TIELOx1:R
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
