@@ -41,9 +41,9 @@ $(call digest,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
 $(call digest,floorplan,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/release_pins.tcl flow/tapcell.tcl flow/sram_gates.tcl,Floorplan)
 $(call digest,pdn,flow/pdn.tcl,Power grid)
 $(call digest,place,flow/gpl_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/port_buffers.tcl \
-  flow/scan_enable.tcl flow/vt_budget.tcl flow/parasitics.tcl,Placement)
-$(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl,Clock tree)
-$(call digest,route,flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/vt_budget.tcl,Routing)
+  flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl flow/parasitics.tcl,Placement)
+$(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Clock tree)
+$(call digest,route,flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Routing)
 $(call digest,final,flow/final_pre.tcl,Finishing)
 $(call digest,report,flow/report.tcl flow/parasitics.tcl flow/extract.tcl $(FUNC_SDC),Finishing)
 

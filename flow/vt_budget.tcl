@@ -1,15 +1,19 @@
 # SLVT budget
 
+source $::env(FLOW_SCRIPTS)/unused_spare.tcl
+
 # Swap SLVT cells with setup slack to their LVT twins
 # Repair sizes whole cones to SLVT, most of them on paths that meet. Cells are taken back to LVT in
 # order of slack, in batches; a batch that costs worst slack is undone and the batch size halved.
-# The twins share footprint and pins, so placement and routes stay valid.
+# The twins share footprint and pins, so placement and routes stay valid. Unused spares keep the
+# flavour that their region's settings give them, although no timed path reaches them.
 proc hold_vt_budget { share margin } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set total 0
   set slvt_count 0
   set candidates {}
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { [$master isBlock] || [$inst isPhysicalOnly] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
@@ -18,6 +22,10 @@ proc hold_vt_budget { share margin } {
     incr total
     if { [string match *_SL [$master getName]] } { incr slvt_count }
     if { ![regsub {_SL$} [$master getName] {_L} twin_name] } { continue }
+    if { [unused_spare $inst] } {
+      incr spares
+      continue
+    }
     set twin [$db findMaster $twin_name]
     if { $twin eq "NULL" } { continue }
     set slack 1e9
@@ -33,8 +41,8 @@ proc hold_vt_budget { share margin } {
   }
   set limit [expr { int($share / 100.0 * $total) }]
   set start_wns [worst_slack -max]
-  puts [format "vt_budget: %d of %d cells SLVT, aim %d, %d with slack over %.0f ps, worst slack %.1f ps" \
-    $slvt_count $total $limit [llength $candidates] $margin $start_wns]
+  puts [format "vt_budget: %d of %d cells SLVT, aim %d, %d with slack over %.0f ps, %d unused SLVT spares kept, worst slack %.1f ps" \
+    $slvt_count $total $limit [llength $candidates] $margin $spares $start_wns]
 
   set candidates [lsort -real -decreasing -index 3 $candidates]
   set batch 512
