@@ -313,7 +313,7 @@ ECO_SETUP_MARGIN = 10
 # Swap at the slow corner, then time hold at the fast one on the result
 # Each corner has a session of its own, as in the stage reports. The ECO changes no wire, so the final
 # extraction serves the result too.
-$(call digest,eco,eco/vt_recovery.tcl flow/report.tcl $(FUNC_SDC),)
+$(call digest,eco,eco/vt_recovery.tcl flow/unused_spare.tcl flow/report.tcl $(FUNC_SDC),)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(FINISHED) $(STAMPS)/eco.sha
 	@mkdir -p $(ECO)

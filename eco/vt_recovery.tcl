@@ -74,7 +74,9 @@ proc instance_timing { inst } {
 # Clock tree cells and cells under dont_touch (port and SRAM hold buffers) keep their masters. So do
 # registers, because a register's clock pin load moves the clock arrivals, and with them the register
 # that the port budgets count from: swapped registers took 0.6 ps of hold from an input port path at
-# FF and left it under the final report's floor.
+# FF and left it under the final report's floor. Unused spares, told by their tied inputs and open
+# outputs, keep the flavours of their region, which no timed path would otherwise hold.
+source $::env(FLOW_SCRIPTS)/unused_spare.tcl
 proc flavour_candidates { flavours target } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -83,7 +85,8 @@ proc flavour_candidates { flavours target } {
     set master [$inst getMaster]
     if { [$master isBlock] || [$master isSequential] || [$inst isPhysicalOnly] || [$inst isDoNotTouch]
          || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
-         || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour] || $flavour ni $flavours } {
+         || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour] || $flavour ni $flavours
+         || [unused_spare $inst] } {
       continue
     }
     set twin [$db findMaster [regsub "_$flavour\$" [$master getName] "_$target"]]
