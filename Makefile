@@ -45,7 +45,7 @@ $(call digest,place,flow/gpl_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/
 $(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Clock tree)
 $(call digest,route,flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Routing)
 $(call digest,final,flow/final_pre.tcl,Finishing)
-$(call digest,report,flow/report.tcl flow/parasitics.tcl flow/extract.tcl $(FUNC_SDC),Finishing)
+$(call digest,report,flow/report.tcl flow/unused_spare.tcl flow/parasitics.tcl flow/extract.tcl $(FUNC_SDC),Finishing)
 
 # Run a stage with its log and time
 # $(1) stage, $(2) commands

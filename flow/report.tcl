@@ -216,6 +216,32 @@ foreach line $setup_lines {
   puts "report: check_setup: $line"
 }
 
+# List the register clock pins that no clock reaches, each with its cell's use
+# An unused spare flop has its clock pin on its group's tie net, and check_setup counts that pin as
+# unclocked. The spare is told by its connections, so that a spare that a change has clocked is judged
+# as any other register. The cells named as spare flops give the number placed, for the record alone.
+source $::env(FLOW_SCRIPTS)/unused_spare.tcl
+foreach pin [all_registers -clock_pins] {
+  if { ![llength [get_property $pin clocks]] } {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    puts "report: unclocked register pin: [get_full_name $pin] [expr { [unused_spare $inst] ? {unused spare} : {in use} }]"
+  }
+}
+set unused_flops 0
+set named_flops 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  if { [unused_spare $inst] } {
+    incr unused_flops
+  }
+  if { [string match spare_* [$inst getName]] } {
+    incr named_flops
+  }
+}
+puts "report: spare flops unused $unused_flops of $named_flops placed"
+
 # Placement
 clear_markers DPL
 set failed [catch { check_placement -verbose -report_file_name $::env(REPORTS_DIR)/${stage}_placement.json } message]

@@ -63,6 +63,28 @@ def listed(lines, prefix):
     return [line[len(prefix):].strip() for line in lines if line.startswith(prefix)]
 
 
+def unclocked_uses(lines):
+    """Use of each register clock pin that no clock reaches, as pin: 'unused spare' or 'in use'."""
+    uses = {}
+    for line in listed(lines, "unclocked register pin:"):
+        match = re.fullmatch(r"(\S+) (unused spare|in use)", line)
+        if not match:
+            raise ReportError(f"unparsed unclocked register pin line '{line}'")
+        uses[match.group(1).replace("\\", "")] = match.group(2)
+    return uses
+
+
+def judge_unclocked(count, pins, uses):
+    """Unclocked register pins of registers in use; those of unused spare flops pass."""
+    pins = [pin.replace("\\", "") for pin in pins]
+    if count != len(pins) or set(pins) != set(uses):
+        raise ReportError(f"check_setup counts {count} unclocked register pins and lists {len(pins)}, "
+                          f"the report sorts {len(uses)}")
+    in_use = sorted(pin for pin in pins if uses[pin] != "unused spare")
+    print(f"flow_gate: {count} unclocked register pins, {count - len(in_use)} of them on unused spare flops")
+    return in_use
+
+
 def judge(lines, floors):
     """Findings of each item, as key: list of messages. floors holds the least setup and hold slack (ps)."""
     findings = {key: [] for key in ITEMS}
@@ -96,14 +118,28 @@ def judge(lines, floors):
     setup = [line[len("check_setup: "):] for line in lines if line.startswith("check_setup: ")]
     if int(count) != len(setup):
         raise ReportError(f"{count} check_setup lines counted, {len(setup)} listed")
+    sections = []
     for line in setup:
         if not line[:1].isspace():
-            findings["flow_unconstrained"].append(line.strip().rstrip("."))
-        elif findings["flow_unconstrained"]:
-            if len(findings["flow_unconstrained"][-1].split(", such as ")) == 1:
-                findings["flow_unconstrained"][-1] += f", such as {line.strip()}"
+            sections.append((line.strip().rstrip("."), []))
+        elif sections:
+            sections[-1][1].append(line.strip())
         else:
             raise ReportError(f"unparsed check_setup line '{line}'")
+    unused, placed = one(lines, r"spare flops unused (\d+) of (\d+) placed", "the spare flops")
+    print(f"flow_gate: {unused} unused spare flops, told by their tied inputs and open outputs, of {placed} placed")
+    uses = unclocked_uses(lines)
+    for header, items in sections:
+        unclocked = re.search(r"There (?:are|is) (\d+) unclocked register/latch pins?", header)
+        if unclocked:
+            items = judge_unclocked(int(unclocked.group(1)), items, uses)
+            uses = {}
+            if not items:
+                continue
+            header = f"{len(items)} unclocked register pins of registers in use"
+        findings["flow_unconstrained"].append(header + (f", such as {items[0]}" if items else ""))
+    if uses:
+        raise ReportError(f"{len(uses)} unclocked register pins listed that check_setup does not count")
 
     # Placement
     count, = one(lines, r"placement faults (.+)", "placement faults")
