@@ -6,6 +6,7 @@ import re
 import sys
 
 import check_floorplan as floorplan
+import spare_cells
 
 # The specification's Timing budget section allows each port register 30 ps from the mean clock
 # arrival at the port registers.
@@ -106,6 +107,28 @@ def sram_clock_checks(figures):
                         f"mean arrival ({worst:.1f} ps)")
 
 
+def register_checks(path, final, figures):
+    """Every flop of the final layout on a clock tree, or an unused spare on its tie net."""
+    with open(path) as handle:
+        lines = re.findall(r"^report: spare flops unused (\d+) of (\d+) placed\s*$", handle.read(), re.M)
+    floorplan.check(len(lines) == 1, f"the report gives the spare flops once ({len(lines)} lines)")
+    if len(lines) != 1:
+        return
+    reported, placed = map(int, lines[0])
+    port_nets = {net for net, _ in final.pins.values() if net}
+    unused, named = spare_cells.spare_flops(final.cells(), port_nets)
+    flops = sum(1 for master, _ in final.components.values() if spare_cells.FLOP.match(master))
+    clocked = sum(figures.get((clock, "registers"), (0,))[0] for clock in CLOCKS)
+    print(f"{floorplan.prefix}: {flops} flops: {clocked} on the clk and axi_clk trees, {len(unused)} unused spares "
+          f"with their clock pins on tie nets, of {named} spare flops placed")
+    floorplan.check(reported == len(unused) and placed == named,
+                    f"the report and the final DEF agree on the unused spare flops ({reported} of {placed} and "
+                    f"{len(unused)} of {named})")
+    floorplan.check(flops == clocked + len(unused),
+                    f"every flop is a register of a clock tree or an unused spare ({flops - clocked - len(unused)} "
+                    f"others)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="stage report of the final database")
@@ -116,7 +139,8 @@ def main():
     floorplan.prefix = "check_final"
 
     print(f"check_final: reading {args.report}")
-    clock_checks(read_clocks(args.report))
+    figures = read_clocks(args.report)
+    clock_checks(figures)
     sram_clock_checks(read_sram_clocks(args.report))
 
     # Pins by edge on the final layout
@@ -126,6 +150,7 @@ def main():
     print(f"check_final: reading {args.final}")
     final = floorplan.Def(args.final)
     floorplan.check(final.die == planned.die, "the final layout keeps the floorplan's die")
+    register_checks(args.report, final, figures)
     floorplan.pin_checks(final, floorplan.macro_boxes(final, sizes))
 
     print(f"check_final: {len(floorplan.failures)} failed")

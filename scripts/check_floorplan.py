@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+import spare_cells
+
 # Targets of the specification's Physical plan and Test sections
 ASPECT = 2.0
 UTILIZATION_TOLERANCE_PCT = 1.5
@@ -128,6 +130,15 @@ class Def:
                 y = int(place.group(3)) + (int(layer.group(3)) + int(layer.group(5))) / 2
                 point = (x / self.units, y / self.units, layer.group(1))
             self.pins[name] = (net.group(1) if net else None, point)
+
+    def cells(self):
+        """Every component with a master, as name: (master, {pin: net})."""
+        cells = {name: (master, {}) for name, (master, _) in self.components.items()}
+        for net, terminals in self.nets.items():
+            for component, pin in terminals:
+                if component in cells:
+                    cells[component][1][pin] = net
+        return cells
 
     def _nets(self, body):
         for item in re.split(r";\s*\n", body):
@@ -298,6 +309,12 @@ def scan_checks(design):
     flops = {name for name, master in masters.items() if master.startswith("SDFH")}
     others = [name for name, master in masters.items() if re.match(r"^(DFF|SDFL)", master)]
     check(not others, f"every register is a scan flop ({len(others)} non-scan flops)")
+
+    # Leave out the unused spare flops, told by their tied inputs and open outputs
+    # A spare flop that a change has wired in is a scan flop like any other.
+    unused, placed = spare_cells.spare_flops(design.cells(), port_net.values())
+    print(f"{prefix}: {len(unused)} unused spare flops of {placed} placed stay off the chains and scan_en")
+    flops -= unused
 
     def through_buffers(net, wanted):
         """Follow a net through buffers and inverter pairs to the cells and ports that it reaches."""

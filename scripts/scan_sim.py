@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+import spare_cells
+
 # Chains of the specification's Test section
 CHAINS = 16
 CLOCK_CHAINS = 15
@@ -40,7 +42,20 @@ def read_netlist(path):
     return text, cells
 
 
-def trace_chains(cells, added=0):
+def output_nets(text):
+    """Nets of the netlist's output ports, which carry the ports' names."""
+    nets = set()
+    for high, low, name in re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", text, re.M):
+        if high:
+            nets.update(f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1))
+        else:
+            nets.add(name)
+    if not nets:
+        fail("the netlist declares no output port")
+    return nets
+
+
+def trace_chains(cells, outputs, added=0):
     """Length and inversion of each chain from scan_in[n] to scan_out[n]."""
     loads = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
@@ -51,6 +66,11 @@ def trace_chains(cells, added=0):
     others = [name for name, (master, _) in cells.items() if re.match(r"^(DFF|SDFL|DHL|DLL)", master)]
     if others:
         fail(f"{len(others)} registers are not scan flops, such as {others[0]}")
+
+    # Leave out the unused spare flops, told by their tied inputs and open outputs
+    unused, placed = spare_cells.spare_flops(cells, outputs)
+    print(f"scan_shift: {len(unused)} unused spare flops of {placed} placed stay off the chains")
+    flops -= unused
 
     def next_stage(net):
         """Follow buffers and inverters to the next scan input or to a scan output."""
@@ -150,7 +170,7 @@ def main():
     print(f"scan_shift: reading {args.netlist}")
     text, cells = read_netlist(args.netlist)
     print(f"scan_shift: {len(cells)} cells")
-    chains = trace_chains(cells, args.added)
+    chains = trace_chains(cells, output_nets(text), args.added)
     files = write_inputs(text, chains, args.build.resolve(), [m.resolve() for m in args.models], args.bench.resolve())
 
     # Run the bench
