@@ -60,6 +60,13 @@ says = "FAIL: slow: SRAM clock pins lie within"
 needs = ["build/def/floorplan.def", "build/def/final.def"]
 
 [[fault]]
+name = "spare_swapped"
+build = "python3 tests/faults/spare_swapped.py"
+command = "make spare-check"
+says = "FAIL: every group holds the cells of a region"
+needs = ["build/def/final.def"]
+
+[[fault]]
 name = "slvt_stage"
 build = "python3 tests/faults/slvt_stage.py"
 command = "make vt-mix"
