@@ -170,8 +170,10 @@ $(REPORTS)/final_timing.rpt: $(STAMPS)/final.done $(STAMPS)/report.sha $(STAMPS)
 # Layout picture of the placed design
 image: $(BUILD)/dds.png
 $(BUILD)/dds.png: $(STAMPS)/place.done scripts/layout_image.tcl
+	@rm -f $@
 	LAYOUT_DEF=$(DEFS)/place.def LAYOUT_IMAGE=$@ LAYOUT_LEFS="$(LEFS)" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/image.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit scripts/layout_image.tcl > $(LOGS)/image.log 2>&1
+	@test -s $@ || { echo "image: $@ was not written, see $(LOGS)/image.log"; exit 1; }
 
 # Floorplan and scan targets on the placed design
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config $(CONFIG) --floorplan $(DEFS)/floorplan.def \

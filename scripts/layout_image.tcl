@@ -6,7 +6,6 @@ foreach lef $::env(LAYOUT_LEFS) {
 read_def $::env(LAYOUT_DEF)
 
 # Draw cells, macros and pins without the supply mesh and wires
-set options {}
 foreach {control value} {
   {Nets/Power} false
   {Nets/Ground} false
@@ -15,7 +14,19 @@ foreach {control value} {
   {Misc/Instances/Names} false
   {Misc/Detailed view} true
 } {
-  lappend options -display_option [list $control $value]
+  gui::set_display_controls $control visible $value
 }
-save_image -width 600 {*}$options $::env(LAYOUT_IMAGE)
+
+# Highlight the spare groups in yellow
+# Highlights are drawn only by the GUI, which the Makefile starts offscreen.
+select -type Inst -name spare_* -highlight 1
+
+# Save the whole die
+set block [ord::get_db_block]
+set die [$block getDieArea]
+gui::save_image $::env(LAYOUT_IMAGE) [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]] 600
+if { ![file exists $::env(LAYOUT_IMAGE)] } {
+  error "layout_image: $::env(LAYOUT_IMAGE) was not written"
+}
 puts "layout_image: wrote $::env(LAYOUT_IMAGE)"
