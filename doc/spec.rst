@@ -305,6 +305,30 @@ The port budgets count from these means, so the insertion itself costs no budget
 
 The SRAM gates are taken off the clock net while the tree is built. Each gate's clock pin is then joined to the `clk` tree at a point that is earlier than the registers by the gate's measured delay, so that the SRAM clock pin meets the mean clock arrival of the registers that drive its ports. A late SRAM clock costs hold at FF at the 136 write-side pins of each bank, where the view asks 50 ps of hold, derated by 10%. The final check reports each SRAM clock pin's arrival against that mean at SS and FF, and fails when a pin lies more than 25 ps from it. In run 021, with the SLVT gates, every pin lies within 14.2 ps of its mean at SS (from -12.1 ps at the `rclk` of bank 9 to +14.2 ps at that of bank 10) and within 12.3 ps at FF.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the layout holds groups of spare cells, so that a late change can be made in metal alone. ``flow/spares.tcl`` makes them after global placement and after the scan chains are stitched, so that no chain takes a spare flop, and the flow's detailed placement legalizes them with the design. They lie on a grid of 13.5 um pitch, centred in the core, with each group's two rows at a grid point. A point is left empty where its rows would not lie on placement rows or would touch a macro's halo (1.08 um), the 4.32 um in front of a macro's pin edge, or the channel between two pin edges that face each other, together with 4.32 um at each end of it. The script finds the pin edges and channels from the placed macros, so the eight bank channels and the offset buffers' channel are kept clear. Of the grid's 200 points, 99 take a group.
+
+Each group has two SDFHx1 flops, two each of INVx1, NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, XOR2x1 and BUFx4, and a TIEHIx1 and a TIELOx1. The groups nearest the requantizer's result registers, the output FIFO and the AXI4-Lite slave carry faster gates, for a change on the paths there:
+
+============== ======================= ====== ===========================================================
+Region         Found by                Groups Flavours
+============== ======================= ====== ===========================================================
+result         ``requant.out_pixel*``  4      flops and tie cells RVT; of each pair one LVT and one SLVT;
+                                              the single gates LVT
+output FIFO    ``out_fifo.*``          2      as result
+AXI4-Lite      ``slave.*``             2      as result
+core           the other points        91     every cell RVT
+total                                  99     1,386 cells: 1,306 RVT, 56 LVT, 24 SLVT
+============== ======================= ====== ===========================================================
+
+Each region takes in turn its number of free points nearest the placed cells whose names match its pattern. The table stands in ``flow/config.mk`` (``SPARE_*``), which both the flow and ``make spare-check`` read, so that a change of mix, flavour or count is made there alone. The 1,386 cells are 1.4% of the placed cells, against a plan of 1.5%, held to within 0.2 points.
+
+A spare is named ``spare_<group>_<cell>_<copy>``, such as ``spare_17_nand2_0``. Every input, the flop's clock, data, scan input and scan enable included, is tied to its group's TIELO output, and every output is left without a net. The TIEHI output is left open for a change that needs a constant one. Gates, tie cells and the tie nets are under dont_touch, and a change that uses a spare first lifts dont_touch from its group's tie net, since odb refuses to take a pin off a dont_touch net. Flops stay free, because a dont_touch flop stops the tree builder. No timed path reaches a spare flop, so no repair resizes or removes one, which ``make spare-check`` confirms on the final layout.
+
+Every check tells an unused spare by its connections, never by its name: each input on a net that a tie cell drives, and no output loaded. An unused spare flop is on no chain, draws no clock power and is timed in neither mode, and the SLVT budget and the Vt recovery ECO leave the flavours of unused spares as placed. The flow gate passes the unclocked clock pins of unused spare flops and judges any other unclocked register pin, and the floorplan, final and scan shift checks count the unused spare flops against those placed. A spare flop that a change connects to a clock is no longer unused and is checked as any register: it must be on a chain and under ``scan_en``.
+
 Timing budget
 -------------
 
