@@ -70,11 +70,73 @@ proc instance_timing { inst } {
   return [list $setup $hold $slew]
 }
 
+# Collect the cones that release 1.4 lengthens
+# Release 1.4 puts its saturation gates between the result registers and the output FIFO, built from
+# spare cells in metal alone. The cells from the result registers to the FIFO's registers, and those
+# into the FIFO head (out_data), keep their flavours, so that these paths keep the slack that the
+# trial mapping of release 1.4 counts on, rather than the margin that the swaps stop at.
+proc register_cone { pattern direction } {
+  set block [ord::get_db_block]
+  set front {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isSequential] || ![string match $pattern [$inst getName]] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL" } { continue }
+      if { ($direction eq "out" && [$iterm isOutputSignal]) || ($direction eq "in" && [$iterm isInputSignal]
+           && [[$iterm getMTerm] getName] eq "D") } {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  set cone [dict create]
+  set seen [dict create]
+  while { [llength $front] } {
+    set front [lassign $front net]
+    if { [dict exists $seen [$net getId]] } { continue }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isSequential] || [$master isBlock] } { continue }
+      if { $direction eq "out" && ![$iterm isInputSignal] } { continue }
+      if { $direction eq "in" && ![$iterm isOutputSignal] } { continue }
+      if { [dict exists $cone [$inst getName]] } { continue }
+      dict set cone [$inst getName] $inst
+      foreach next [$inst getITerms] {
+        if { [$next getNet] eq "NULL" || [$next getSigType] ne "SIGNAL" } { continue }
+        if { ($direction eq "out" && [$next isOutputSignal]) || ($direction eq "in" && [$next isInputSignal]) } {
+          lappend front [$next getNet]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc cone_slack { cone } {
+  set worst 1e9
+  dict for {name inst} $cone {
+    set worst [expr { min($worst, [lindex [instance_timing $inst] 0]) }]
+  }
+  return $worst
+}
+
+set result_cone [register_cone {requant.out_pixel*} out]
+set head_cone [register_cone {out_fifo.out_data*} in]
+set kept_cones [dict merge $result_cone $head_cone]
+if { [dict size $result_cone] == 0 || [dict size $head_cone] == 0 } {
+  error "vt_recovery: the result and FIFO head cones were not found"
+}
+foreach {label cone} [list "result registers to FIFO" $result_cone "into FIFO head" $head_cone] {
+  puts [format "vt_recovery: before: cone %s: %d cells, worst setup %.1f ps" $label [dict size $cone] [cone_slack $cone]]
+}
+
 # Find the cells that may change flavour, in order of setup slack
-# Clock tree cells and cells under dont_touch (port and SRAM hold buffers) keep their masters. So do
-# registers, because a register's clock pin load moves the clock arrivals, and with them the register
-# that the port budgets count from: swapped registers took 0.6 ps of hold from an input port path at
-# FF and left it under the final report's floor.
+# Clock tree cells, cells under dont_touch (port and SRAM hold buffers, spare gates and ties) and the
+# cones above keep their masters. So do registers, spare flops among them, because a register's clock
+# pin load moves the clock arrivals, and with them the register that the port budgets count from:
+# swapped registers took 0.6 ps of hold from an input port path at FF and left it under the final
+# report's floor.
 proc flavour_candidates { flavours target } {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -82,6 +144,7 @@ proc flavour_candidates { flavours target } {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { [$master isBlock] || [$master isSequential] || [$inst isPhysicalOnly] || [$inst isDoNotTouch]
+         || [dict exists $::kept_cones [$inst getName]]
          || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
          || ![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour] || $flavour ni $flavours } {
       continue
@@ -190,6 +253,9 @@ set hold_floor [expr { min([worst_slack -min], $hold_margin) }]
 swap_flavour {L SL} R
 swap_flavour {SL} L
 eco_summary swapped
+foreach {label cone} [list "result registers to FIFO" $result_cone "into FIFO head" $head_cone] {
+  puts [format "vt_recovery: after: cone %s: %d cells, worst setup %.1f ps" $label [dict size $cone] [cone_slack $cone]]
+}
 
 # Write the ECO database, DEF and netlist
 write_db $eco_dir/dds_vt.odb
