@@ -401,6 +401,18 @@ The RTL was reopened after that freeze for one power recovery, release 1.1, beca
 
 No pipeline stage is added, the ports and their behaviour are unchanged, the outline stays as fixed, and the testbench of release 1.0 is held unchanged. The RTL is frozen again at commit dff6b1f, which release 1.1 builds unchanged.
 
+The RTL was reopened a second time for release 1.3, revision B, to take release 1.2's functional ECO into the source of the next base layout. The change is limited to these points:
+
+- the ReLU of release 1.2, as its RTL patch had it (CONFIG bit 9, its write-data holding bit, snapshot, job copy and the copy retimed beside the result registers, and the sign gates ahead of the output FIFO),
+- the ID version field (bits 15:8) taken from `dds_id_version`, which gives each bit a tie cell of its own (see ID version cells below).
+
+ID stays 0x0DD5_0202, because nothing at the ports differs from release 1.2, and the testbench is release 1.2's, held unchanged. The outline stays as fixed. The RTL is frozen again at commit d779eaf, which release 1.3 builds unchanged.
+
+ID version cells
+~~~~~~~~~~~~~~~~
+
+Each of ID bits 15:8 comes from a tie cell of its own, a TIEHIx1 for a one and a TIELOx1 for a zero, instantiated in `dds_id_version` as ``slave.u_id_version.g_bit[N].g_one.tie`` or ``slave.u_id_version.g_bit[N].g_zero.tie`` for version bit N (ID bit N + 8). Synthesis keeps the RTL's tie cells under dont_touch, so none is shared or folded into the read multiplexer, and each drives one gate input of its bit's read path. The floorplan marks the eight cells dont_touch before the tie repair, which would otherwise replace each with a copy beside its load, and stops when it does not find all eight. A later version is set in metal by moving the bit's gate input from its cell to the tie of the other kind, such as a spare group's tie-high.
+
 After a freeze an RTL change needs a reason from a sign-off or run report, a design review finding or a failing test, and the commit that makes it names that reason. A change that is asked for as an ECO leaves the frozen RTL and flow scripts as they are and stands as a patch in ``eco/`` that the ECO applies to a copy.
 
 Release 1.2: ReLU ECO
