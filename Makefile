@@ -40,7 +40,7 @@ digest = $(shell mkdir -p $(STAMPS) && new=$$(mktemp $(STAMPS)/$(1).new.XXXXXX) 
 $(call digest,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
 $(call digest,floorplan,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/release_pins.tcl flow/tapcell.tcl flow/sram_gates.tcl,Floorplan)
 $(call digest,pdn,flow/pdn.tcl,Power grid)
-$(call digest,place,flow/bank_regions.tcl flow/gpl_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/port_buffers.tcl \
+$(call digest,place,flow/sram_ties.tcl flow/bank_regions.tcl flow/gpl_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/port_buffers.tcl \
   flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl flow/parasitics.tcl,Placement)
 $(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Clock tree)
 $(call digest,route,flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Routing)

@@ -3,4 +3,5 @@
 # Stitch the scan chains, then add the spare cells
 # The spares come after the stitching, so that no chain takes a spare flop.
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/sram_ties.tcl
 source $::env(FLOW_SCRIPTS)/spares.tcl
