@@ -144,15 +144,24 @@ foreach entry $::sram_clock_gates {
 estimate_parasitics -placement
 
 # Sort register clock pins by clock
+# Flops on no clock, the unused spares among them, take no part in the latency means.
+source $::env(FLOW_SCRIPTS)/unused_spare.tcl
 set clock_pins [dict create clk {} axi_clk {}]
+set unclocked 0
+set spares 0
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
   set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
   set clocks [get_property $pin clocks]
   if { [llength $clocks] == 1 && [dict exists $clock_pins [get_name $clocks]] } {
     dict lappend clock_pins [get_name $clocks] $pin
+  } elseif { ![llength $clocks] } {
+    incr unclocked
+    if { [unused_spare $inst] } { incr spares }
   }
 }
+puts [format "cts_post: %d clk and %d axi_clk flops, %d flops on no clock, %d of them unused spares" \
+  [llength [dict get $clock_pins clk]] [llength [dict get $clock_pins axi_clk]] $unclocked $spares]
 
 proc mean_latency { pins } {
   set total 0.0
