@@ -270,10 +270,9 @@ def main():
           + (", ".join(f"{count} in a {kind}" for kind, count in inside.items()) if inside else "none") + ")")
 
     # Utilization with and without the spares
-    core_box = [value for value in (
-        min(row[0] for row in design.rows), min(row[1] for row in design.rows),
-        max(row[0] + row[2] for row in design.rows), max(row[1] for row in design.rows) + 0.27)]
-    core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
+    left, bottom = min(row[0] for row in design.rows), min(row[1] for row in design.rows)
+    right, top = max(row[0] + row[2] for row in design.rows), max(row[1] for row in design.rows) + 0.27
+    core_area = (right - left) * (top - bottom)
     filled = 0.0
     spare_area = 0.0
     for name, (master, _) in design.components.items():
