@@ -488,6 +488,51 @@ correlation: $(FINISHED) $(ICG_LIBS) $(if $(filter eco,$(CORRELATE_LAYOUT)),$(ST
 	python3 scripts/correlate.py --flow $(CORRELATION) --signoff $(SIGNOFF_TIMING) --label $(CORRELATE_LAYOUT) \
 	  | tee $(REPORTS)/correlation_$(CORRELATE_LAYOUT).rpt
 
+# Release 1.4: symmetric saturation, planned as a metal-only ECO on B's spare cells
+# The frozen RTL stays as it is. The patch is applied to a copy, whose RTL is synthesized on its own to
+# size the change; it is not laid out.
+.PHONY: symsat-sources symsat-synth symsat-count
+SYMSAT := $(BUILD)/symsat
+SYMSAT_SRC := $(SYMSAT)/src
+SYMSAT_PATCHES = eco/symsat_rtl.patch
+$(call digest,symsat_sources,$(wildcard rtl/*.sv) $(SYMSAT_PATCHES),)
+symsat-sources: $(STAMPS)/symsat_sources.done
+$(STAMPS)/symsat_sources.done: $(STAMPS)/symsat_sources.sha
+	@rm -rf $(SYMSAT_SRC) && mkdir -p $(SYMSAT_SRC)/rtl
+	@cp $(wildcard rtl/*.sv) $(SYMSAT_SRC)/rtl
+	@for patch in $(SYMSAT_PATCHES); do \
+	  echo "symsat-sources: applying $$patch"; \
+	  patch -p1 -d $(SYMSAT_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Netlist of the patched RTL, synthesized as the frozen RTL is
+SYMSAT_SYNTH := $(SYMSAT)/synth
+SYMSAT_RTL = $(patsubst rtl/%,$(SYMSAT_SRC)/rtl/%,$(RTL))
+$(call digest,symsat_synth,$(SYMSAT_PATCHES) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
+symsat-synth: $(STAMPS)/symsat_synth.done
+$(STAMPS)/symsat_synth.done: $(STAMPS)/symsat_sources.done $(STAMPS)/symsat_synth.sha
+	$(call run_stage,symsat_synth, \
+	  mkdir -p $(SYMSAT_SYNTH) && \
+	  DESIGN_NAME=dds SYNTH_DIR=$(SYMSAT_SYNTH) NUM_CORES=$(call flow_var,NUM_CORES) SDC_FILE=$(FUNC_SDC) \
+	  SYNTH_SOURCES="$(SYMSAT_RTL)" SYNTH_SDC_DIRS=/opt/signoff \
+	  SYNTH_LIB_FILES="$(call flow_var,SYNTH_LIB_FILES)" \
+	  SYNTH_DONT_USE="$(call flow_var,SYNTH_DONT_USE)" \
+	  $(SYNTH_CMD))
+	@python3 scripts/cell_count.py $(SYMSAT_SYNTH)/dds.v | tee $(REPORTS)/symsat_synth_units.rpt
+	@touch $@
+
+# Cells of the change: the gates that only the changed registers read, in the patched netlist against
+# the frozen one. The whole netlists differ by hundreds of cells that synthesis maps afresh elsewhere.
+SYMSAT_COUNT = $(REPORTS)/symsat_change.rpt
+symsat-count: $(SYMSAT_COUNT)
+$(SYMSAT_COUNT): $(STAMPS)/synth.done $(STAMPS)/symsat_synth.done scripts/change_cells.py
+	@mkdir -p $(REPORTS)
+	@python3 scripts/change_cells.py --before $(SYNTH_DIR)/dds.v --after $(SYMSAT_SYNTH)/dds.v --lef $(LEFS) \
+	  --fanout-of requant.out_pixel --read-registers 'slave.axil_rdata[' --cells $(SYMSAT)/change_cells.txt > $@.part
+	@mv $@.part $@
+	@cat $@
+
 versions:
 	@$(TOOL_VERSIONS)
 
