@@ -533,6 +533,43 @@ $(SYMSAT_COUNT): $(STAMPS)/synth.done $(STAMPS)/symsat_synth.done scripts/change
 	@mv $@.part $@
 	@cat $@
 
+# Trial mapping of release 1.4's change onto B's spare cells
+# Each corner is timed in a session of its own, as in the stage reports. Both sessions run, so that the
+# report holds the slack at SS and FF, and the target fails if either fails. TRIAL_DEF and TRIAL_SPEF
+# name another layout with spares and its extraction, such as a damaged copy; with TRIAL_SPEF = none
+# every wire is estimated from the placement, for a layout that is not routed yet.
+.PHONY: trial-mapping
+TRIAL := $(BUILD)/trial
+TRIAL_DEF ?= $(ECO)/dds_vt.def
+TRIAL_SPEF ?= $(FINAL_SPEF)
+TRIAL_THREADS ?= 4
+TRIAL_REPORT = $(REPORTS)/trial_mapping.rpt
+trial-mapping: $(SYMSAT_COUNT)
+	$(if $(filter $(ECO)/dds_vt.def,$(TRIAL_DEF)),$(call require_current,$(STAMPS)/eco.done))
+	@for file in $(TRIAL_DEF) $(filter-out none,$(TRIAL_SPEF)); do \
+	  test -s $$file || { echo "trial-mapping: $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(TRIAL) && mkdir -p $(TRIAL) $(LOGS) $(REPORTS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  echo "== trial mapping: $$corner started $$(date +%T)"; \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/trial_mapping.tcl RUN_LOG_NAME_STEM=8_trial_mapping_$$corner \
+	    CORNERS=$$corner NUM_CORES=$(TRIAL_THREADS) TRIAL_DEF=$(abspath $(TRIAL_DEF)) TRIAL_SPEF=$(if $(filter none,$(TRIAL_SPEF)),none,$(abspath $(TRIAL_SPEF))) \
+	    TRIAL_DIR=$(TRIAL) TRIAL_MAP=$(CURDIR)/eco/symsat_map.tcl TRIAL_SDC=$(FUNC_SDC) TRIAL_SCRIPTS=$(CURDIR)/scripts \
+	    TRIAL_CHANGE_COUNT=$(SYMSAT_COUNT) TRIAL_REACH=20 TRIAL_SETUP_RESERVE=5 TRIAL_HOLD_RESERVE=4 \
+	    > $(LOGS)/trial_mapping_$$corner.log 2>&1 || failed=1; \
+	  grep "^trial_mapping: " $(LOGS)/trial_mapping_$$corner.log > $(TRIAL)/lines_$$corner.txt; \
+	  grep -q "^trial_mapping: $$corner \(PASS\|FAIL\)" $(TRIAL)/lines_$$corner.txt \
+	    || { echo "trial_mapping: FAIL: the $$corner session ended without a verdict, see $(LOGS)/trial_mapping_$$corner.log"; \
+	         tail -5 $(LOGS)/trial_mapping_$$corner.log; failed=1; }; \
+	done; \
+	{ cat $(TRIAL)/lines_slow.txt; grep -E "^trial_mapping: (fast|FAIL)" $(TRIAL)/lines_fast.txt; \
+	  echo; test -s $(TRIAL)/cells_slow.txt && cat $(TRIAL)/cells_slow.txt; } > $(TRIAL_REPORT); \
+	grep -E "^trial_mapping: " $(TRIAL_REPORT); \
+	echo "trial_mapping: table of the mapped cells in $(TRIAL_REPORT)"; \
+	if [ $$failed -ne 0 ]; then echo "trial_mapping: FAIL"; exit 1; fi; \
+	echo "trial_mapping: PASS"
+
 versions:
 	@$(TOOL_VERSIONS)
 
