@@ -537,12 +537,14 @@ $(SYMSAT_COUNT): $(STAMPS)/synth.done $(STAMPS)/symsat_synth.done scripts/change
 # Each corner is timed in a session of its own, as in the stage reports. Both sessions run, so that the
 # report holds the slack at SS and FF, and the target fails if either fails. TRIAL_DEF and TRIAL_SPEF
 # name another layout with spares and its extraction, such as a damaged copy; with TRIAL_SPEF = none
-# every wire is estimated from the placement, for a layout that is not routed yet.
+# every wire is estimated from the placement, for a layout that is not routed yet. TRIAL_FLAVOURS = rvt
+# plans every cell in RVT.
 .PHONY: trial-mapping
 TRIAL := $(BUILD)/trial
 TRIAL_DEF ?= $(ECO)/dds_vt.def
 TRIAL_SPEF ?= $(FINAL_SPEF)
 TRIAL_THREADS ?= 4
+TRIAL_FLAVOURS ?= planned
 TRIAL_REPORT = $(REPORTS)/trial_mapping.rpt
 trial-mapping: $(SYMSAT_COUNT)
 	$(if $(filter $(ECO)/dds_vt.def,$(TRIAL_DEF)),$(call require_current,$(STAMPS)/eco.done))
@@ -556,7 +558,7 @@ trial-mapping: $(SYMSAT_COUNT)
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/trial_mapping.tcl RUN_LOG_NAME_STEM=8_trial_mapping_$$corner \
 	    CORNERS=$$corner NUM_CORES=$(TRIAL_THREADS) TRIAL_DEF=$(abspath $(TRIAL_DEF)) TRIAL_SPEF=$(if $(filter none,$(TRIAL_SPEF)),none,$(abspath $(TRIAL_SPEF))) \
 	    TRIAL_DIR=$(TRIAL) TRIAL_MAP=$(CURDIR)/eco/symsat_map.tcl TRIAL_SDC=$(FUNC_SDC) TRIAL_SCRIPTS=$(CURDIR)/scripts \
-	    TRIAL_CHANGE_COUNT=$(SYMSAT_COUNT) TRIAL_REACH=20 TRIAL_SETUP_RESERVE=5 TRIAL_HOLD_RESERVE=4 \
+	    TRIAL_CHANGE_COUNT=$(SYMSAT_COUNT) TRIAL_FLAVOURS=$(TRIAL_FLAVOURS) TRIAL_REACH=20 TRIAL_SETUP_RESERVE=5 TRIAL_HOLD_RESERVE=4 \
 	    > $(LOGS)/trial_mapping_$$corner.log 2>&1 || failed=1; \
 	  grep "^trial_mapping: " $(LOGS)/trial_mapping_$$corner.log > $(TRIAL)/lines_$$corner.txt; \
 	  grep -q "^trial_mapping: $$corner \(PASS\|FAIL\)" $(TRIAL)/lines_$$corner.txt \

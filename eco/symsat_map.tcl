@@ -95,17 +95,22 @@ set repeated_wires {
 
 # Retimed copy beside the result registers, on the clock net of the RELU retimed copy
 # Its clock must pulse at every edge at which the job's copy can change. In RVT the retimed copy's
-# path to the FIFO missed setup by 70.7 ps in release 1.2, so it and its driver are SLVT.
+# path to the FIFO missed setup by 70.7 ps in release 1.2, so it, its inverter and its driver are SLVT.
 change_cell symsat_retimed SDFH SL register "SYMSAT retimed beside the result registers" \
   {D {wire symsat_wire_inv}} {} {clock {relu_retimed$} counterpart {relu_retimed$} follows {job.cfg_stride2$}}
-change_cell symsat_driver BUF SL repeater "SYMSAT inverted, to the eight bytes" \
+change_cell symsat_true INV SL driver "SYMSAT, true, beside the retimed copy" \
   {A {new symsat_retimed}}
+change_cell symsat_driver BUF SL repeater "SYMSAT to the eight bytes" \
+  {A {new symsat_true}}
 
 # Saturation of each result byte, between its register and its loads
 # Bit 0 of a byte becomes its bit 0 or (SYMSAT and bit 7 and bits 6 to 1 clear). The registers drive
-# their inverted value, so x, y and z are high when a pair of bits 6 to 1 holds a one, t is low on -128
-# with SYMSAT set, s is the new bit 0, and its inverse takes every functional load of the bit 0
-# register; the scan chain keeps reading the register.
+# their inverted value, so x, y and z are high when a pair of bits 6 to 1 holds a one, u is high when
+# bits 4 to 1 are clear, q is low when bit 7 and SYMSAT are set, and v is high when bits 6 and 5 are
+# clear as well.
+# The last gate drives the inverse of the new bit 0, low on -128 with SYMSAT set or on a set bit 0, and
+# takes every functional load of the bit 0 register; the scan chain keeps reading the register. A
+# result bit passes four gates at most.
 for { set byte 0 } { $byte < 8 } { incr byte } {
   set bit [lmap index {0 1 2 3 4 5 6 7} { list qn "requant.out_pixel\[[expr { $byte * 8 + $index }]\]\$" }]
   change_cell sat_${byte}_x NAND2 L saturation "bit 1 or bit 2 of byte $byte" \
@@ -114,16 +119,19 @@ for { set byte 0 } { $byte < 8 } { incr byte } {
     [list A [lindex $bit 3] B [lindex $bit 4]]
   change_cell sat_${byte}_z NAND2 L saturation "bit 5 or bit 6 of byte $byte" \
     [list A [lindex $bit 5] B [lindex $bit 6]]
+  change_cell sat_${byte}_sign INV L saturation "bit 7 of byte $byte" \
+    [list A [lindex $bit 7]]
+  change_cell sat_${byte}_low INV L saturation "bit 0 of byte $byte" \
+    [list A [lindex $bit 0]]
   change_cell sat_${byte}_u NOR2 L saturation "bits 4 to 1 of byte $byte clear" \
     [list A [list new sat_${byte}_x] B [list new sat_${byte}_y]]
-  change_cell sat_${byte}_v NOR2 L saturation "bits 6 and 5 of byte $byte clear and SYMSAT" \
-    [list A [list new sat_${byte}_z] B {new symsat_driver}]
-  change_cell sat_${byte}_t NAND2 L saturation "not (bits 6 to 1 of byte $byte clear and SYMSAT)" \
-    [list A [list new sat_${byte}_u] B [list new sat_${byte}_v]]
-  change_cell sat_${byte}_s OAI22 L saturation "bit 0 of byte $byte, set on -128 with SYMSAT" \
-    [list A1 [list new sat_${byte}_t] A2 [lindex $bit 7] B1 [lindex $bit 0] B2 [lindex $bit 0]]
-  change_cell sat_${byte}_out INV L saturation "bit 0 of byte $byte inverted, to the bit's loads" \
-    [list A [list new sat_${byte}_s]] [list [list loads [lindex $bit 0 1]]]
+  change_cell sat_${byte}_q NAND2 L saturation "not (bit 7 of byte $byte and SYMSAT)" \
+    [list A [list new sat_${byte}_sign] B {new symsat_driver}]
+  change_cell sat_${byte}_v NOR2 L saturation "bits 6 and 5 of byte $byte clear, bit 7 and SYMSAT set" \
+    [list A [list new sat_${byte}_z] B [list new sat_${byte}_q]]
+  change_cell sat_${byte}_out AOI22 L saturation "bit 0 of byte $byte after saturation, inverted, to the bit's loads" \
+    [list A1 [list new sat_${byte}_u] A2 [list new sat_${byte}_v] B1 [list new sat_${byte}_low] B2 [list new sat_${byte}_low]] \
+    [list [list loads [lindex $bit 0 1]]]
 }
 
 # Read-back of CONFIG bit 10

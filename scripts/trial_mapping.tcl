@@ -421,6 +421,7 @@ foreach type [dict keys $spare_masters] {
   lappend pool_summary "$type: [expr { [llength $counts] ? [join $counts {, }] : {none} }]"
 }
 puts "trial_mapping: unused spares by connection: [join $pool_summary {; }]"
+set spare_stock $pool
 if { ![dict size $pool] } {
   fail "no unused spare cell in [file tail $::env(TRIAL_DEF)]"
 }
@@ -471,9 +472,16 @@ proc resolve_loads { reference } {
   }
 }
 
+# With TRIAL_FLAVOURS = rvt every cell is planned in RVT, and takes a faster spare only where that is
+# the nearest, which shows what the planned flavours gain.
 set cells [dict create]
 foreach cell $change_cells {
   set name [dict get $cell name]
+  if { $::env(TRIAL_FLAVOURS) eq "rvt" } {
+    dict set cell flavour R
+  } elseif { $::env(TRIAL_FLAVOURS) ne "planned" } {
+    error "trial_mapping: TRIAL_FLAVOURS is planned or rvt, not $::env(TRIAL_FLAVOURS)"
+  }
   set inputs {}
   foreach { pin reference } [dict get $cell inputs] {
     if { [lindex $reference 0] in {new wire} } {
@@ -501,7 +509,7 @@ foreach cell $change_cells {
   }
   dict set cells $name $cell
 }
-puts "trial_mapping: [dict size $cells] cells of the change list resolved on B"
+puts "trial_mapping: [dict size $cells] cells of the change list resolved on B, flavours $::env(TRIAL_FLAVOURS)"
 
 # Clock of each flop
 # A copy that follows a register must be clocked at every edge at which that register can change: from
@@ -636,7 +644,7 @@ dict for { name cell } $cells {
 # Place the gates near their fan-in and loads
 # Each gate's target is the mean of the points that it connects to: the pins of B, the spares taken
 # so far and the targets of the others, which settle over a few rounds. A load counts three times an
-# input, because only the distance to the loads is bounded. Each round gives a spare to the gate that
+# input, because only the distance to the loads is bounded. A repeater goes beside its driver. Each round gives a spare to the gate that
 # lies nearest to one, so that no gate takes the spares of another's neighbourhood first.
 proc neighbours { name } {
   set points {}
@@ -648,6 +656,9 @@ proc neighbours { name } {
     } else {
       lappend points [list cell $value 1]
     }
+  }
+  if { [dict get $cell group] eq "repeater" } {
+    return $points
   }
   foreach iterm [dict get $cell moved] {
     lappend points [list fixed [center [$iterm getInst]] 3]
@@ -754,6 +765,7 @@ foreach { from to type flavour pitch } $repeated_wires {
     dict set cells $name [dict create name $name type $type flavour $flavour group wire \
       function "repeater [expr { $index + 1 }] of $count on [um $length] um to $to" \
       inputs [list A $previous] resolved [list A $previous] loads {} moved {} intended $point]
+    dict set home_points $name $point
     set taken [take_spare $name $type $flavour $point]
     if { $taken ne {} } {
       dict set assigned $name $taken
@@ -792,6 +804,7 @@ dict for { name cell } $cells {
   }
   set repeater "${name}_split"
   dict set cells $repeater [dict create name $repeater type BUF flavour R group repeater     function "repeater of $name to its loads beyond [um $reach] um" inputs [list A [list new $name]]     resolved [list A [list new $name]] loads {} moved {}]
+  dict set home_points $repeater $point
   set taken [take_spare $repeater BUF R $point]
   if { $taken eq {} } {
     continue
@@ -812,6 +825,53 @@ dict for { name cell } $cells {
 
 set mapped [dict size $assigned]
 puts "trial_mapping: $mapped of [dict size $cells] cells mapped onto spares"
+
+# Time B as it stands, for reference
+# The counterparts' paths and the result registers' paths are timed on B's own wires before any
+# connection changes. The constraints are read between two readings of the wires, as in the stage
+# reports, and stay for the timing after the change.
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+proc load_wires { spef } {
+  estimate_parasitics -placement
+  if { $spef ne "none" } {
+    read_spef $spef
+  }
+}
+load_wires $::env(TRIAL_SPEF)
+read_sdc $::env(TRIAL_SDC)
+set_propagated_clock [all_clocks]
+load_wires $::env(TRIAL_SPEF)
+set delay [dict get {slow max fast min} $corner]
+
+proc sta_pin { inst pin } {
+  return [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "lib_pin_name == $pin"]
+}
+proc register_pins { name pin } {
+  set pins {}
+  dict for { key inst } $::registers {
+    if { [string first $name $key] == 0 } {
+      lappend pins {*}[sta_pin $inst $pin]
+    }
+  }
+  return $pins
+}
+set result_clocks [register_pins requant.out_pixel CLK]
+foreach { label args } [list \
+  "port to write-data bit 8" [list -to [register_pins {slave.write_data[8]$} D]] \
+  "STRIDE2 write" [list -to [register_pins {slave.stride2$} D]] \
+  "STRIDE2 snapshot" [list -to [register_pins {slave.snap_stride2$} D]] \
+  "snapshot to the job's STRIDE2" [list -to [register_pins {job.cfg_stride2$} D]] \
+  "job's RELU to its retimed copy" [list -to [register_pins {relu_retimed$} D]] \
+  "result registers to the FIFO" [list -from $result_clocks -to [register_pins out_fifo. D]] \
+  "read-back of RELU" [list -to [register_pins {slave.axil_rdata[9]$} D]]] {
+  set ends [find_timing_paths -path_delay $delay -endpoint_path_count 1 {*}$args]
+  if { ![llength $ends] } {
+    error "trial_mapping: no $delay path for the reference $label"
+  }
+  puts [format "trial_mapping: %-4s %-3s %-40s on B, worst slack %7.1f ps at %s" $corner $delay $label \
+    [get_property [lindex $ends 0] slack] [get_full_name [get_property [lindex $ends 0] endpoint]]]
+}
 
 # Connect in memory
 # Each used spare leaves its tie net, its output drives a new net, and the moved loads join it. The
@@ -941,17 +1001,15 @@ if { $logic < $synthesized } {
   fail "the mapping has $logic logic cells, fewer than the $synthesized of the synthesized change"
 }
 
-# Load the wires
+# Load the wires again
 # Nets that the mapping changed or made take the placement estimate, every other net the final
-# extraction. The constraints are read between two readings, as in the stage reports.
+# extraction.
 set changed_list $trial_dir/changed_nets_$corner.txt
 set handle [open $changed_list w]
 puts $handle [join [dict keys $changed_nets] \n]
 close $handle
-source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
 if { $::env(TRIAL_SPEF) eq "none" } {
-  set kept_spef ""
+  set kept_spef none
   puts "trial_mapping: parasitics: every net estimated from the placement"
 } else {
   set kept_spef $trial_dir/unchanged_$corner.spef
@@ -960,20 +1018,8 @@ if { $::env(TRIAL_SPEF) eq "none" } {
   puts "trial_mapping: parasitics: [dict size $changed_nets] changed and new nets estimated from the placement,\
     the others from [file tail $::env(TRIAL_SPEF)]"
 }
-proc load_wires {} {
-  estimate_parasitics -placement
-  if { $::kept_spef ne "" } {
-    read_spef $::kept_spef
-  }
-}
-load_wires
-read_sdc $::env(TRIAL_SDC)
-set_propagated_clock [all_clocks]
-load_wires
+load_wires $kept_spef
 
-proc sta_pin { inst pin } {
-  return [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "lib_pin_name == $pin"]
-}
 
 # Clock arrival of each new flop against its counterpart
 set arrival [dict get {slow arrival_max_rise fast arrival_min_rise} $corner]
@@ -999,7 +1045,6 @@ proc spare_pins { pattern pin } {
   }
   return $pins
 }
-set delay [dict get {slow max fast min} $corner]
 set reserve [dict get [list slow $::env(TRIAL_SETUP_RESERVE) fast $::env(TRIAL_HOLD_RESERVE)] $corner]
 proc report_group { label args } {
   if { [lsearch -exact $args {}] >= 0 } {
@@ -1023,11 +1068,11 @@ proc report_group { label args } {
   puts [format "trial_mapping: %-4s %-3s %-40s %4d paths, worst slack %7.1f ps at %s" \
     $::corner $::delay $label [llength $ends] $worst $endpoint]
   if { $worst < $::reserve } {
+    report_checks -path_delay $::delay {*}$args -fields {slew cap fanout} -digits 1
     fail [format "%s: %s slack %.1f ps at %s, under the %s ps reserve" $label \
       [dict get {max setup min hold} $::delay] $worst $::corner $::reserve]
   }
 }
-set result_clocks [get_pins -of_objects [get_cells {requant.out_pixel*}] -filter "lib_pin_name == CLK"]
 set tapped {}
 foreach cell [dict values $cells] {
   foreach { pin source } [dict get $cell resolved] {
@@ -1039,21 +1084,6 @@ foreach cell [dict values $cells] {
     }
   }
 }
-# Each register's counterpart for reference
-foreach { label pattern } {
-  "port to write-data bit 8" {slave.write_data\[8\]$*}
-  "STRIDE2 write" {slave.stride2$*}
-  "STRIDE2 snapshot" {slave.snap_stride2$*}
-  "snapshot to the job's STRIDE2" {job.cfg_stride2$*}
-  "job's RELU to its retimed copy" {relu_retimed$*}
-} {
-  set ends [find_timing_paths -path_delay $delay -endpoint_path_count 1 \
-    -to [get_pins -of_objects [get_cells $pattern] -filter "lib_pin_name == D"]]
-  if { [llength $ends] } {
-    puts [format "trial_mapping: %-4s %-3s %-40s reference, worst slack %7.1f ps" $corner $delay $label \
-      [get_property [lindex $ends 0] slack]]
-  }
-}
 report_group "port to write-data bit 10" -to [spare_pins write_data_10 D]
 report_group "CONFIG write" -to [spare_pins symsat D]
 report_group "snapshot at START" -to [spare_pins snap_symsat D]
@@ -1061,14 +1091,48 @@ report_group "snapshot to the job's copy" -to [spare_pins cfg_symsat D]
 report_group "job's copy to the retimed copy" -to [spare_pins symsat_retimed D]
 report_group "retimed copy to the FIFO" -from [spare_pins symsat_retimed CLK] -through [spare_pins symsat_driver Y]
 report_group "result registers through the saturation" -through [spare_pins sat_*_out Y]
-report_group "result registers, every path" -from $result_clocks
+report_group "result registers to the FIFO" -from $result_clocks -to [register_pins out_fifo. D]
 report_group "CONFIG read-back" -through [spare_pins read_bit_10 Y]
 report_group "existing paths through tapped nets" -through [lsort -unique $tapped]
 
 # Verdict and what each region lacks
-foreach item [lsort -unique $shortfalls] {
+# Demand of each region against its unused spares, by type and flavour
+# A region's demand is what the cells that belong there plan, stand-in types aside; its supply counts
+# the spares there of that type at least as fast.
+set demand [dict create]
+dict for { name cell } $cells {
+  if { [dict exists $home_points $name] } {
+    dict incr demand [list [region [dict get $home_points $name]] [dict get $cell type] [dict get $cell flavour]]
+  }
+}
+set supply [dict create]
+dict for { type entries } $spare_stock {
+  foreach entry $entries {
+    lassign $entry inst flavour point
+    dict incr supply [list [region $point] $type $flavour]
+  }
+}
+foreach key [lsort [dict keys $demand]] {
+  lassign $key where type flavour
+  set available 0
+  foreach faster {R L SL} {
+    if { [dict get $flavour_rank $faster] >= [dict get $flavour_rank $flavour] && [dict exists $supply [list $where $type $faster]] } {
+      incr available [dict get $supply [list $where $type $faster]]
+    }
+  }
+  puts [format "trial_mapping: %-4s region %-11s %-5s %-4s planned %3d, spares there %3d%s" $corner $where $type \
+    [dict get {R RVT L LVT SL SLVT} $flavour] [dict get $demand $key] $available \
+    [expr { $available < [dict get $demand $key] ? ", short" : "" }]]
+}
+
+set needs [dict create]
+foreach item $shortfalls {
+  dict incr needs $item
+}
+foreach item [lsort [dict keys $needs]] {
   lassign $item where type flavour
-  puts "trial_mapping: $corner needs: $where, more $type spares of [dict get {R RVT L LVT SL SLVT} $flavour] or faster within [um $reach] um"
+  puts "trial_mapping: $corner needs: $where, [dict get $needs $item] more $type spares of\
+    [dict get {R RVT L LVT SL SLVT} $flavour] or faster within [um $reach] um of their loads"
 }
 if { [llength $failures] } {
   puts "trial_mapping: $corner FAIL, [llength $failures] faults"
