@@ -40,11 +40,12 @@ digest = $(shell mkdir -p $(STAMPS) && new=$$(mktemp $(STAMPS)/$(1).new.XXXXXX) 
 $(call digest,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
 $(call digest,floorplan,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/release_pins.tcl flow/tapcell.tcl flow/sram_gates.tcl,Floorplan)
 $(call digest,pdn,flow/pdn.tcl,Power grid)
-$(call digest,place,flow/scan_stitch.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/scan_enable.tcl flow/vt_budget.tcl flow/parasitics.tcl,Placement)
-$(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl,Clock tree)
-$(call digest,route,flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/vt_budget.tcl,Routing)
+$(call digest,place,flow/gpl_post.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl flow/port_buffers.tcl \
+  flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl flow/parasitics.tcl,Placement)
+$(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Clock tree)
+$(call digest,route,flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Routing)
 $(call digest,final,flow/final_pre.tcl,Finishing)
-$(call digest,report,flow/report.tcl flow/parasitics.tcl flow/extract.tcl $(FUNC_SDC),Finishing)
+$(call digest,report,flow/report.tcl flow/unused_spare.tcl flow/parasitics.tcl flow/extract.tcl $(FUNC_SDC),Finishing)
 
 # Run a stage with its log and time
 # $(1) stage, $(2) commands
@@ -312,7 +313,7 @@ ECO_SETUP_MARGIN = 10
 # Swap at the slow corner, then time hold at the fast one on the result
 # Each corner has a session of its own, as in the stage reports. The ECO changes no wire, so the final
 # extraction serves the result too.
-$(call digest,eco,eco/vt_recovery.tcl flow/report.tcl $(FUNC_SDC),)
+$(call digest,eco,eco/vt_recovery.tcl flow/unused_spare.tcl flow/report.tcl $(FUNC_SDC),)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(FINISHED) $(STAMPS)/eco.sha
 	@mkdir -p $(ECO)
