@@ -336,8 +336,50 @@ proc driver_point { net } {
   error "trial_mapping: [plain [$net getName]] has no driver"
 }
 
-# Region of a point, on a three by three grid over the die
+# Spare region of a point, as the layout's spare settings name them
+# A point belongs to the region of the unit whose nearest cell lies closest, if within the reach, and
+# to the core otherwise.
+set unit_points [dict create]
+foreach name [expr { [info exists ::env(SPARE_REGIONS)] ? $::env(SPARE_REGIONS) : {} }] {
+  dict set unit_points $name {}
+}
+foreach inst [$block getInsts] {
+  if { ![$inst isPlaced] || [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set inst_name [plain [$inst getName]]
+  dict for { name points } $unit_points {
+    if { [string match $::env(SPARE_[string toupper $name]_UNIT) $inst_name] } {
+      dict lappend unit_points $name [center $inst]
+    }
+  }
+}
+dict for { name points } $unit_points {
+  if { ![llength $points] } {
+    error "trial_mapping: no placed cell matches $::env(SPARE_[string toupper $name]_UNIT) of the $name region"
+  }
+}
 proc region { point } {
+  set best core
+  set best_distance $::reach
+  dict for { name points } $::unit_points {
+    foreach unit_point $points {
+      set gap [distance $point $unit_point]
+      if { $gap <= $best_distance } {
+        set best_distance $gap
+        set best $name
+      }
+    }
+  }
+  return $best
+}
+
+proc place_name { point } {
+  return "the [region $point] region ([side $point])"
+}
+
+# Side of the die where a point lies, on a three by three grid
+proc side { point } {
   set die [$::block getDieArea]
   set column [expr { min(2, 3 * ([lindex $point 0] - [$die xMin]) / ([$die xMax] - [$die xMin])) }]
   set row [expr { min(2, 3 * ([lindex $point 1] - [$die yMin]) / ([$die yMax] - [$die yMin])) }]
@@ -580,10 +622,10 @@ proc take_spare { name type flavour target } {
     lappend ::shortfalls [list [region $target] $type $flavour]
     set best [lindex [best_spare $type R $target] 0]
     if { $best eq {} } {
-      fail "no unused $type spare left for $name, [region $target]"
+      fail "no unused $type spare left for $name, in [place_name $target]"
       return {}
     }
-    fail "no unused $type spare of [dict get {R RVT L LVT SL SLVT} $flavour] or faster left for $name, [region $target]; it takes a slower one"
+    fail "no unused $type spare of [dict get {R RVT L LVT SL SLVT} $flavour] or faster left for $name, in [place_name $target]; it takes a slower one"
   }
   lassign $best candidate_type index entry
   dict set ::pool $candidate_type [lreplace [dict get $::pool $candidate_type] $index $index]
@@ -612,7 +654,8 @@ dict for { name cell } $cells {
     incr index
   }
   if { $best eq {} } {
-    fail "no unused SDFH spare of [dict get {R RVT L LVT SL SLVT} [dict get $cell flavour]] or faster left for $name"
+    fail "no unused SDFH spare of [dict get {R RVT L LVT SL SLVT} [dict get $cell flavour]] or faster left for $name,\
+      in [place_name [center [dict get $cell counterpart_inst]]]; it takes a slower one"
     lappend shortfalls [list [region [center [dict get $cell counterpart_inst]]] SDFH [dict get $cell flavour]]
     if { [dict get $cell flavour] ne "R" } {
       dict set cells $name flavour R
@@ -962,19 +1005,20 @@ dict for { name cell } $cells {
     }
   }
   set group [dict get $cell group]
-  set home [region [expr { [dict exists $home_points $name] ? [dict get $home_points $name] : $point }]]
+  set home_point [expr { [dict exists $home_points $name] ? [dict get $home_points $name] : $point }]
+  set home [region $home_point]
   if { $loads > $reach && $group ni {wire repeater} } {
-    fail "$name ([plain [$inst getName]]) lies [um $loads] um from a load; it belongs in the $home region"
+    fail "$name ([plain [$inst getName]]) lies [um $loads] um from a load; it belongs in [place_name $home_point]"
     lappend shortfalls [list $home [dict get $cell type] [dict get $cell flavour]]
   }
   dict set cells $name fanin $fanin
   dict set cells $name load_distance $loads
   dict incr by_type "$group [dict get $cell type]"
-  lappend table [format "%-26s %-10s %-5s %-24s %-4s %-11s %7s %7s %s" $name $group [dict get $cell type] \
-    [plain [$inst getName]] $spare_flavour [region $point] [um $fanin] [um $loads] [dict get $cell function]]
+  lappend table [format "%-26s %-10s %-5s %-24s %-4s %-18s %7s %7s %s" $name $group [dict get $cell type] \
+    [plain [$inst getName]] $spare_flavour "[region $point] ([side $point])" [um $fanin] [um $loads] [dict get $cell function]]
 }
 set report [open $trial_dir/cells_$corner.txt w]
-puts $report [format "%-26s %-10s %-5s %-24s %-4s %-11s %7s %7s %s" Cell Group Type Spare Vt Region Fan-in Loads Function]
+puts $report [format "%-26s %-10s %-5s %-24s %-4s %-18s %7s %7s %s" Cell Group Type Spare Vt Region Fan-in Loads Function]
 foreach line $table {
   puts $report $line
 }
@@ -1120,7 +1164,7 @@ foreach key [lsort [dict keys $demand]] {
       incr available [dict get $supply [list $where $type $faster]]
     }
   }
-  puts [format "trial_mapping: %-4s region %-11s %-5s %-4s planned %3d, spares there %3d%s" $corner $where $type \
+  puts [format "trial_mapping: %-4s region %-18s %-5s %-4s planned %3d, spares there %3d%s" $corner $where $type \
     [dict get {R RVT L LVT SL SLVT} $flavour] [dict get $demand $key] $available \
     [expr { $available < [dict get $demand $key] ? ", short" : "" }]]
 }
