@@ -55,10 +55,14 @@ proc change_cell { name type flavour group function inputs { loads {} } { extra 
 }
 
 # Write-data holding bit 10, beside bit 8
+# The port's path through an inverter and the AOI22 alone missed the 4 ps hold reserve at FF by 5.1 ps
+# on the first layout with spares, so a buffer delays it.
 change_cell write_data_10 SDFH R register "write-data holding bit 10" \
   {D {new write_data_10_d}} {} {clock {slave.write_data[8]$} counterpart {slave.write_data[8]$}}
-change_cell write_data_10_in INV R cone "axil_wdata[10] inverted" \
+change_cell write_data_10_hold BUF R hold "axil_wdata[10], delayed for hold" \
   {A {port axil_wdata[10]}}
+change_cell write_data_10_in INV R cone "axil_wdata[10] inverted" \
+  {A {new write_data_10_hold}}
 change_cell write_data_10_d AOI22 R cone "D of bit 10: axil_wdata[10] on a write beat, else held" \
   {A1 {load {slave.write_data[8]$}} A2 {new write_data_10_in} B1 {hold {slave.write_data[8]$}} B2 {new write_data_10}}
 

@@ -27,3 +27,11 @@ def components(text, change):
     end = text.index("\nEND COMPONENTS", start)
     body, count = change(text[start:end])
     return text[:start] + body + text[end:], count
+
+
+def die_area(text):
+    """The die's corners, in database units, from a DEF's DIEAREA."""
+    match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not match:
+        sys.exit("fault: no DIEAREA in the DEF")
+    return tuple(int(value) for value in match.groups())
