@@ -1063,6 +1063,9 @@ if { $::env(TRIAL_SPEF) eq "none" } {
     the others from [file tail $::env(TRIAL_SPEF)]"
 }
 load_wires $kept_spef
+if { $kept_spef ne "none" } {
+  file delete $kept_spef
+}
 
 
 # Clock arrival of each new flop against its counterpart
@@ -1111,8 +1114,8 @@ proc report_group { label args } {
   }
   puts [format "trial_mapping: %-4s %-3s %-40s %4d paths, worst slack %7.1f ps at %s" \
     $::corner $::delay $label [llength $ends] $worst $endpoint]
+  report_checks -path_delay $::delay {*}$args -fields {slew cap fanout} -digits 1
   if { $worst < $::reserve } {
-    report_checks -path_delay $::delay {*}$args -fields {slew cap fanout} -digits 1
     fail [format "%s: %s slack %.1f ps at %s, under the %s ps reserve" $label \
       [dict get {max setup min hold} $::delay] $worst $::corner $::reserve]
   }
