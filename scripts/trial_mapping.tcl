@@ -585,7 +585,7 @@ set home_points [dict create]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set assigned [dict create]
 set shortfalls {}
-proc best_spare { type flavour target } {
+proc best_spare { type flavour target { within 1e18 } } {
   set best {}
   set best_cost 1e18
   foreach candidate_type [dict get $::stand_ins $type] {
@@ -598,7 +598,7 @@ proc best_spare { type flavour target } {
       lassign $entry inst spare_flavour point
       if { [dict get $::flavour_rank $spare_flavour] >= [dict get $::flavour_rank $flavour] } {
         set cost [expr { [distance $point $target] + $penalty }]
-        if { $cost < $best_cost } {
+        if { $cost < $best_cost && [distance $point $target] <= $within } {
           set best_cost $cost
           set best [list $candidate_type $index $entry]
         }
@@ -614,18 +614,36 @@ proc nearest_cost { type flavour target } {
 }
 
 # Take the nearest spare for a cell
-# Where no spare of the planned flavour is left, the cell takes a slower one, so that its paths are
-# still timed, and the mapping fails on the flavour.
+# A cell takes the nearest spare of its planned flavour or a faster one within the reach of its
+# target. Where there is none, it takes a slower spare within the reach, so that its paths are still
+# timed, and the mapping fails on the flavour; a far spare of the planned flavour would cost more on
+# the wire than the flavour gains. Only where the reach holds no spare of the type at all does the
+# cell go farther.
 proc take_spare { name type flavour target } {
-  set best [lindex [best_spare $type $flavour $target] 0]
+  set best [lindex [best_spare $type $flavour $target $::reach] 0]
+  if { $best eq {} } {
+    set best [lindex [best_spare $type R $target $::reach] 0]
+    if { $best ne {} && $flavour ne "R" } {
+      lappend ::shortfalls [list [region $target] $type $flavour]
+      fail "no unused $type spare of [dict get {R RVT L LVT SL SLVT} $flavour] or faster left for $name\
+        within [um $::reach] um, in [place_name $target]; it takes a slower one"
+    }
+  }
+  if { $best eq {} } {
+    set best [lindex [best_spare $type $flavour $target] 0]
+  }
+  if { $best eq {} } {
+    set best [lindex [best_spare $type R $target] 0]
+    if { $best ne {} } {
+      lappend ::shortfalls [list [region $target] $type $flavour]
+      fail "no unused $type spare of [dict get {R RVT L LVT SL SLVT} $flavour] or faster left for $name,\
+        in [place_name $target]; it takes a slower one"
+    }
+  }
   if { $best eq {} } {
     lappend ::shortfalls [list [region $target] $type $flavour]
-    set best [lindex [best_spare $type R $target] 0]
-    if { $best eq {} } {
-      fail "no unused $type spare left for $name, in [place_name $target]"
-      return {}
-    }
-    fail "no unused $type spare of [dict get {R RVT L LVT SL SLVT} $flavour] or faster left for $name, in [place_name $target]; it takes a slower one"
+    fail "no unused $type spare left for $name, in [place_name $target]"
+    return {}
   }
   lassign $best candidate_type index entry
   dict set ::pool $candidate_type [lreplace [dict get $::pool $candidate_type] $index $index]
@@ -907,6 +925,8 @@ foreach { label args } [list \
   "snapshot to the job's STRIDE2" [list -to [register_pins {job.cfg_stride2$} D]] \
   "job's RELU to its retimed copy" [list -to [register_pins {relu_retimed$} D]] \
   "result registers to the FIFO" [list -from $result_clocks -to [register_pins out_fifo. D]] \
+  "requantizer to the result registers" [list -to [register_pins requant.out_pixel D]] \
+  "FIFO head to out_data" [list -from [register_pins out_fifo.out_data CLK] -to [get_ports out_data*]] \
   "read-back of RELU" [list -to [register_pins {slave.axil_rdata[9]$} D]]] {
   set ends [find_timing_paths -path_delay $delay -endpoint_path_count 1 {*}$args]
   if { ![llength $ends] } {
