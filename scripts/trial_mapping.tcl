@@ -617,8 +617,8 @@ proc nearest_cost { type flavour target } {
 # A cell takes the nearest spare of its planned flavour or a faster one within the reach of its
 # target. Where there is none, it takes a slower spare within the reach, so that its paths are still
 # timed, and the mapping fails on the flavour; a far spare of the planned flavour would cost more on
-# the wire than the flavour gains. Only where the reach holds no spare of the type at all does the
-# cell go farther.
+# the wire than the flavour gains. Where the reach holds no spare of the type at all, the cell takes
+# the nearest one of any flavour, and fails on its distance.
 proc take_spare { name type flavour target } {
   set best [lindex [best_spare $type $flavour $target $::reach] 0]
   if { $best eq {} } {
@@ -630,15 +630,7 @@ proc take_spare { name type flavour target } {
     }
   }
   if { $best eq {} } {
-    set best [lindex [best_spare $type $flavour $target] 0]
-  }
-  if { $best eq {} } {
     set best [lindex [best_spare $type R $target] 0]
-    if { $best ne {} } {
-      lappend ::shortfalls [list [region $target] $type $flavour]
-      fail "no unused $type spare of [dict get {R RVT L LVT SL SLVT} $flavour] or faster left for $name,\
-        in [place_name $target]; it takes a slower one"
-    }
   }
   if { $best eq {} } {
     lappend ::shortfalls [list [region $target] $type $flavour]

@@ -1,0 +1,138 @@
+Run 026: trial mapping of release 1.4 onto B's spare cells
+==========================================================
+
+Run 026 sizes release 1.3's spare cells for release 1.4, the symmetric saturation under CONFIG bit 10 (SYMSAT), which is to be a metal-only ECO on B. It synthesizes release 1.4's RTL patch, maps the change onto the spare types as release 1.2's cone copy was mapped, and times the mapping on the first layout of B with spares (the spare settings of commit 9e12675, 99 groups of 14 cells, 1,386 cells) and its Vt recovery database. That layout is not closed: its final report reads hold at -7.9 ps at FF, and its Vt recovery stopped on -2.1 ps of hold at SS after it had written its database, which the mapping read.
+
+The synthesized change
+----------------------
+
+``make symsat-synth`` applies ``eco/symsat_rtl.patch`` to a copy of the RTL and synthesizes it as the frozen RTL is. The two netlists differ by 615 cells (85,637 patched against 86,252), because synthesis maps much of the design afresh, so ``make symsat-count`` (``scripts/change_cells.py``) counts the change by cones: the gates that only the changed registers read, in each netlist, and the new registers.
+
+=================================== ========= ====== ====== ======
+Group                               Endpoints Frozen Patch  Change
+=================================== ========= ====== ====== ======
+new registers                       5         0      5      +5
+their input cones                   5         0      8      +8
+result registers to their loads     512       336    394    +58
+read-back                           32        88     95     +7
+total                                                       +78
+=================================== ========= ====== ====== ======
+
+The change list
+---------------
+
+``eco/symsat_map.tcl`` holds the change in the spare types, with each cell's function, the nets of B that its inputs take and the loads that it takes over, all named by query. On B the mapping made 95 cells of it:
+
+================== ===== ===================================================================================
+Group              Cells Spare types
+================== ===== ===================================================================================
+registers          5     SDFHx1: write-data bit 10, SYMSAT, its snapshot, the job's copy, the retimed copy
+input cones        8     4 AOI22 (the counterparts' D muxes), 2 INV, 1 NAND2 (the clear term), 1 BUFx4 for hold
+job's copy's wire  4     an inverter beside the job's copy and three BUFx4 over 200.7 um
+SYMSAT driver      2     an inverter and a BUFx4 beside the retimed copy
+saturation         72    9 a byte: 4 NAND2, 2 NOR2, 2 INV and an AOI22, four levels at most
+read-back          3     NAND2, INV and OAI22 on the present D of ``axil_rdata[10]``
+ID version 3       1     a spare TIEHI takes the read gate input of ID bit 8 from its tie-low
+total              95    94 logic cells, at least the 78 synthesized, as the check asks
+================== ===== ===================================================================================
+
+The saturation takes 72 cells, above the 56 to 64 of the plan. A byte in eight cells needs five levels: on an earlier routing of the same spare settings, before its Vt recovery and all in RVT, that form missed setup by 163.1 ps from the retimed copy and 93.3 ps from the result registers, and the four-level form of nine cells by 76.5 and 36.8 ps. One cell comes from the layout: the port path of write-data bit 10 missed the hold reserve by 5.1 ps without its buffer. The mapping also puts a repeater beside a register whose loads lie more than 20 um apart; on B none needed one.
+
+Results on B
+------------
+
+``make trial-mapping TRIAL_DEF=build/eco/dds_vt.def`` ran both corners in 40 s. Every new flop's clock arrives within 1.7 ps of its counterpart's at SS and 1.4 ps at FF, each on the clock net of the register that it follows (the retimed copy on that of the RELU retimed copy, which passes no clock gate), at most 5.1 um from it. The slack of each group of new paths, against its counterpart on B before the change:
+
+======================================= ========== ========== ========== ========== ==========
+Path                                    B, SS      RVT, SS    Planned,   B, FF      Mapped, FF
+                                                              SS
+======================================= ========== ========== ========== ========== ==========
+port to write-data bit 8 / 10           +222.1     +314.1     +314.1     +11.6      +10.3
+STRIDE2 write / CONFIG write            +775.1     +643.3     +643.3     +55.0      +58.1
+snapshot at START                       +107.1     +145.4     +145.4     +56.0      +48.7
+snapshot to the job's copy              +69.3      +88.4      +88.4      +37.1      +22.0
+job's copy to the retimed copy          +232.5     +145.7     +145.7     +120.1     +165.8
+retimed copy to the FIFO                           -153.3     -159.5                +134.9
+result registers to the FIFO            +93.7      -132.7     -184.8     +35.5      +44.9
+CONFIG read-back (RELU's on B)          +113.5     +8.3       +8.3       +28.3      +35.2
+======================================= ========== ========== ========== ========== ==========
+
+Slack is in ps. RVT plans every cell in RVT (``TRIAL_FLAVOURS=rvt``), and Planned gives the saturation gates LVT and the retimed copy, its inverter and its driver SLVT, where a spare of that flavour lies within 20 um. Hold at FF is the planned mapping's; the RVT one differs only from the retimed copy (+138.0 ps). With the planned flavours only 34 of the 72 saturation cells took an LVT or SLVT spare (19 LVT, 15 SLVT), and the retimed copy and its driver found no SLVT spare at all, so the planned mapping is slower than the RVT one, whose cells lie nearer. Without its hold buffer the port path of write-data bit 10 read -1.1 ps of hold at FF.
+
+What fails, and why
+-------------------
+
+- Setup from the result registers and the retimed copy to the FIFO. Bit 0 of each byte now passes four spare gates (the registers of bits 1 to 7 through x, u or z, q and v, and the AOI22) ahead of B's own bit 0 logic, which takes about 320 ps from there to the FIFO's head register on bit 48. From the retimed copy, the RVT flop's output (127.7 ps), its inverter and driver (139 ps over 94 um to the eight bytes) and three gates (173 ps) come first, and the head register's clock arrives 51 ps before the retimed copy's. On the worst path, from bit 55's register, the four RVT gates take 228.6 ps and the register's output 150.3 ps with its new load, against the 93.7 ps that B's cones hold.
+- B's own cones lose slack in its Vt recovery. Before the recovery, the result registers' paths to the FIFO hold 164.8 ps and RELU's read-back 232.3 ps; after it, 93.7 and 113.5 ps. The recovery swaps the cells of these cones to RVT (bit 48's repeater ``rebuffer2332`` from SLVT, for one), because B's recovery does not yet leave them out (design review DR-27). On the layout before the recovery the RVT mapping misses by 94.4 ps from the retimed copy and 77.7 ps from the result registers, and the read-back holds 133.1 ps.
+- Distance. 26 saturation cells in RVT, 30 with the planned flavours, lie more than 20 um from a load: a byte's bit 0 loads, in the FIFO, and its registers lie apart, and the spare grid between them holds too few NAND2, NOR2 and AOI22.
+- Flavour. The four result and two FIFO groups hold 6 LVT and 6 SLVT NAND2 among them, against 32 planned, and no SLVT SDFHx1 or BUFx4 for the retimed copy and its driver.
+
+The read-back keeps 8.3 ps, barely above the reserve. The present D of ``axil_rdata[10]`` carries bit 10 of JOB_CYCLES and JOB_PIXELS from the read address through the decode and two AND-OR gates, and the change adds two more; before the Vt recovery the same path holds 133.1 ps, so the recovery also takes the slack of the slave's read cones, which the plan does not list among those that it must leave.
+
+A denser mix, tried
+-------------------
+
+A copy of the flow with 8 result and 8 FIFO groups of ``SDFHx1:R,SL INVx1:L,SL NAND2x1:L,L,L,SL NOR2x1:L,SL AOI22x1:L OAI22x1:L BUFx4:L,SL`` and the ties (1,418 spares, 1.52% of the cells), settings that were not committed, gave:
+
+=================================== ===================== =====================
+Path at SS                          After its Vt recovery Before its recovery
+=================================== ===================== =====================
+B: result registers to the FIFO     +70.6 ps              +148.9 ps
+retimed copy to the FIFO            -89.5 ps              -52.5 ps
+result registers to the FIFO        -115.0 ps             -79.0 ps
+CONFIG read-back                    -21.1 ps              +130.6 ps
+=================================== ===================== =====================
+
+Its distances and flavours nearly suffice (32 faults at SS, against 64 on B), but setup does not: even before the recovery, four gates of LVT and RVT spares take about 80 ps more than B's bit 0 cones hold. Its 16 SLVT spare flops also came out of placement as RVT (198 SDFHx1 RVT in the placed DEF against 16 SLVT made), so the retimed copy found no SLVT flop.
+
+What each region needs
+----------------------
+
+=========== ==============================================================================================
+Region      Need
+=========== ==============================================================================================
+result      at least 8 groups, one within 20 um of each byte's registers and bit 0 loads, each with four
+            LVT or SLVT NAND2, two NOR2, two INV and an AOI22; an SLVT SDFHx1, INVx1 and BUFx4 beside
+            the RELU retimed copy, kept SLVT through placement
+fifo        8 groups beside the FIFO's bit 0 logic of the bytes, with the same mix
+axil        no change: its two groups and the core's hold the slave's cells within 20 um
+core        no change: the job's copy and the wire's repeaters find RVT spares
+=========== ==============================================================================================
+
+No mix closes the saturation on this layout alone. B's bit 0 cones from the result registers to the FIFO need about 100 ps more than they hold before the Vt recovery, or the saturation fewer levels on that path. The Vt recovery must leave out of its swaps the cells from the result registers to the FIFO, from the FIFO head to ``out_data``, and, on this layout, the slave's read cones. For reference, B's requantizer to the result registers holds 10.0 ps after the recovery and the FIFO head to ``out_data`` 88.7 ps, so neither side of the result registers has room for the four levels either.
+
+Faults
+------
+
+Both faults damage a copy of B's Vt recovery DEF and run ``make trial-mapping`` on it; each is a release fault in ``signoff/dds_frozen_rtl.toml``, since the mapping must first pass on B.
+
+====================== ===========================================================================================
+Fault                  Failing lines on the first layout with spares (each run ended FAIL)
+====================== ===========================================================================================
+spares_east_rvt        ``FAIL: no unused NAND2 spare of LVT or faster left for sat_4_y within 20.0 um, in the core
+                       region (south-east); it takes a slower one``, 100 faults at SS against 64
+spares_region_removed  ``FAIL: read_bit_10 (spare_32_oai22_0) lies 50.5 um from a load; it belongs in the axil
+                       region (south-west)``, CONFIG read-back -170.1 ps at SS, 69 faults at SS
+====================== ===========================================================================================
+
+Excerpt
+-------
+
+The full table is ``build/reports/trial_mapping.rpt``. Some of its rows, from the RVT mapping:
+
+.. code-block:: text
+
+    Cell            Group      Type  Spare            Vt   Region             Fan-in   Loads
+    write_data_10   register   SDFH  spare_4_sdfh_0   R    axil (south-west)     0.9     2.2
+    symsat          register   SDFH  spare_4_sdfh_1   R    axil (south-west)    15.7    16.0
+    cfg_symsat      register   SDFH  spare_24_sdfh_0  R    fifo (south-west)     0.8     1.9
+    symsat_retimed  register   SDFH  spare_46_sdfh_0  R    fifo (east)          52.8     2.0
+    symsat_driver   repeater   BUF   spare_46_buf_0   R    fifo (east)           1.5    94.1
+    sat_3_x         saturation NAND2 spare_79_nand2_0 L    fifo (east)           6.9     0.3
+    sat_3_out       saturation AOI22 spare_76_aoi22_0 R    core (east)          42.8    48.4
+    read_bit_10     read       OAI22 spare_3_oai22_0  R    axil (south-west)    15.1     7.0
+    id_bit_8        id         TIEHI spare_3_tiehi_0  R    axil (south-west)     0.0     6.1
+
+Distances are in um, from the cell to the farthest driver of its inputs and to its farthest load. A
+region is the one of the layout's spare settings whose unit lies nearest, within 20 um, and the core
+otherwise.
