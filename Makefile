@@ -490,17 +490,18 @@ correlation: $(FINISHED) $(ICG_LIBS) $(if $(filter eco,$(CORRELATE_LAYOUT)),$(ST
 	  | tee $(REPORTS)/correlation_$(CORRELATE_LAYOUT).rpt
 
 # Release 1.4: symmetric saturation, planned as a metal-only ECO on B's spare cells
-# The frozen RTL stays as it is. The patch is applied to a copy, whose RTL is synthesized on its own to
-# size the change; it is not laid out.
-.PHONY: symsat-sources symsat-synth symsat-count
+# The frozen RTL and the testbench stay as they are. The patches are applied to copies, whose RTL is
+# synthesized on its own to size the change and is not laid out.
+.PHONY: symsat-sources symsat-synth symsat-count symsat-bench
 SYMSAT := $(BUILD)/symsat
 SYMSAT_SRC := $(SYMSAT)/src
-SYMSAT_PATCHES = eco/symsat_rtl.patch
-$(call digest,symsat_sources,$(wildcard rtl/*.sv) $(SYMSAT_PATCHES),)
+SYMSAT_PATCHES = eco/symsat_rtl.patch eco/symsat_tb.patch
+$(call digest,symsat_sources,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(SYMSAT_PATCHES),)
 symsat-sources: $(STAMPS)/symsat_sources.done
 $(STAMPS)/symsat_sources.done: $(STAMPS)/symsat_sources.sha
-	@rm -rf $(SYMSAT_SRC) && mkdir -p $(SYMSAT_SRC)/rtl
+	@rm -rf $(SYMSAT_SRC) && mkdir -p $(SYMSAT_SRC)/rtl $(SYMSAT_SRC)/tb
 	@cp $(wildcard rtl/*.sv) $(SYMSAT_SRC)/rtl
+	@cp $(wildcard tb/*.sv) $(SYMSAT_SRC)/tb
 	@for patch in $(SYMSAT_PATCHES); do \
 	  echo "symsat-sources: applying $$patch"; \
 	  patch -p1 -d $(SYMSAT_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
@@ -510,7 +511,7 @@ $(STAMPS)/symsat_sources.done: $(STAMPS)/symsat_sources.sha
 # Netlist of the patched RTL, synthesized as the frozen RTL is
 SYMSAT_SYNTH := $(SYMSAT)/synth
 SYMSAT_RTL = $(patsubst rtl/%,$(SYMSAT_SRC)/rtl/%,$(RTL))
-$(call digest,symsat_synth,$(SYMSAT_PATCHES) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
+$(call digest,symsat_synth,eco/symsat_rtl.patch $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
 symsat-synth: $(STAMPS)/symsat_synth.done
 $(STAMPS)/symsat_synth.done: $(STAMPS)/symsat_sources.done $(STAMPS)/symsat_synth.sha
 	$(call run_stage,symsat_synth, \
@@ -533,6 +534,28 @@ $(SYMSAT_COUNT): $(STAMPS)/synth.done $(STAMPS)/symsat_synth.done scripts/change
 	  --fanout-of requant.out_pixel --read-registers 'slave.axil_rdata[' --cells $(SYMSAT)/change_cells.txt > $@.part
 	@mv $@.part $@
 	@cat $@
+
+# Bench runs of the patched RTL and testbench, from zero as the bench's Verilator build starts
+# Each run lists tests as the design description's bench runs do; a run passes on its bench's pass line.
+SYMSAT_BENCH_RUNS = smoke symsat arith,relu axil params core_reset axi_reset,relu_reset
+SYMSAT_BENCH = $(SYMSAT)/bench
+SYMSAT_BENCH_FILES = $(patsubst tb/%,$(SYMSAT_SRC)/tb/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+symsat-bench: $(STAMPS)/symsat_sources.done
+	@rm -rf $(SYMSAT_BENCH) && mkdir -p $(SYMSAT_BENCH)
+	@for file in $(abspath $(wildcard rtl/macros/*.sv)) $(SYMSAT_RTL) $(SYMSAT_BENCH_FILES); do \
+	  echo $$file; \
+	done > $(SYMSAT_BENCH)/files.f
+	@failed=0; \
+	for run in $(SYMSAT_BENCH_RUNS); do \
+	  log=$(SYMSAT_BENCH)/$${run//,/_}.log; \
+	  $(SIM_HOOK) zero dds_tb $(SYMSAT_BENCH)/files.f $$log +test=$$run +seed=7 > /dev/null 2>&1; \
+	  if grep -q "^BENCH PASS" $$log; then \
+	    echo "symsat-bench: $$run: $$(grep '^BENCH PASS' $$log)"; \
+	  else \
+	    echo "symsat-bench: $$run: FAIL, see $$log"; grep -E "BENCH FAIL|Error|error" $$log | head -5; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # Trial mapping of release 1.4's change onto B's spare cells
 # Each corner is timed in a session of its own, as in the stage reports. Both sessions run, so that the
