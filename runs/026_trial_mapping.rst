@@ -18,6 +18,8 @@ read-back                           32        88     95     +7
 total                                                       +78
 =================================== ========= ====== ====== ======
 
+``make symsat-bench`` runs the patched testbench (``eco/symsat_tb.patch``) on the patched RTL from zero, seven lists of tests with seed 7, and each ends ``BENCH PASS``. Its test ``symsat`` raised 196 results of -128 to -127, of which RELU then cleared 57 more, kept 66 with SYMSAT clear, and wrote SYMSAT while BUSY both ways. On the frozen RTL the same test fails at the CONFIG read-back and at the first -128.
+
 The change list
 ---------------
 
