@@ -71,21 +71,40 @@ What fails, and why
 
 The read-back keeps 8.3 ps, barely above the reserve. The present D of ``axil_rdata[10]`` carries bit 10 of JOB_CYCLES and JOB_PIXELS from the read address through the decode and two AND-OR gates, and the change adds two more; before the Vt recovery the same path holds 133.1 ps, so the recovery also takes the slack of the slave's read cones, which the plan does not list among those that it must leave.
 
-A denser mix, tried
+Denser mixes, tried
 -------------------
 
-A copy of the flow with 8 result and 8 FIFO groups of ``SDFHx1:R,SL INVx1:L,SL NAND2x1:L,L,L,SL NOR2x1:L,SL AOI22x1:L OAI22x1:L BUFx4:L,SL`` and the ties (1,418 spares, 1.52% of the cells), settings that were not committed, gave:
+Two copies of the flow, whose settings were not committed, gave the result and FIFO regions 8 groups each, with the ties and
 
-=================================== ===================== =====================
-Path at SS                          After its Vt recovery Before its recovery
-=================================== ===================== =====================
-B: result registers to the FIFO     +70.6 ps              +148.9 ps
-retimed copy to the FIFO            -89.5 ps              -52.5 ps
-result registers to the FIFO        -115.0 ps             -79.0 ps
-CONFIG read-back                    -21.1 ps              +130.6 ps
-=================================== ===================== =====================
+- LVT: ``SDFHx1:R,SL INVx1:L,SL NAND2x1:L,L,L,SL NOR2x1:L,SL AOI22x1:L OAI22x1:L BUFx4:L,SL`` (1,418 spares, 1.52% of the cells), mapped with the planned flavours;
+- SLVT: ``SDFHx1:SL,SL INVx1:SL,SL NAND2x1:SL,SL,SL,SL NOR2x1:SL,SL AOI22x1:SL OAI22x1:SL BUFx4:SL,SL``, mapped with SLVT saturation gates.
 
-Its distances and flavours nearly suffice (32 faults at SS, against 64 on B), but setup does not: even before the recovery, four gates of LVT and RVT spares take about 80 ps more than B's bit 0 cones hold. Its 16 SLVT spare flops also came out of placement as RVT (198 SDFHx1 RVT in the placed DEF against 16 SLVT made), so the retimed copy found no SLVT flop.
+=================================== ============ ============ ============ ============
+Path at SS                          LVT, after   LVT, before  SLVT, after  SLVT, before
+                                    recovery     recovery     recovery     recovery
+=================================== ============ ============ ============ ============
+B: result registers to the FIFO     +70.6        +148.9       +46.3        +141.7
+retimed copy to the FIFO            -89.5        -52.5        -66.7        -15.1
+result registers to the FIFO        -115.0       -79.0        -102.6       -53.8
+CONFIG read-back                    -21.1        +130.6       +59.0        +182.3
+=================================== ============ ============ ============ ============
+
+With the SLVT mix every byte but one passes with room, and the one that fails is byte 6 in every layout. The worst slack through each byte's saturation at SS, SLVT mix after its Vt recovery, against B's own RVT mapping:
+
+==== ==================== ============ ============
+Byte Registers (um)       SLVT mix     B, RVT
+==== ==================== ============ ============
+0    238, 14              +168.3       +56.3
+1    264, 51              +190.3       +54.8
+2    264, 30              +209.3       +0.7
+3    263, 70              +201.5       -14.9
+4    213, 28              +190.5       +58.6
+5    233, 121             +80.9        -9.5
+6    165, 109             -102.6       -153.3
+7    237, 84              +99.8        +2.1
+==== ==================== ============ ============
+
+Byte 6's registers lie 50 um west of the others, and the spare settings give the result region the grid points nearest the unit's cells, which all fall among the other seven bytes, so byte 6 maps onto the RVT spares of core groups, whose inputs reach back up to 94 um to its registers. Its path from bit 55's register passes four RVT gates (227 ps). Both copies' SLVT spare flops also came out of placement as RVT (198 SDFHx1 RVT in the placed DEF against 16 SLVT made), so the retimed copy found no SLVT flop.
 
 What each region needs
 ----------------------
@@ -93,15 +112,15 @@ What each region needs
 =========== ==============================================================================================
 Region      Need
 =========== ==============================================================================================
-result      at least 8 groups, one within 20 um of each byte's registers and bit 0 loads, each with four
-            LVT or SLVT NAND2, two NOR2, two INV and an AOI22; an SLVT SDFHx1, INVx1 and BUFx4 beside
-            the RELU retimed copy, kept SLVT through placement
+result      8 groups, one within 20 um of each byte's registers and bit 0 loads, byte 6's (about 165,
+            109 um) included, each with four SLVT NAND2, two SLVT NOR2, two SLVT INV and an SLVT AOI22;
+            an SLVT SDFHx1, INVx1 and BUFx4 beside the RELU retimed copy, kept SLVT through placement
 fifo        8 groups beside the FIFO's bit 0 logic of the bytes, with the same mix
 axil        no change: its two groups and the core's hold the slave's cells within 20 um
 core        no change: the job's copy and the wire's repeaters find RVT spares
 =========== ==============================================================================================
 
-No mix closes the saturation on this layout alone. B's bit 0 cones from the result registers to the FIFO need about 100 ps more than they hold before the Vt recovery, or the saturation fewer levels on that path. The Vt recovery must leave out of its swaps the cells from the result registers to the FIFO, from the FIFO head to ``out_data``, and, on this layout, the slave's read cones. For reference, B's requantizer to the result registers holds 10.0 ps after the recovery and the FIFO head to ``out_data`` 88.7 ps, so neither side of the result registers has room for the four levels either.
+LVT gates are not enough: with the LVT mix the bytes near their groups still missed. The Vt recovery must leave out of its swaps the cells from the result registers to the FIFO (71 to 95 ps of their slack on these layouts), from the FIFO head to ``out_data``, and, on these layouts, the slave's read cones, whose read-back of bit 10 lost up to 150 ps to it. For reference, B's requantizer to the result registers holds 10.0 ps after the recovery and the FIFO head to ``out_data`` 88.7 ps, so neither side of the result registers has room for the four levels instead.
 
 Faults
 ------

@@ -1152,6 +1152,20 @@ report_group "retimed copy to the FIFO" -from [spare_pins symsat_retimed CLK] -t
 report_group "result registers through the saturation" -through [spare_pins sat_*_out Y]
 report_group "result registers to the FIFO" -from $result_clocks -to [register_pins out_fifo. D]
 report_group "CONFIG read-back" -through [spare_pins read_bit_10 Y]
+
+# Worst slack through each byte's saturation, and where its registers lie
+for { set byte 0 } { $byte < 8 } { incr byte } {
+  set pins [spare_pins sat_${byte}_out Y]
+  if { ![llength $pins] } {
+    continue
+  }
+  set ends [find_timing_paths -path_delay $delay -endpoint_path_count 1 -through $pins]
+  set points [lmap bit {0 1 2 3 4 5 6 7} { center [find_register "requant.out_pixel\[[expr { $byte * 8 + $bit }]\]\$"] }]
+  lassign [centroid $points] x y
+  puts [format "trial_mapping: %-4s %-3s byte %d through the saturation, worst slack %7.1f ps; registers at %.1f, %.1f um" \
+    $corner $delay $byte [expr { [llength $ends] ? [get_property [lindex $ends 0] slack] : "nan" }] \
+    [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+}
 report_group "existing paths through tapped nets" -through [lsort -unique $tapped]
 
 # Verdict and what each region lacks
