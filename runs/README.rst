@@ -439,6 +439,7 @@ Each run that decided something has a record under its number:
 - Run 023: ReLU ECO
 - Run 024: release 1.2
 - Run 025: DRC of the ReLU ECO's changed region, and its setup loss
+- Run 026: trial mapping of release 1.4 onto B's spare cells
 
 Run 007
 -------
