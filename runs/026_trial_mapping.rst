@@ -64,7 +64,7 @@ Slack is in ps. RVT plans every cell in RVT (``TRIAL_FLAVOURS=rvt``), and Planne
 What fails, and why
 -------------------
 
-- Setup from the result registers and the retimed copy to the FIFO. Bit 0 of each byte now passes four spare gates (the registers of bits 1 to 7 through x, u or z, q and v, and the AOI22) ahead of B's own bit 0 logic, which takes about 320 ps from there to the FIFO's head register on bit 48. From the retimed copy, the RVT flop's output (127.7 ps), its inverter and driver (139 ps over 94 um to the eight bytes) and three gates (173 ps) come first, and the head register's clock arrives 51 ps before the retimed copy's. On the worst path, from bit 55's register, the four RVT gates take 228.6 ps and the register's output 150.3 ps with its new load, against the 93.7 ps that B's cones hold.
+- Setup from the result registers and the retimed copy to the FIFO. Bit 0 of each byte now passes up to four spare gates (from bit 7's register through its inverter, q, v and the AOI22, for one) ahead of B's own bit 0 logic, which takes about 320 ps from there to the FIFO's head register on bit 48. From the retimed copy, the RVT flop's output (127.7 ps), its inverter and driver (139 ps over 94 um to the eight bytes) and three gates (173 ps) come first, and the head register's clock arrives 51 ps before the retimed copy's. On the worst path, from bit 55's register, the four RVT gates take 228.6 ps and the register's output 150.3 ps with its new load, against the 93.7 ps that B's cones hold.
 - B's own cones lose slack in its Vt recovery. Before the recovery, the result registers' paths to the FIFO hold 164.8 ps and RELU's read-back 232.3 ps; after it, 93.7 and 113.5 ps. The recovery swaps the cells of these cones to RVT (bit 48's repeater ``rebuffer2332`` from SLVT, for one), because B's recovery does not yet leave them out (design review DR-27). On the layout before the recovery the RVT mapping misses by 94.4 ps from the retimed copy and 77.7 ps from the result registers, and the read-back holds 133.1 ps.
 - Distance. 26 saturation cells in RVT, 30 with the planned flavours, lie more than 20 um from a load: a byte's bit 0 loads, in the FIFO, and its registers lie apart, and the spare grid between them holds too few NAND2, NOR2 and AOI22.
 - Flavour. The four result and two FIFO groups hold 6 LVT and 6 SLVT NAND2 among them, against 32 planned, and no SLVT SDFHx1 or BUFx4 for the retimed copy and its driver.
@@ -113,14 +113,14 @@ What each region needs
 Region      Need
 =========== ==============================================================================================
 result      8 groups, one within 20 um of each byte's registers and bit 0 loads, byte 6's (about 165,
-            109 um) included, each with four SLVT NAND2, two SLVT NOR2, two SLVT INV and an SLVT AOI22;
+            109 um) included, each with four NAND2, two NOR2, two INV and an AOI22 in SLVT (LVT untried);
             an SLVT SDFHx1, INVx1 and BUFx4 beside the RELU retimed copy, kept SLVT through placement
 fifo        8 groups beside the FIFO's bit 0 logic of the bytes, with the same mix
 axil        no change: its two groups and the core's hold the slave's cells within 20 um
 core        no change: the job's copy and the wire's repeaters find RVT spares
 =========== ==============================================================================================
 
-LVT gates are not enough: with the LVT mix the bytes near their groups still missed. The Vt recovery must leave out of its swaps the cells from the result registers to the FIFO (71 to 95 ps of their slack on these layouts), from the FIFO head to ``out_data``, and, on these layouts, the slave's read cones, whose read-back of bit 10 lost up to 150 ps to it. For reference, B's requantizer to the result registers holds 10.0 ps after the recovery and the FIFO head to ``out_data`` 88.7 ps, so neither side of the result registers has room for the four levels instead.
+In the LVT copy, too, the worst paths were byte 6's; its other bytes were not timed one by one, so whether LVT gates suffice by the other bytes is open, while SLVT gates are shown to. The Vt recovery must leave out of its swaps the cells from the result registers to the FIFO (71 to 95 ps of their slack on these layouts), from the FIFO head to ``out_data``, and, on these layouts, the slave's read cones, whose read-back of bit 10 lost up to 150 ps to it. For reference, B's requantizer to the result registers holds 10.0 ps after the recovery and the FIFO head to ``out_data`` 88.7 ps, so neither side of the result registers has room for the four levels instead.
 
 Faults
 ------
