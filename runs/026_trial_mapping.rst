@@ -89,20 +89,20 @@ result registers to the FIFO        -115.0       -79.0        -102.6       -53.8
 CONFIG read-back                    -21.1        +130.6       +59.0        +182.3
 =================================== ============ ============ ============ ============
 
-With the SLVT mix every byte but one passes with room, and the one that fails is byte 6 in every layout. The worst slack through each byte's saturation at SS, SLVT mix after its Vt recovery, against B's own RVT mapping:
+With either mix every byte but one passes with room, and the one that fails is byte 6 in every layout. The worst slack through each byte's saturation at SS, after each layout's Vt recovery, against B's own RVT mapping:
 
-==== ==================== ============ ============
-Byte Registers (um)       SLVT mix     B, RVT
-==== ==================== ============ ============
-0    238, 14              +168.3       +56.3
-1    264, 51              +190.3       +54.8
-2    264, 30              +209.3       +0.7
-3    263, 70              +201.5       -14.9
-4    213, 28              +190.5       +58.6
-5    233, 121             +80.9        -9.5
-6    165, 109             -102.6       -153.3
-7    237, 84              +99.8        +2.1
-==== ==================== ============ ============
+==== ==================== ============ ============ ============
+Byte Registers (um)       LVT mix      SLVT mix     B, RVT
+==== ==================== ============ ============ ============
+0    238, 14              +137.7       +168.3       +56.3
+1    264, 51              +191.1       +190.3       +54.8
+2    262, 30              +181.9       +209.3       +0.7
+3    263, 70              +174.1       +201.5       -14.9
+4    213, 27              +137.1       +190.5       +58.6
+5    233, 121             +71.6        +80.9        -9.5
+6    165, 109             -115.0       -102.6       -153.3
+7    237, 84              +181.1       +99.8        +2.1
+==== ==================== ============ ============ ============
 
 Byte 6's registers lie 50 um west of the others, and the spare settings give the result region the grid points nearest the unit's cells, which all fall among the other seven bytes, so byte 6 maps onto the RVT spares of core groups, whose inputs reach back up to 94 um to its registers. Its path from bit 55's register passes four RVT gates (227 ps). Both copies' SLVT spare flops also came out of placement as RVT (198 SDFHx1 RVT in the placed DEF against 16 SLVT made), so the retimed copy found no SLVT flop.
 
@@ -113,14 +113,14 @@ What each region needs
 Region      Need
 =========== ==============================================================================================
 result      8 groups, one within 20 um of each byte's registers and bit 0 loads, byte 6's (about 165,
-            109 um) included, each with four NAND2, two NOR2, two INV and an AOI22 in SLVT (LVT untried);
+            109 um) included, each with four NAND2, two NOR2, two INV and an AOI22 in LVT or SLVT;
             an SLVT SDFHx1, INVx1 and BUFx4 beside the RELU retimed copy, kept SLVT through placement
 fifo        8 groups beside the FIFO's bit 0 logic of the bytes, with the same mix
 axil        no change: its two groups and the core's hold the slave's cells within 20 um
 core        no change: the job's copy and the wire's repeaters find RVT spares
 =========== ==============================================================================================
 
-In the LVT copy, too, the worst paths were byte 6's; its other bytes were not timed one by one, so whether LVT gates suffice by the other bytes is open, while SLVT gates are shown to. The Vt recovery must leave out of its swaps the cells from the result registers to the FIFO (71 to 95 ps of their slack on these layouts), from the FIFO head to ``out_data``, and, on these layouts, the slave's read cones, whose read-back of bit 10 lost up to 150 ps to it. For reference, B's requantizer to the result registers holds 10.0 ps after the recovery and the FIFO head to ``out_data`` 88.7 ps, so neither side of the result registers has room for the four levels instead.
+LVT gates suffice where a group lies by the byte; SLVT gains little there. The Vt recovery must leave out of its swaps the cells from the result registers to the FIFO (71 to 95 ps of their slack on these layouts), from the FIFO head to ``out_data``, and, on these layouts, the slave's read cones, whose read-back of bit 10 lost up to 150 ps to it. For reference, B's requantizer to the result registers holds 10.0 ps after the recovery and the FIFO head to ``out_data`` 88.7 ps, so neither side of the result registers has room for the four levels instead.
 
 Faults
 ------
