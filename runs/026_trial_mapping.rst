@@ -104,7 +104,7 @@ Byte Registers (um)       LVT mix      SLVT mix     B, RVT
 7    237, 84              +181.1       +99.8        +2.1
 ==== ==================== ============ ============ ============
 
-Byte 6's registers lie 50 um west of the others, and the spare settings give the result region the grid points nearest the unit's cells, which all fall among the other seven bytes, so byte 6 maps onto the RVT spares of core groups, whose inputs reach back up to 94 um to its registers. Its path from bit 55's register passes four RVT gates (227 ps). Both copies' SLVT spare flops also came out of placement as RVT (198 SDFHx1 RVT in the placed DEF against 16 SLVT made), so the retimed copy found no SLVT flop.
+Byte 6's registers lie 50 um west of the others, and the spare settings give the result region the grid points nearest the unit's cells, which all fall among the other seven bytes, so byte 6 maps onto the RVT spares of core groups, whose inputs reach back up to 94 um to its registers. Its path from bit 55's register passes four RVT gates (227 ps). Both copies' SLVT spare flops also came out of placement as RVT (all 198 SDFHx1 RVT in the placed DEF, against 16 and 32 made SLVT), so the retimed copy found no SLVT flop.
 
 What each region needs
 ----------------------
