@@ -497,6 +497,113 @@ correlation: $(FINISHED) $(ICG_LIBS) $(if $(filter eco,$(CORRELATE_LAYOUT)),$(ST
 	python3 scripts/correlate.py --flow $(CORRELATION) --signoff $(SIGNOFF_TIMING) --label $(CORRELATE_LAYOUT) \
 	  | tee $(REPORTS)/correlation_$(CORRELATE_LAYOUT).rpt
 
+# Release 1.4: symmetric saturation, planned as a metal-only ECO on B's spare cells
+# The frozen RTL and the testbench stay as they are. The patches are applied to copies, whose RTL is
+# synthesized on its own to size the change and is not laid out.
+.PHONY: symsat-sources symsat-synth symsat-count symsat-bench
+SYMSAT := $(BUILD)/symsat
+SYMSAT_SRC := $(SYMSAT)/src
+SYMSAT_PATCHES = eco/symsat_rtl.patch eco/symsat_tb.patch
+$(call digest,symsat_sources,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(SYMSAT_PATCHES),)
+symsat-sources: $(STAMPS)/symsat_sources.done
+$(STAMPS)/symsat_sources.done: $(STAMPS)/symsat_sources.sha
+	@rm -rf $(SYMSAT_SRC) && mkdir -p $(SYMSAT_SRC)/rtl $(SYMSAT_SRC)/tb
+	@cp $(wildcard rtl/*.sv) $(SYMSAT_SRC)/rtl
+	@cp $(wildcard tb/*.sv) $(SYMSAT_SRC)/tb
+	@for patch in $(SYMSAT_PATCHES); do \
+	  echo "symsat-sources: applying $$patch"; \
+	  patch -p1 -d $(SYMSAT_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Netlist of the patched RTL, synthesized as the frozen RTL is
+SYMSAT_SYNTH := $(SYMSAT)/synth
+SYMSAT_RTL = $(patsubst rtl/%,$(SYMSAT_SRC)/rtl/%,$(RTL))
+$(call digest,symsat_synth,eco/symsat_rtl.patch $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
+symsat-synth: $(STAMPS)/symsat_synth.done
+$(STAMPS)/symsat_synth.done: $(STAMPS)/symsat_sources.done $(STAMPS)/symsat_synth.sha
+	$(call run_stage,symsat_synth, \
+	  mkdir -p $(SYMSAT_SYNTH) && \
+	  DESIGN_NAME=dds SYNTH_DIR=$(SYMSAT_SYNTH) NUM_CORES=$(call flow_var,NUM_CORES) SDC_FILE=$(FUNC_SDC) \
+	  SYNTH_SOURCES="$(SYMSAT_RTL)" SYNTH_SDC_DIRS=/opt/signoff \
+	  SYNTH_LIB_FILES="$(call flow_var,SYNTH_LIB_FILES)" \
+	  SYNTH_DONT_USE="$(call flow_var,SYNTH_DONT_USE)" \
+	  $(SYNTH_CMD))
+	@python3 scripts/cell_count.py $(SYMSAT_SYNTH)/dds.v | tee $(REPORTS)/symsat_synth_units.rpt
+	@touch $@
+
+# Cells of the change: the gates that only the changed registers read, in the patched netlist against
+# the frozen one. The whole netlists differ by hundreds of cells that synthesis maps afresh elsewhere.
+SYMSAT_COUNT = $(REPORTS)/symsat_change.rpt
+symsat-count: $(SYMSAT_COUNT)
+$(SYMSAT_COUNT): $(STAMPS)/synth.done $(STAMPS)/symsat_synth.done scripts/change_cells.py
+	@mkdir -p $(REPORTS)
+	@python3 scripts/change_cells.py --before $(SYNTH_DIR)/dds.v --after $(SYMSAT_SYNTH)/dds.v --lef $(LEFS) \
+	  --fanout-of requant.out_pixel --read-registers 'slave.axil_rdata[' --cells $(SYMSAT)/change_cells.txt > $@.part
+	@mv $@.part $@
+	@cat $@
+
+# Bench runs of the patched RTL and testbench, from zero as the bench's Verilator build starts
+# Each run lists tests as the design description's bench runs do; a run passes on its bench's pass line.
+SYMSAT_BENCH_RUNS = smoke symsat arith,relu axil params core_reset axi_reset,relu_reset
+SYMSAT_BENCH = $(SYMSAT)/bench
+SYMSAT_BENCH_FILES = $(patsubst tb/%,$(SYMSAT_SRC)/tb/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+symsat-bench: $(STAMPS)/symsat_sources.done
+	@rm -rf $(SYMSAT_BENCH) && mkdir -p $(SYMSAT_BENCH)
+	@for file in $(abspath $(wildcard rtl/macros/*.sv)) $(SYMSAT_RTL) $(SYMSAT_BENCH_FILES); do \
+	  echo $$file; \
+	done > $(SYMSAT_BENCH)/files.f
+	@failed=0; \
+	for run in $(SYMSAT_BENCH_RUNS); do \
+	  log=$(SYMSAT_BENCH)/$${run//,/_}.log; \
+	  $(SIM_HOOK) zero dds_tb $(SYMSAT_BENCH)/files.f $$log +test=$$run +seed=7 > /dev/null 2>&1; \
+	  if grep -q "^BENCH PASS" $$log; then \
+	    echo "symsat-bench: $$run: $$(grep '^BENCH PASS' $$log)"; \
+	  else \
+	    echo "symsat-bench: $$run: FAIL, see $$log"; grep -E "BENCH FAIL|Error|error" $$log | head -5; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Trial mapping of release 1.4's change onto B's spare cells
+# Each corner is timed in a session of its own, as in the stage reports. Both sessions run, so that the
+# report holds the slack at SS and FF, and the target fails if either fails. TRIAL_DEF and TRIAL_SPEF
+# name another layout with spares and its extraction, such as a damaged copy; with TRIAL_SPEF = none
+# every wire is estimated from the placement, for a layout that is not routed yet. TRIAL_FLAVOURS = rvt
+# plans every cell in RVT.
+.PHONY: trial-mapping
+TRIAL := $(BUILD)/trial
+TRIAL_DEF ?= $(ECO)/dds_vt.def
+TRIAL_SPEF ?= $(FINAL_SPEF)
+TRIAL_THREADS ?= 4
+TRIAL_FLAVOURS ?= planned
+TRIAL_REPORT = $(REPORTS)/trial_mapping.rpt
+trial-mapping: $(SYMSAT_COUNT)
+	$(if $(filter $(ECO)/dds_vt.def,$(TRIAL_DEF)),$(call require_current,$(STAMPS)/eco.done))
+	@for file in $(TRIAL_DEF) $(filter-out none,$(TRIAL_SPEF)); do \
+	  test -s $$file || { echo "trial-mapping: $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(TRIAL) && mkdir -p $(TRIAL) $(LOGS) $(REPORTS)
+	@failed=0; \
+	for corner in slow fast; do \
+	  echo "== trial mapping: $$corner started $$(date +%T)"; \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/scripts/trial_mapping.tcl RUN_LOG_NAME_STEM=8_trial_mapping_$$corner \
+	    CORNERS=$$corner NUM_CORES=$(TRIAL_THREADS) TRIAL_DEF=$(abspath $(TRIAL_DEF)) TRIAL_SPEF=$(if $(filter none,$(TRIAL_SPEF)),none,$(abspath $(TRIAL_SPEF))) \
+	    TRIAL_DIR=$(TRIAL) TRIAL_MAP=$(CURDIR)/eco/symsat_map.tcl TRIAL_SDC=$(FUNC_SDC) TRIAL_SCRIPTS=$(CURDIR)/scripts \
+	    TRIAL_CHANGE_COUNT=$(SYMSAT_COUNT) TRIAL_FLAVOURS=$(TRIAL_FLAVOURS) TRIAL_REACH=20 TRIAL_SETUP_RESERVE=5 TRIAL_HOLD_RESERVE=4 \
+	    > $(LOGS)/trial_mapping_$$corner.log 2>&1 || failed=1; \
+	  grep "^trial_mapping: " $(LOGS)/trial_mapping_$$corner.log > $(TRIAL)/lines_$$corner.txt; \
+	  grep -q "^trial_mapping: $$corner \(PASS\|FAIL\)" $(TRIAL)/lines_$$corner.txt \
+	    || { echo "trial_mapping: FAIL: the $$corner session ended without a verdict, see $(LOGS)/trial_mapping_$$corner.log"; \
+	         tail -5 $(LOGS)/trial_mapping_$$corner.log; failed=1; }; \
+	done; \
+	{ cat $(TRIAL)/lines_slow.txt; grep -E "^trial_mapping: (fast|FAIL)" $(TRIAL)/lines_fast.txt; \
+	  echo; test -s $(TRIAL)/cells_slow.txt && cat $(TRIAL)/cells_slow.txt; } > $(TRIAL_REPORT); \
+	grep -E "^trial_mapping: " $(TRIAL_REPORT); \
+	echo "trial_mapping: table of the mapped cells in $(TRIAL_REPORT)"; \
+	if [ $$failed -ne 0 ]; then echo "trial_mapping: FAIL"; exit 1; fi; \
+	echo "trial_mapping: PASS"
+
 versions:
 	@$(TOOL_VERSIONS)
 
