@@ -184,7 +184,7 @@ check: $(STAMPS)/place.done
 # Checks of the built design
 # These read what the flow has written and never start it, so that a failed stage is not run again by
 # each check after it. Results that are missing or older than their sources fail the check.
-.PHONY: ci model-test function early floorplan-check flow-gate final-check vt-mix equivalence scan-sim xprop random-start gate-duty congestion-map spare-check
+.PHONY: ci model-test function early floorplan-check flow-gate final-check id-version-check vt-mix equivalence scan-sim xprop random-start gate-duty congestion-map spare-check
 require_current = @$(MAKE) --no-print-directory -q $(1) || { echo "$@: the flow's results are missing or out of date"; exit 1; }
 PLACED = $(STAMPS)/place.done
 FINISHED = $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
@@ -227,6 +227,12 @@ spare-check:
 	$(call require_current,$(STAMPS)/final.done)
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_spares.py --config $(CONFIG) --final $(DEFS)/final.def --lef $(LEFS) | tee $(REPORTS)/spares.rpt
+
+# ID version cells of the final netlist
+# The Vt recovery ECO changes cell flavours alone, so its netlist has the same connections.
+id-version-check:
+	$(call require_current,$(FINISHED))
+	python3 scripts/check_id_version.py --netlist $(RESULTS)/6_final.v
 
 # Map of the global router's overflow over the die
 congestion-map:
@@ -285,7 +291,7 @@ gate-duty:
 
 # Continuous integration
 # Every step runs even after a failure, so that the closing line counts them all.
-CI_STEPS = model-test function final flow-gate equivalence early floorplan-check final-check spare-check vt-mix \
+CI_STEPS = model-test function final flow-gate equivalence early floorplan-check final-check spare-check id-version-check vt-mix \
   scan-sim xprop random-start gate-duty eco eco-check
 ci:
 	@mkdir -p $(LOGS)
@@ -420,7 +426,7 @@ handoff-check:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS = dds dds_vt
-SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check spare-check vt-mix eco-check scan-sim xprop \
+SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check spare-check id-version-check vt-mix eco-check scan-sim xprop \
   random-start gate-duty handoff-check
 SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
 signoff-build:

@@ -19,6 +19,13 @@ says = "scan_shift: FAIL"
 needs = ["build/flow/results/asap7/dds/base/6_final.v"]
 
 [[fault]]
+name = "id_version_shared"
+build = "python3 tests/faults/id_version_shared.py"
+command = "make id-version-check"
+says = "check_id_version: FAIL"
+needs = ["build/flow/results/asap7/dds/base/6_final.v"]
+
+[[fault]]
 name = "fifo_valid_reset"
 patch = "tests/faults/fifo_valid_reset.patch"
 command = "make xprop"
