@@ -4,7 +4,9 @@
 # Left free, the placer pulls the registers of the east banks 40 to 100 um west toward the crossbar,
 # and their read-data nets then run east-west over the banks, where M6 is the only open layer, and
 # overflow at the pin edges they cross. Each channel gets a region that holds the registers which its
-# banks' read-data pins drive, and other cells may stand in it too.
+# banks' read-data pins drive, and other cells may stand in it too. The region keeps to the part of the
+# channel next to the street (BANK_REGISTER_DEPTH, um), because the tree builder leaves its buffers at
+# the channel's mouth, and registers deeper in were clocked up to 40 ps late over the leaf wires.
 set block [ord::get_db_block]
 set banks {}
 foreach inst [$block getInsts] {
@@ -44,7 +46,12 @@ foreach bank $banks {
   set members [lsort -unique [concat $registers [lindex $partner 5]]]
   set region [odb::dbRegion_create $block "bank_channel_$index"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x1 $y0 [lindex $partner 1] $y1
+  set depth [ord::microns_to_dbu $::env(BANK_REGISTER_DEPTH)]
+  if { $y0 > [[$block getCoreArea] yMin] + ([[$block getCoreArea] dy] / 2) } {
+    odb::dbBox_create $region $x1 $y0 [lindex $partner 1] [expr { $y0 + $depth }]
+  } else {
+    odb::dbBox_create $region $x1 [expr { $y1 - $depth }] [lindex $partner 1] $y1
+  }
   set group [odb::dbGroup_create $region "bank_channel_$index"]
   foreach register $members {
     $group addInst $register

@@ -45,6 +45,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
 export VT_SLVT_BUDGET = 24
 export VT_SWAP_MARGIN = 20
 
+# Setup margin
+# Repairs aim at the flow gate's floor on the final report, 6 ps, rather than at zero: the release 1.3
+# layouts ended up to 3 ps short of it on paths that repair had left at +3 ps.
+export SETUP_SLACK_MARGIN = 6
+
 # Hold margin
 # Repair times the router's own wires, which read hold up to 4.6 ps above sign-off's extraction, and
 # the final report reads it up to 1.5 ps above. The margin (ps) covers both on top of the
@@ -100,6 +105,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/bank_regions.tcl
+export BANK_REGISTER_DEPTH = 12
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/gpl_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
@@ -110,7 +116,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # so the halo is passed on as SPARE_MACRO_HALO. Each region's groups hold the cells of its CELLS
 # row, each given as CELL:FLAVOURS with one flavour a copy. The regions of SPARE_REGIONS take, in
 # turn, their GROUPS free grid points nearest the placed cells that match their UNIT, and the core
-# takes the rest. SPARE_SHARE is the planned share of the placed cells (%), which the spare check
+# takes the rest. A region with a SPLIT divides its unit's cells by the bit index in their names into
+# that many parts (the eight result bytes, 50 um apart at most), and each part takes its share of the
+# groups, so that every byte has spares within reach. SPARE_SHARE is the planned share of the placed cells (%), which the spare check
 # holds to within SPARE_SHARE_TOLERANCE points.
 export SPARE_PITCH = 13.5
 export SPARE_PIN_REACH = 4.32
@@ -120,17 +128,24 @@ export SPARE_SHARE_TOLERANCE = 0.2
 export SPARE_REGIONS = result fifo axil
 export SPARE_CORE_CELLS = SDFHx1:R,R INVx1:R,R NAND2x1:R,R NOR2x1:R,R AOI22x1:R OAI22x1:R XOR2x1:R BUFx4:R TIEHIx1:R TIELOx1:R
 export SPARE_RESULT_UNIT = requant.out_pixel*
-export SPARE_RESULT_GROUPS = 4
-export SPARE_RESULT_CELLS = SDFHx1:R,R INVx1:L,SL NAND2x1:L,SL NOR2x1:L,SL AOI22x1:L OAI22x1:L XOR2x1:L BUFx4:L TIEHIx1:R TIELOx1:R
-export SPARE_FIFO_UNIT = out_fifo.*
-export SPARE_FIFO_GROUPS = 2
-export SPARE_FIFO_CELLS = SDFHx1:R,R INVx1:L,SL NAND2x1:L,SL NOR2x1:L,SL AOI22x1:L OAI22x1:L XOR2x1:L BUFx4:L TIEHIx1:R TIELOx1:R
+export SPARE_RESULT_SPLIT = 8
+export SPARE_RESULT_GROUPS = 16
+export SPARE_RESULT_CELLS = SDFHx1:R,SL INVx1:SL,SL NAND2x1:SL,SL,SL,SL NOR2x1:SL,SL AOI22x1:SL OAI22x1:SL BUFx4:SL,SL TIEHIx1:R TIELOx1:R
+export SPARE_FIFO_UNIT = out_fifo.out_data*
+export SPARE_FIFO_SPLIT = 8
+export SPARE_FIFO_GROUPS = 16
+export SPARE_FIFO_CELLS = SDFHx1:R,R INVx1:SL,SL NAND2x1:SL,SL,SL,SL NOR2x1:SL,SL AOI22x1:SL OAI22x1:SL BUFx4:SL,SL TIEHIx1:R TIELOx1:R
 export SPARE_AXIL_UNIT = slave.*
 export SPARE_AXIL_GROUPS = 2
 export SPARE_AXIL_CELLS = SDFHx1:R,R INVx1:L,SL NAND2x1:L,SL NOR2x1:L,SL AOI22x1:L OAI22x1:L XOR2x1:L BUFx4:L TIEHIx1:R TIELOx1:R
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder spends skew on timing up to a tenth of the period unless it is bounded, which put
+# port registers 50 ps from their mean arrival on the first layouts of release 1.3, against the
+# specification's 30 ps, and SRAM clock pins 30 ps from their drivers' against 25 ps. cts_pre.tcl
+# passes the bound (ps) to the tree builder.
+export CTS_MAX_SKEW = 20
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 

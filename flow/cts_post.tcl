@@ -2,6 +2,11 @@
 
 set block [ord::get_db_block]
 
+# Keep the unused spare flops again
+foreach inst $::spare_flops {
+  $inst setDoNotTouch 1
+}
+
 # Read the constraints again with the tree in place
 # The port budgets then count from the register nearest the mean clock arrival, which the SDC picks
 # on the arrivals that it finds. Estimate the wires first, and again after the SDC, whose loads the

@@ -27,3 +27,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts_pre: [llength $::sram_clock_gates] SRAM clock gates taken off their clock nets"
+
+# Free the unused spare flops for the tree builder, which stops on a dont_touch flop
+source $::env(FLOW_SCRIPTS)/unused_spare.tcl
+set ::spare_flops {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isSequential] && [$inst isDoNotTouch] && [unused_spare $inst] } {
+    $inst setDoNotTouch 0
+    lappend ::spare_flops $inst
+  }
+}
+puts "cts_pre: [llength $::spare_flops] unused spare flops freed for the tree"
+
+# Bound the tree's skew
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -max_skew $::env(CTS_MAX_SKEW)]

@@ -210,46 +210,64 @@ foreach region $::env(SPARE_REGIONS) {
   foreach inst [$block getInsts] {
     if { [string match $::env(SPARE_${key}_UNIT) [$inst getName]] && [$inst isPlaced] } {
       set box [$inst getBBox]
-      lappend unit_cells [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      set index 0
+      regexp {\[([0-9]+)\\?\]} [$inst getName] -> index
+      lappend unit_cells [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $index]
     }
   }
   if { ![llength $unit_cells] } {
     utl::error FLW 941 "spares: no placed cell matches $::env(SPARE_${key}_UNIT) for the $region groups"
   }
-  set ranked {}
-  foreach point $points {
-    if { [dict exists $region_of $point] } {
-      continue
-    }
-    lassign $point x0 y0
-    set x [expr { $x0 + $group_width / 2 }]
-    set y [expr { $y0 + $row_height }]
-    set nearest ""
-    foreach cell $unit_cells {
-      set distance [expr { abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y) }]
-      if { $nearest eq "" || $distance < $nearest } {
-        set nearest $distance
-      }
-    }
-    lappend ranked [list $point $nearest]
+  # Split the unit's cells into parts by the bit index in their names, each part with its own groups
+  # A part is a run of bits, such as a byte of the results, whose cells can lie far from the others.
+  set parts [expr { [info exists ::env(SPARE_${key}_SPLIT)] ? $::env(SPARE_${key}_SPLIT) : 1 }]
+  set top_index 0
+  foreach cell $unit_cells {
+    set top_index [expr { max($top_index, [lindex $cell 2]) }]
   }
   set wanted $::env(SPARE_${key}_GROUPS)
-  if { [llength $ranked] < $wanted } {
-    utl::error FLW 942 "spares: $wanted $region groups wanted, [llength $ranked] points left"
+  for {set part 0} {$part < $parts} {incr part} {
+    set part_cells [lmap cell $unit_cells { expr { [lindex $cell 2] * $parts / ($top_index + 1) == $part ? $cell : [continue] } }]
+    if { ![llength $part_cells] } {
+      utl::error FLW 943 "spares: part $part of $parts of the $region unit holds no cell"
+    }
+    set ranked {}
+    foreach point $points {
+      if { [dict exists $region_of $point] } {
+        continue
+      }
+      lassign $point x0 y0
+      set x [expr { $x0 + $group_width / 2 }]
+      set y [expr { $y0 + $row_height }]
+      set nearest ""
+      foreach cell $part_cells {
+        set distance [expr { abs([lindex $cell 0] - $x) + abs([lindex $cell 1] - $y) }]
+        if { $nearest eq "" || $distance < $nearest } {
+          set nearest $distance
+        }
+      }
+      lappend ranked [list $point $nearest]
+    }
+    set part_groups [expr { ($wanted * ($part + 1)) / $parts - ($wanted * $part) / $parts }]
+    if { [llength $ranked] < $part_groups } {
+      utl::error FLW 942 "spares: $wanted $region groups wanted, [llength $ranked] points left"
+    }
+    foreach item [lrange [lsort -integer -index 1 $ranked] 0 [expr { $part_groups - 1 }]] {
+      dict set region_of [lindex $item 0] $region
+    }
+    puts [format "spares: %s, part %d of %d: %d groups within %.1f um of %d cells of %s" $region [expr { $part + 1 }] \
+      $parts $part_groups [ord::dbu_to_microns [lindex [lsort -integer -index 1 $ranked] [expr { $part_groups - 1 }] 1]] \
+      [llength $part_cells] $::env(SPARE_${key}_UNIT)]
   }
-  foreach item [lrange [lsort -integer -index 1 $ranked] 0 [expr { $wanted - 1 }]] {
-    dict set region_of [lindex $item 0] $region
-  }
-  puts [format "spares: %s: %d groups within %.1f um of %d cells of %s" $region $wanted \
-    [ord::dbu_to_microns [lindex [lsort -integer -index 1 $ranked] [expr { $wanted - 1 }] 1]] \
-    [llength $unit_cells] $::env(SPARE_${key}_UNIT)]
 }
 
 # Make the groups
 # Every input, the flop clocks included, takes the group's tie-low net, which holds each gate's
 # output at a known level. The tie-high cell is left open for a change that needs a constant one.
-# Gates, tie cells and the tie net are kept under dont_touch. Flops stay free, because a dont_touch
-# flop stops the tree builder, and no repair touches a flop that no timed path reaches. A change that
+# Every cell and the tie net are kept under dont_touch, because the repairs after placement took the
+# SLVT spare flops, which no timed path reaches, to RVT. The tree builder stops on a dont_touch flop,
+# so the clock tree step frees the unused spare flops for the tree and keeps them again after it. A
+# change that
 # wires a spare in must first lift dont_touch from the group's tie net, since odb refuses to take a pin
 # off a dont_touch net (ODB-0372).
 set counts [dict create]
@@ -291,9 +309,7 @@ foreach point $points {
         $iterm connect $low_net
       }
     }
-    if { ![[$inst getMaster] isSequential] } {
-      $inst setDoNotTouch 1
-    }
+    $inst setDoNotTouch 1
   }
   $low_net setDoNotTouch 1
 
