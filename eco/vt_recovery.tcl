@@ -71,10 +71,11 @@ proc instance_timing { inst } {
 }
 
 # Collect the cones that release 1.4 lengthens
-# Release 1.4 puts its saturation gates between the result registers and the output FIFO, built from
-# spare cells in metal alone. The cells from the result registers to the FIFO's registers, and those
-# into the FIFO head (out_data), keep their flavours, so that these paths keep the slack that the
-# trial mapping of release 1.4 counts on, rather than the margin that the swaps stop at.
+# Release 1.4 puts its saturation gates between the result registers and the output FIFO, and two
+# gates into the read-back of CONFIG bit 10, built from spare cells in metal alone. The cells from the
+# result registers to the FIFO's registers, those into the FIFO head (out_data) and those into the
+# slave's read data register keep their flavours, so that these paths keep the slack that the trial
+# mapping of release 1.4 counts on, rather than the margin that the swaps stop at.
 proc register_cone { pattern direction } {
   set block [ord::get_db_block]
   set front {}
@@ -123,11 +124,13 @@ proc cone_slack { cone } {
 
 set result_cone [register_cone {requant.out_pixel*} out]
 set head_cone [register_cone {out_fifo.out_data*} in]
-set kept_cones [dict merge $result_cone $head_cone]
-if { [dict size $result_cone] == 0 || [dict size $head_cone] == 0 } {
-  error "vt_recovery: the result and FIFO head cones were not found"
+set read_cone [register_cone {slave.axil_rdata*} in]
+set kept_cones [dict merge $result_cone $head_cone $read_cone]
+if { [dict size $result_cone] == 0 || [dict size $head_cone] == 0 || [dict size $read_cone] == 0 } {
+  error "vt_recovery: the result, FIFO head and read-back cones were not found"
 }
-foreach {label cone} [list "result registers to FIFO" $result_cone "into FIFO head" $head_cone] {
+set cones [list "result registers to FIFO" $result_cone "into FIFO head" $head_cone "into read data" $read_cone]
+foreach {label cone} $cones {
   puts [format "vt_recovery: before: cone %s: %d cells, worst setup %.1f ps" $label [dict size $cone] [cone_slack $cone]]
 }
 
@@ -256,7 +259,7 @@ set hold_floor [expr { min([worst_slack -min], $hold_margin) }]
 swap_flavour {L SL} R
 swap_flavour {SL} L
 eco_summary swapped
-foreach {label cone} [list "result registers to FIFO" $result_cone "into FIFO head" $head_cone] {
+foreach {label cone} $cones {
   puts [format "vt_recovery: after: cone %s: %d cells, worst setup %.1f ps" $label [dict size $cone] [cone_slack $cone]]
 }
 
