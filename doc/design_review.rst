@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading the requirements and the plan alone, looking for faults in ordinary operation, at limits, on errors and at mode changes, and against the budgets. Each finding below was worked through to a failing case. The first round (DR-1 to DR-10) changed the plan before any design work. The second round (DR-11 to DR-14) came after the plan was fixed and was taken into the specification and the tests. The plan of release 1.1, which gates the SRAM clocks, was reviewed in the same way, and its findings (DR-15 to DR-18) were taken into the specification, the RTL assertions and the layout flow. The plan of release 1.2, which adds the ReLU as a functional ECO, was reviewed in the same way (DR-19 to DR-24). DR-25 was found in the ECO's first layouts and changed that plan. The last column names the testbench run, assertion, check or flow run that covers each case.
+The plan was reviewed by reading the requirements and the plan alone, looking for faults in ordinary operation, at limits, on errors and at mode changes, and against the budgets. Each finding below was worked through to a failing case. The first round (DR-1 to DR-10) changed the plan before any design work. The second round (DR-11 to DR-14) came after the plan was fixed and was taken into the specification and the tests. The plan of release 1.1, which gates the SRAM clocks, was reviewed in the same way, and its findings (DR-15 to DR-18) were taken into the specification, the RTL assertions and the layout flow. The plan of release 1.2, which adds the ReLU as a functional ECO, was reviewed in the same way (DR-19 to DR-24). DR-25 was found in the ECO's first layouts and changed that plan. The plan of release 1.3, the base layout B with spare cells, was reviewed in the same way (DR-26 to DR-30), and its findings were taken into the spare settings, the trial mapping of release 1.4, the Vt recovery ECO and the project's checks. The last column names the testbench run, assertion, check or flow run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,28 @@ The plan was reviewed by reading the requirements and the plan alone, looking fo
      - high
      - A copy of the job's RELU, retimed by one ``clk`` edge, sits beside the result register nearest the groups' middle and drives the sign gates, and the job's copy reaches it over a whole period. The sign and result gates sit beside their result registers. A job's first result reaches the FIFO at least 11 edges after its start edge, and the previous job's last result has left it by then, so the port behaviour is the plan's. The ECO adds five registers instead of four. The path needed faster cells, so the copy, its driver and the sign gates are SLVT and the result gates LVT.
      - slack of the ECO's new paths at SS and FF (``make relu-paths``, run 023); the patched testbench, in which RELU written while BUSY and at a START applies to the next job alone
+   * - DR-26
+     - A trial mapping that checks only distance passes RVT spares for release 1.4's saturation gates. Release 1.2's ReLU path missed setup at SS by 70.7 ps in RVT with its cells beside their registers and needed SLVT and LVT, and a metal change can neither resize nor swap a cell, so the miss would first show after B is released.
+     - high
+     - The spare groups beside the result registers and the output FIFO carry SLVT gates, and those beside the AXI4-Lite slave LVT and SLVT gates, all counted in the Vt mix. The trial mapping passes only when every new path keeps the 5 ps setup and 4 ps hold reserves with the spares' own flavours.
+     - the trial mapping's slack table at SS and FF (``make trial-mapping``, run 026), and the fault ``spares_east_rvt``, with the east spares made RVT, which makes it fail
+   * - DR-27
+     - The trial mapping times B's placement, but release 1.4 starts from B's Vt recovery database, whose swaps stop at 10 ps of setup slack. The cones that release 1.4 lengthens are left near 10 ps, and its added levels fail although the mapping passed.
+     - high
+     - The trial mapping runs on B's Vt recovery database. The recovery leaves out of its swaps the cells from the result registers to the output FIFO, into the FIFO head and into the slave's read data register, with the reason in its script.
+     - ``make trial-mapping`` on the Vt recovery ECO's DEF (run 026); the recovery's report of those cones' slack before and after the swaps (run 027)
+   * - DR-28
+     - A used spare flop joined to the clock net of whatever registers lie beside it repeats DR-19. A CONFIG bit on a parameter register's gated leaf loses writes and ignores ``axi_rst_n``, a retimed copy on a FIFO data leaf loads only on a FIFO write and saturates a job's first pixel with the previous job's setting, and a south-west spare can put an ``axi_clk`` register on ``clk``.
+     - high
+     - Each used spare flop joins the clock net of the register whose value it follows, found by query, and the trial mapping chooses spare flops by their distance to that net and reports each one's clock arrival against its counterpart's.
+     - the trial mapping's arrival table (run 026); release 1.4's testbench patch (``make symsat-bench``) on its RTL. The gate-level runs of that patch on release 1.4's ECO netlist belong to release 1.4 and are not run here.
+   * - DR-29
+     - About 200 spare SDFHx1 flops with tied clocks fail the flow gate (unclocked register pins), the floorplan check (every scan flop on a chain, ``scan_en`` at every scan flop) and the scan simulation, and stop scan stitching when they exist before it. An exemption by the name ``spare_*`` would then pass a used spare left off its chain or with its scan enable tied in release 1.4.
+     - medium
+     - Spares are made after scan stitching. The checks tell an unused spare by its connections (clock pin on a tie net, QN unloaded) and report that count against the number placed, and a spare with a clock is checked as any register.
+     - CI on B's routed layout (flow gate, floorplan check, scan simulation, final check, ``make spare-check``); the faults that tie a used spare's scan enable low and leave it off its chain belong to release 1.4
+   * - DR-30
+     - The sketch of release 1.4 counts about 45 cells, but release 1.2's change of the same kind took 107 (input cone copies, read decode, repeaters), and with two-input gates and QN-only flops the -128 detect alone takes 56 to 64. A pool sized from the sketch holds about half of what the change needs.
+     - medium
+     - Release 1.4's RTL patch is written and synthesized during release 1.3, and its change list, mapped onto the spare types with cones, repeaters and inverters, sets the pool's mix and density.
+     - ``make symsat-synth`` and ``make symsat-count`` (78 cells of changed logic) against the trial mapping's table of 95 mapped cells (run 026)

@@ -247,6 +247,8 @@ A bank is 8.36 x 33.6 um, with its 210 signal pins on one 33.6 um edge on M4, so
 
 From west to east the banks stand in the order 1 3 5 7 0 2 4 6 in the north row and 9 11 13 15 8 10 12 14 in the south row, mirrored and plain in turn. Each channel therefore faces two banks of one parity, with the odd banks on the two west channels of a row and the even banks on the two east ones. The order follows the write data. A beat writes its even pixel into the even banks and its odd pixel into the odd banks, so each write-data bit is one net to the four banks of a parity in a row, and over a bank only M6 is open to a net that runs east-west. With the banks in index order each of these nets reached all four channels of its row and crossed six banks. In this order it reaches two neighbouring channels and crosses only the back-to-back pair between them, which brought the global router's overflow over the bank rows from 58 to 31 tracks in run 014. Run 017, which also has the wider SRAM straps below, ends global routing with 38 tracks of overflow, 36 of them on M6, and the detailed router leaves no violation.
 
+From release 1.3 each channel keeps its banks' read-data registers in a region of its 12 um next to the street, and each tie cell of a bank's write-mask pins stands beside its pin on the channel side. Left free, the placer had pulled the east banks' registers up to 100 um west, and a tenth of the ties stood beyond their banks, and both sent nets east-west over the banks, where only M6 is open (run 027). A V4 obstruction covers the strip between each bank's pins and the end of its M4 opening, because the M5 track 0.036 um inside a plain bank's pins let a via land on the bank's M4 supply stripes.
+
 Pins
 ~~~~
 
@@ -303,6 +305,8 @@ FF     177.1          172.6              12.5               1.0
 
 The port budgets count from these means, so the insertion itself costs no budget. The margin is in the skew at the port registers (387 of `clk` and 79 of `axi_clk`), which is the largest distance of a port register's arrival from its clock's mean. It is at most 16.7 ps for `clk` and 1.0 ps for `axi_clk` over the three corners, against the 30 ps allowed. The `clk` means are within 0.3 ps of run 017's, and the `axi_clk` means 3.3 to 7.6 ps earlier. The Daydream-DDS integration notes give the arrivals that the neighbours must match.
 
+From release 1.3 the tree builder's skew is bounded at 20 ps, because unbounded it spent up to a tenth of the period on skew, and on B's first layouts a port register came 50 ps after the port registers' mean arrival, against the 30 ps that Timing budget allows. On B (run 027) the final report puts the `clk` registers at 374.3 to 442.4 ps, with a mean of 390.0 ps, and the 385 `clk` port registers within 28.0 ps of their mean of 387.6 ps.
+
 The SRAM gates are taken off the clock net while the tree is built. Each gate's clock pin is then joined to the `clk` tree at a point that is earlier than the registers by the gate's measured delay, so that the SRAM clock pin meets the mean clock arrival of the registers that drive its ports. A late SRAM clock costs hold at FF at the 136 write-side pins of each bank, where the view asks 50 ps of hold, derated by 10%. The final check reports each SRAM clock pin's arrival against that mean at SS and FF, and fails when a pin lies more than 25 ps from it. In run 021, with the SLVT gates, every pin lies within 14.2 ps of its mean at SS (from -12.1 ps at the `rclk` of bank 9 to +14.2 ps at that of bank 10) and within 12.3 ps at FF.
 
 Spare cells
@@ -310,22 +314,24 @@ Spare cells
 
 From release 1.3 the layout holds groups of spare cells, so that a late change can be made in metal alone. ``flow/spares.tcl`` makes them after global placement and after the scan chains are stitched, so that no chain takes a spare flop, and the flow's detailed placement legalizes them with the design. They lie on a grid of 13.5 um pitch, centred in the core, with each group's two rows at a grid point. A point is left empty where its rows would not lie on placement rows or would touch a macro's halo (1.08 um), the 4.32 um in front of a macro's pin edge, or the channel between two pin edges that face each other, together with 4.32 um at each end of it. The script finds the pin edges and channels from the placed macros, so the eight bank channels and the offset buffers' channel are kept clear. Of the grid's 200 points, 99 take a group.
 
-Each group has two SDFHx1 flops, two each of INVx1, NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, XOR2x1 and BUFx4, and a TIEHIx1 and a TIELOx1. The groups nearest the requantizer's result registers, the output FIFO and the AXI4-Lite slave carry faster gates, for a change on the paths there:
+Each core group has two SDFHx1 flops, two each of INVx1, NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, XOR2x1 and BUFx4, and a TIEHIx1 and a TIELOx1, all RVT. The groups beside the requantizer's result registers, the output FIFO's head and the AXI4-Lite slave carry faster gates, because a change in metal can neither resize nor swap a cell, and the saturation of release 1.4 adds four gate levels between the result registers and the FIFO. Their mix and density come from the trial mapping of release 1.4 (run 026): its saturation takes four NAND2, two NOR2, two INV and an AOI22 a byte, within 20 um of their loads, and its retimed copy of SYMSAT an SLVT flop, inverter and repeater beside the result registers.
 
-============== ======================= ====== ===========================================================
-Region         Found by                Groups Flavours
-============== ======================= ====== ===========================================================
-result         ``requant.out_pixel*``  4      flops and tie cells RVT; of each pair one LVT and one SLVT;
-                                              the single gates LVT
-output FIFO    ``out_fifo.*``          2      as result
-AXI4-Lite      ``slave.*``             2      as result
-core           the other points        91     every cell RVT
-total                                  99     1,386 cells: 1,306 RVT, 56 LVT, 24 SLVT
-============== ======================= ====== ===========================================================
+============== ========================== ====== =========================================================================
+Region         Found by                   Groups Cells of a group
+============== ========================== ====== =========================================================================
+result         ``requant.out_pixel*``,    16     SDFHx1 RVT and SLVT; two INVx1, four NAND2x1, two NOR2x1, AOI22x1,
+               two for each byte                 OAI22x1 and two BUFx4, all SLVT; tie cells RVT
+output FIFO    ``out_fifo.out_data*``,    16     as result, with both flops RVT
+               two for each byte
+AXI4-Lite      ``slave.*``                2      flops and tie cells RVT; of each pair one LVT and one SLVT; the single
+                                                 gates LVT
+core           the other points           65     every cell RVT
+total                                     99     1,450 cells
+============== ========================== ====== =========================================================================
 
-Each region takes in turn its number of free points nearest the placed cells whose names match its pattern. The table stands in ``flow/config.mk`` (``SPARE_*``), which both the flow and ``make spare-check`` read, so that a change of mix, flavour or count is made there alone. The 1,386 cells are 1.4% of the placed cells, against a plan of 1.5%, held to within 0.2 points.
+Each region takes in turn its number of free points nearest the placed cells whose names match its pattern. The result and FIFO regions divide their cells by bit index into the eight bytes, and each byte takes two points of its own, since the bytes' registers lie up to 50 um apart. The table stands in ``flow/config.mk`` (``SPARE_*``), which both the flow and ``make spare-check`` read, so that a change of mix, flavour or count is made there alone. The 1,450 cells are 1.5% of the placed cells, as planned, held to within 0.2 points. The grid's pitch is 13.5 um, not 16 um, because only 66 points of a 16.2 um grid are free of the macros, halos and channels, which holds 1% of the cells.
 
-A spare is named ``spare_<group>_<cell>_<copy>``, such as ``spare_17_nand2_0``. Every input, the flop's clock, data, scan input and scan enable included, is tied to its group's TIELO output, and every output is left without a net. The TIEHI output is left open for a change that needs a constant one. Gates, tie cells and the tie nets are under dont_touch, and a change that uses a spare first lifts dont_touch from its group's tie net, since odb refuses to take a pin off a dont_touch net. Flops stay free, because a dont_touch flop stops the tree builder. No timed path reaches a spare flop, so no repair resizes or removes one, which ``make spare-check`` confirms on the final layout.
+A spare is named ``spare_<group>_<cell>_<copy>``, such as ``spare_17_nand2_0``. Every input, the flop's clock, data, scan input and scan enable included, is tied to its group's TIELO output, and every output is left without a net. The TIEHI output is left open for a change that needs a constant one. Every spare and the tie nets are under dont_touch, and a change that uses a spare first lifts dont_touch from the spare and its group's tie net, since odb refuses to take a pin off a dont_touch net. The repairs after placement took the SLVT spare flops to RVT while they were free, so the flops are kept too, except during the clock tree step, which frees the unused spare flops for the tree builder (it stops on a dont_touch flop) and keeps them again after the tree. Each spare flop's clock pin is tied to its group's TIELO output, so the tree builder never sees it as a sink, and ``make spare-check`` confirms on the final layout that no spare was resized or removed.
 
 Every check tells an unused spare by its connections, never by its name: each input on a net that a tie cell drives, and no output loaded. An unused spare flop is on no chain, draws no clock power and is timed in neither mode, and the SLVT budget and the Vt recovery ECO leave the flavours of unused spares as placed. The flow gate passes the unclocked clock pins of unused spare flops and judges any other unclocked register pin, and the floorplan, final and scan shift checks count the unused spare flops against those placed. A spare flop that a change connects to a clock is no longer unused and is checked as any register: it must be on a chain and under ``scan_en``.
 
@@ -442,7 +448,7 @@ After a freeze an RTL change needs a reason from a sign-off or run report, a des
 Release 1.2: ReLU ECO
 ---------------------
 
-Release 1.2 adds the ReLU of Requantization, under CONFIG bit 9 (RELU), as a functional ECO on the routed database of release 1.1's Vt recovery ECO. The frozen RTL and the layout flow stay as they are, so that ``make final`` and ``make eco`` still build release 1.1. The RTL change and the testbench change are the patches ``eco/relu_rtl.patch`` and ``eco/relu_tb.patch``, which ``make relu-sources`` applies to copies under ``build/relu/src``. The patched RTL is synthesized on its own (``make relu-synth``) as the reference netlist for equivalence and is not laid out. ID reads version 2 (0x0DD5_0202 at S = 2), and the Daydream-DDS interface gives the register and what the ports see.
+Release 1.2 added the ReLU of Requantization, under CONFIG bit 9 (RELU), as a functional ECO on the routed database of release 1.1's Vt recovery ECO, and ID read version 2 (0x0DD5_0202 at S = 2). Its RTL and testbench changes were patches in ``eco/`` that the ECO applied to copies, with the frozen RTL and the layout flow left as they were. This section describes that ECO as it was released at commit c36adfd, from which it is rebuilt. From release 1.3 the ReLU is in the RTL (see RTL freeze), and the ECO's script, patches and sign-off configuration are no longer in the repository.
 
 Function
 ~~~~~~~~

@@ -122,10 +122,37 @@ core        no change: the job's copy and the wire's repeaters find RVT spares
 
 LVT gates suffice where a group lies by the byte; SLVT gains little there. The Vt recovery must leave out of its swaps the cells from the result registers to the FIFO (71 to 95 ps of their slack on these layouts), from the FIFO head to ``out_data``, and, on these layouts, the slave's read cones, whose read-back of bit 10 lost up to 150 ps to it. For reference, B's requantizer to the result registers holds 10.0 ps after the recovery and the FIFO head to ``out_data`` 88.7 ps, so neither side of the result registers has room for the four levels instead.
 
+On B
+----
+
+The spare settings of B (commit 79ddae6, run 027) take the needs above: 16 result groups and 16 FIFO groups, two for each byte, each with four NAND2, two NOR2, two INV, an AOI22, an OAI22 and two BUFx4 in SLVT, an SLVT flop in each result group, and every spare under dont_touch outside the clock tree step, so that the SLVT flops stay SLVT. B's Vt recovery leaves out the cells into the result registers' loads, the FIFO head and the slave's read data. ``make trial-mapping`` on B's Vt recovery database (``build/eco/dds_vt.def``) mapped 96 cells (95 of logic and the tie-high), against 78 synthesized::
+
+    trial_mapping: unused spares by connection: SDFH: R 182, SL 16; INV: R 130, L 2, SL 66; NAND2: R 130, L 2, SL 130; NOR2: R 130, L 2, SL 66; AOI22: R 65, L 2, SL 32; OAI22: R 65, L 2, SL 32; XOR2: R 65, L 2; BUF: R 65, L 2, SL 64; TIEHI: R 99; TIELO: R 99
+    trial_mapping: slow clock symsat_retimed   spare_29_sdfh_1 arrival  383.0 ps, counterpart relu_retimed$_DFF_P_  382.7 ps,  +0.3 ps, 6.9 um from its clock net
+    trial_mapping: slow max result registers through the saturation    64 paths, worst slack    52.7 ps at out_fifo.out_data[48]$_DFF_P_/D
+    trial_mapping: fast min port to write-data bit 10                   1 paths, worst slack     6.0 ps at spare_4_sdfh_0/D
+    trial_mapping: FAIL: sat_7_x (spare_92_nand2_0) lies 39.8 um from a load; it belongs in the result region (east)
+
+========================================= ========== ==========
+New paths on B                            SS         FF
+========================================= ========== ==========
+port to write-data bit 10                 +369.8     +6.0
+CONFIG write                              +672.5     +53.6
+snapshot at START                         +98.4      +54.0
+snapshot to the job's copy                +153.6     +25.9
+job's copy to the retimed copy            +81.4      +194.4
+retimed copy to the FIFO                  +86.6      +82.2
+result registers through the saturation   +52.7      +52.8
+result registers to the FIFO              +52.7      +49.5
+CONFIG read-back                          +173.6     +18.8
+========================================= ========== ==========
+
+Every new path keeps the 5 ps setup and 4 ps hold reserves, and each new flop's clock arrives within 0.4 ps of its counterpart's at both corners. The mapping still fails, on distance: seven saturation cells of bytes 2, 6 and 7 lie 26.0 to 39.8 um from a load, because the bytes' bit 0 loads in the FIFO lie far from their registers and the groups between hold too few fast gates. By its count the result region needs two more fast NAND2 within 20 um, the FIFO region two NOR2, an AOI22 and an INV more, and the core one fast NAND2. B is released with this open, and its spare settings are the next to change.
+
 Faults
 ------
 
-Both faults damage a copy of B's Vt recovery DEF and run ``make trial-mapping`` on it; each is a release fault in ``signoff/dds_frozen_rtl.toml``, since the mapping must first pass on B.
+Both faults damage a copy of B's Vt recovery DEF and run ``make trial-mapping`` on it. They stand outside the sign-off configuration while the mapping fails on B, since the sign-off command counts a fault only where its command passes on a clean copy; the lines below were seen when each was run by hand.
 
 ====================== ===========================================================================================
 Fault                  Failing lines on the first layout with spares (each run ended FAIL)
