@@ -184,7 +184,7 @@ check: $(STAMPS)/place.done
 # Checks of the built design
 # These read what the flow has written and never start it, so that a failed stage is not run again by
 # each check after it. Results that are missing or older than their sources fail the check.
-.PHONY: ci model-test function early floorplan-check flow-gate final-check id-version-check vt-mix equivalence scan-sim xprop random-start gate-duty congestion-map spare-check
+.PHONY: ci model-test function early floorplan-check flow-gate final-check id-version-check drc-unreached vt-mix equivalence scan-sim xprop random-start gate-duty congestion-map spare-check
 require_current = @$(MAKE) --no-print-directory -q $(1) || { echo "$@: the flow's results are missing or out of date"; exit 1; }
 PLACED = $(STAMPS)/place.done
 FINISHED = $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
@@ -233,6 +233,22 @@ spare-check:
 id-version-check:
 	$(call require_current,$(FINISHED))
 	python3 scripts/check_id_version.py --netlist $(RESULTS)/6_final.v
+
+# DRC of the windows that no drawing of the sign-off check reaches
+# signoff/drc_unreached.txt lists them, as scripts/drc_cover.py wrote it from the drawings and screens
+# of run 028. The rules that sign-off leaves unjudged are read from a passing drawing of the ECO's
+# layout, by default that of the release run. On B the clips over SRAM edges show markers of judged
+# rules (M4.W.3 at the abstract pins, and gate and well rules of cells cut by the clip) that no
+# drawing of the command shows, so the target stays out of make signoff until they are read.
+DRC_UNREACHED = signoff/drc_unreached.txt
+DRC_UNJUDGED_FROM ?= $(BUILD)/signoff/release-dds_vt
+DRC_WINDOWS ?= $(shell grep -v '^\#' $(DRC_UNREACHED))
+drc-unreached:
+	$(call require_current,$(STAMPS)/eco_gds.done)
+	@test -n "$(DRC_WINDOWS)" || { echo "drc-unreached: no window listed in $(DRC_UNREACHED)"; exit 1; }
+	$(PYTHON_EXE) scripts/clip_drc.py --def $(ECO)/dds_vt.def --gds $(ECO_RESULTS)/6_final.gds \
+	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --windows $(DRC_WINDOWS) --out $(BUILD)/drc_unreached \
+	  --unjudged-from $(DRC_UNJUDGED_FROM)
 
 # Map of the global router's overflow over the die
 congestion-map:

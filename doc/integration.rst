@@ -3,16 +3,49 @@ Daydream-DDS integration notes
 
 Daydream-DDS is one flat ASAP7 macro, `dds`, of 272.16 x 136.08 um with 19 SRAMs. It runs on `clk` at 680 ps and on `axi_clk` at 1360 ps, takes activations and offsets on the west edge, sends results on the east edge and has its AXI4-Lite slave, clocks, resets and scan on the south edge. The Daydream-DDS specification and the Daydream-DDS interface give its function, ports and registers.
 
-Release 1.1 is the closed layout of run 021 (RTL of commit dff6b1f) with the Vt recovery ECO on it, which the Daydream-DDS runs call run 021, ECO. It adds a clock gate on each of the 35 SRAM clock pins, which halves the block's power on the workload (see SRAM clock gates). The ports and their positions, budgets and behaviour, the pipeline, the outline, the bank order and the power grid are those of release 1.0. If you still need release 1.0 (run 017 and its ECO), build it from the tag `v1.0`.
+Release 1.3 is revision B, the base layout of run 027 (commit 79ddae6) with the Vt recovery ECO on it, and its Vt recovery database is the one that these notes and the hand-off views describe. Its function at every port is release 1.2's: CONFIG bit 9 (RELU) turns on a ReLU of each INT8 result for the next job, and ID reads 0x0DD5_0202 (version 2). The Daydream-DDS interface gives the registers. The outline, the pin positions, budgets and behaviour, the pipeline latency, the macro places, the bank order and the power grid are those of release 1.2, and B was laid out afresh from the RTL. What you can see of B at integration:
 
-Release 1.2 is the ReLU ECO of run 023 on that Vt recovery ECO, and its database is the one that these notes and the hand-off views describe. CONFIG bit 9 (RELU) turns on a ReLU of each INT8 result for the next job, and ID reads 0x0DD5_0202 (version 2), so your software can tell the two databases apart; the Daydream-DDS interface gives the register and its behaviour at resets and while BUSY. With RELU clear, the block behaves as release 1.1 at every port. The ECO adds 107 cells and moves none, and the outline, pins, port budgets, power grid and pipeline latency are unchanged. What you can see of it at integration:
+- It holds 1,450 spare cells in 99 groups for later changes in metal alone (see Spare cells).
+- Each ID version bit comes from a tie cell of its own (see ID version cells).
+- Setup at SS is +4.9 ps at sign-off (+8.2 ps in release 1.2) on a scan input path in functional mode, 0.1 ps under the 5 ps reserve, and hold at FF +9.2 ps (+8.3 ps). The port budgets are unchanged, and the `clk` port registers lie within 21.4 ps of their mean arrival at SS.
+- Power at TT on the workload is 106.58 mW (105.80 mW in release 1.2) and leakage 2.590 mW (2.581 mW), the spares included. The static IR drop is 1.07% on VSS and 0.63% on VDD at TT (0.86% worst rail in release 1.2).
+- Utilization of the core is 64.7% with the spares and 64.2% without them (63.8% in release 1.2). The clock insertion at the `clk` registers is about 48 ps longer at SS (mean 390.0 ps on the final report, against 342.4 ps in run 021), because the tree's skew is now bounded at 20 ps.
 
-- `axil_wdata[9]` is now read, through a port buffer, and feeds one more `axi_clk` port register (80 in all).
-- Setup at SS is +8.2 ps at sign-off (+9.9 ps in release 1.1), and hold at FF +8.3 ps as before.
-- Power at TT on the workload is 105.80 mW (105.78 mW) and leakage 2.581 mW (2.58 mW). The static IR drop is unchanged.
-- The mean `axi_clk` arrival is up to 0.5 ps later than in release 1.1, because five new registers join existing clock nets. The `clk` means are unchanged to 0.1 ps.
+============================ ======= ======= ======= =======
+Stage                        Cells   RVT     LVT     SLVT
+============================ ======= ======= ======= =======
+final, run 027               100,489 48.5%   35.7%   15.9%
+Vt recovery ECO, run 027     100,489 77.9%   14.0%   8.1%
+============================ ======= ======= ======= =======
 
-The Vt recovery ECO changes only the Vt flavour of 28,955 cells in place and keeps the master of every register, clock buffer and clock gate, so the outline, pins, wires and clock trees are those of run 021. Both whole sign-off runs end ``SIGNOFF PASS``, with 29 checks passed on the closed layout (run 021) and 30 on the ECO (run 021, ECO), whose goals also show that no cell was added, removed or moved and no net rerouted. The figures on this page come from these two runs, and each names its run. They are kept in tables so that a later run can replace them.
+The figures come from the whole sign-off runs of B (run 028) and the flow's reports (run 027). The hand-off views are built from B's Vt recovery database (``make handoff``), and ``make handoff-check`` read them back in the release build of run 028. B is not yet signed off at the release bars.
+
+If you still need release 1.2, 1.1 or 1.0, build it from its commit (c36adfd, 4cff4db or 4b572e9). Release 1.2 is the ReLU ECO of run 023 on release 1.1's Vt recovery ECO, and release 1.1 gated the clock pin of every SRAM (see SRAM clock gates).
+
+Spare cells
+-----------
+
+B holds 99 groups of spare cells, 1,450 cells in all, on a 13.5 um grid over the standard-cell area, clear of the macro halos, the pin edges and the bank channels. Each is named ``spare_<group>_<cell>_<copy>``, such as ``spare_17_nand2_0``. The Daydream-DDS specification, section Spare cells, gives the table.
+
+============== ====== =================================================================================
+Region         Groups Cells of a group
+============== ====== =================================================================================
+result         16     SDFHx1 RVT and SLVT, two INVx1, four NAND2x1, two NOR2x1, AOI22x1, OAI22x1 and two
+                      BUFx4 in SLVT, TIEHIx1 and TIELOx1 (two for each byte of the result registers)
+output FIFO    16     as result, with both flops RVT (two for each byte of the FIFO head)
+AXI4-Lite      2      two SDFHx1, INVx1, NAND2x1 and NOR2x1 in LVT and SLVT, AOI22x1, OAI22x1, XOR2x1 and
+                      BUFx4 in LVT, ties RVT
+core           65     two SDFHx1, INVx1, NAND2x1 and NOR2x1, one AOI22x1, OAI22x1, XOR2x1 and BUFx4, ties, all RVT
+============== ====== =================================================================================
+
+Every input of a spare, the flop's clock, data, scan input and scan enable included, is tied to its group's TIELO output, and every output is open. The TIEHI output is left open for a change that needs a constant one. Every spare and each group's tie net is under dont_touch. A spare draws leakage and no clock power, and it counts in the Vt mix and the leakage above.
+
+To use a spare in a metal change, lift dont_touch from the spare and from its group's tie net, take its inputs off the tie net and connect them, and connect its output. Nothing is placed, moved or resized. A spare flop joins the clock net of the register whose value it follows, found by query, and the chain of a neighbouring scan flop and ``scan_en``, by changes of connection alone. The project's checks tell an unused spare by its connections, so a spare that you wire in is checked as any cell. Release 1.4, symmetric saturation under CONFIG bit 10, is planned this way, and its trial mapping onto these spares (run 026) keeps both timing reserves on every new path, but seven of its 72 saturation cells lie 26 to 40 um from a load, over the 20 um that it allows.
+
+ID version cells
+----------------
+
+Each of ID bits 15:8 is driven by a tie cell of its own, ``slave.u_id_version.g_bit[N].g_one.tie`` (TIEHIx1) for a one or ``g_zero.tie`` (TIELOx1) for a zero, N being the version bit. Each drives one gate of its bit's read path. To change the version in metal, connect that gate input to a tie of the other kind, a spare group's TIEHI for a one. ``make id-version-check`` shows the eight cells and their paths in the final netlist.
 
 Views
 -----

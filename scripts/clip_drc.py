@@ -31,27 +31,32 @@ def fail(message):
     print(f"clip_drc: FAIL: {message}")
     sys.exit(1)
 
-def clip(gds, box, out):
+def read_layout(gds):
     layout = kdb.Layout()
     layout.read(str(gds))
     tops = layout.top_cells()
     if len(tops) != 1:
         fail(f"{gds} has {len(tops)} top cells")
-    top = tops[0]
+    return layout, tops[0]
+
+
+def clip(layout, top, box, out):
+    """Write a flat clip of the top cell's box to its own GDS."""
     dbu_box = kdb.DBox(*box).to_itype(layout.dbu)
     clipped = layout.cell(layout.clip(top.cell_index(), dbu_box))
-    clipped.name = top.name
-    top.prune_cell()
     # Flat, so that each marker of the deck lies in the top cell: a report database keeps only one
     # placement of a cell that holds markers.
-    clipped.flatten(-1, True)
-    for index in [cell.cell_index() for cell in layout.each_cell() if cell.cell_index() != clipped.cell_index()]:
-        if layout.is_valid_cell_index(index):
-            layout.delete_cell(index)
-    if len(layout.top_cells()) != 1 or len(list(layout.each_cell())) != 1:
-        fail(f"the clip of {gds} has {len(layout.top_cells())} top cells")
-    layout.write(str(out))
-    return layout, clipped
+    clipped.flatten(-1, False)
+    options = kdb.SaveLayoutOptions()
+    options.select_cell(clipped.cell_index())
+    layout.write(str(out), options)
+    clipped.delete()
+    check = kdb.Layout()
+    check.read(str(out))
+    if len(check.top_cells()) != 1 or len(list(check.each_cell())) != 1:
+        fail(f"the clip {out} has {len(check.top_cells())} top cells and {len(list(check.each_cell()))} cells")
+    check.top_cells()[0].name = top.name
+    check.write(str(out))
 
 
 def run_deck(deck, gds, report, log):
@@ -148,11 +153,12 @@ def main():
     if args.unjudged_from:
         print(f"clip_drc: {len(unjudged)} rules not judged, from the violation lists of {len(args.unjudged_from)} "
               f"passing sign-off drawings: {' '.join(sorted(unjudged))}")
+    layout, top = read_layout(args.gds)
     failed = False
     for index, window in enumerate(windows):
         box = (window[0] - MARGIN_UM, window[1] - MARGIN_UM, window[2] + MARGIN_UM, window[3] + MARGIN_UM)
         clip_gds = out / f"w{index}.gds"
-        clip(args.gds, box, clip_gds)
+        clip(layout, top, box, clip_gds)
         start = time.time()
         report = out / f"w{index}.lyrdb"
         run_deck(args.deck, clip_gds, report, out / f"w{index}.log")

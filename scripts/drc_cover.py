@@ -154,6 +154,7 @@ def main():
     parser.add_argument("--runs", nargs="*", default=[], help="output folders of finished signoff run --only drc")
     parser.add_argument("--screens", nargs="*", default=[], help="output folders of drawings stopped after their window files")
     parser.add_argument("--windows-only", action="store_true", help="list each drawing's windows")
+    parser.add_argument("--write-unreached", help="file to write the windows that no drawing reached to, as COLUMN,ROW")
     parser.add_argument("--require-all", action="store_true",
                         help="exit 1 unless every window that a drawing reached is passed by a finished drawing")
     args = parser.parse_args()
@@ -186,7 +187,7 @@ def main():
                 if status == "unfinished":
                     fail(f"{run.name} has no verdict; give an unfinished drawing as a screen")
                 verdict = f"{status}, {violations} judged markers"
-                if status == "PASS" and violations == 0:
+                if status.lower() == "pass" and violations == 0:
                     passed |= windows
             else:
                 verdict = "screen"
@@ -206,6 +207,13 @@ def main():
             cover = sum(share for _, _, share in under)
             what = f"{cover:.0%} under {len(under)} macros ({', '.join(sorted({m for _, m, _ in under}))})" if under else "no macro"
             print(f"  window {window[0]},{window[1]} {tuple(round(v, 2) for v in box)}: {what}")
+    if args.write_unreached:
+        with open(args.write_unreached, "w") as handle:
+            handle.write(f"# Windows of the {grid.columns} x {grid.rows} DRC grid that no drawing reached, as COLUMN,ROW\n")
+            handle.write(f"# Written by scripts/drc_cover.py from {len(args.runs)} drawings and {len(args.screens)} screens\n")
+            for column, row in sorted(every - reached):
+                handle.write(f"{column},{row}\n")
+        print(f"drc_cover: wrote {len(every - reached)} windows to {args.write_unreached}")
     if args.require_all and (reached - passed):
         print("drc_cover: FAIL: a window that a drawing reached is not passed by a finished drawing")
         return 1
