@@ -40,9 +40,11 @@ Drawing               Verdict   Judged markers Windows, new
 ===================== ========= ============== ============
 default (``dds-vt``)  PASS      0              79
 seed 13               PASS      0              63
+seed 10               PASS      0              46
+seed 19               PASS      0              32
 ===================== ========= ============== ============
 
-Together they pass 142 of the 332 windows that the command reaches. A greedy choice over the screens needs about 20 drawings for all 332, and each took 45 to 50 minutes with two threads beside the sign-off runs, so the rest is open. ``make drc-unreached`` runs the flow's KLayout deck on clips of the unreached windows (``scripts/clip_drc.py``), with the rules that a passing drawing lists taken as unjudged. On three windows it passed one (6,12) and found judged markers in two (11,0 and 1,0), most of them M4.W.3 at the banks' abstract pins and gate and well rules of cells cut at the clip's edge, which no drawing of the command shows. Those markers were not read further, and the target stays out of ``make signoff``. On a copy of the GDS with a 12 nm M4 square added in window 6,12 (``tests/faults/gds_square.py``) it failed there with 3 judged markers (M4.W.5), against none on the clean GDS. The unreached windows stand in ``signoff/pending`` as a tool row.
+Together they pass 220 of the 332 windows that the command reaches. Seeds 11 and 21 were started and stopped unfinished when the session's time ran out. A greedy choice over the screens needs about 20 drawings for all 332, and each took 45 to 50 minutes with two threads beside the sign-off runs, so the rest is open. ``make drc-unreached`` runs the flow's KLayout deck on clips of the unreached windows (``scripts/clip_drc.py``), with the rules that a passing drawing lists taken as unjudged. On three windows it passed one (6,12) and found judged markers in two (11,0 and 1,0), most of them M4.W.3 at the banks' abstract pins and gate and well rules of cells cut at the clip's edge, which no drawing of the command shows. Those markers were not read further, and the target stays out of ``make signoff``. On a copy of the GDS with a 12 nm M4 square added in window 6,12 (``tests/faults/gds_square.py``) it failed there with 3 judged markers (M4.W.5), against none on the clean GDS. The unreached windows stand in ``signoff/pending`` as a tool row.
 
 CI
 --
