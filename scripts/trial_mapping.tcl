@@ -107,8 +107,10 @@ proc port_net { name } {
 }
 
 # The register or port behind a net, through buffers and inverters
+# Hold buffers and the repairs' inverter pairs can stand several deep (six on the snapshot of STRIDE2
+# in one layout of release 1.3), so the search goes up to 16 cells back.
 proc source_of { net } {
-  for { set depth 0 } { $depth < 6 } { incr depth } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "INPUT" } {
         return [list port [$bterm getName]]
@@ -585,7 +587,7 @@ set home_points [dict create]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set assigned [dict create]
 set shortfalls {}
-proc best_spare { type flavour target { within 1e18 } } {
+proc best_spare { type flavour target { within 1e18 } { loads {} } } {
   set best {}
   set best_cost 1e18
   foreach candidate_type [dict get $::stand_ins $type] {
@@ -596,7 +598,14 @@ proc best_spare { type flavour target { within 1e18 } } {
     set index 0
     foreach entry [dict get $::pool $candidate_type] {
       lassign $entry inst spare_flavour point
-      if { [dict get $::flavour_rank $spare_flavour] >= [dict get $::flavour_rank $flavour] } {
+      set beyond 0
+      foreach load $loads {
+        if { [distance $point $load] > $::reach } {
+          set beyond 1
+          break
+        }
+      }
+      if { !$beyond && [dict get $::flavour_rank $spare_flavour] >= [dict get $::flavour_rank $flavour] } {
         set cost [expr { [distance $point $target] + $penalty }]
         if { $cost < $best_cost && [distance $point $target] <= $within } {
           set best_cost $cost
@@ -614,13 +623,22 @@ proc nearest_cost { type flavour target } {
 }
 
 # Take the nearest spare for a cell
-# A cell takes the nearest spare of its planned flavour or a faster one within the reach of its
-# target. Where there is none, it takes a slower spare within the reach, so that its paths are still
-# timed, and the mapping fails on the flavour; a far spare of the planned flavour would cost more on
-# the wire than the flavour gains. Where the reach holds no spare of the type at all, the cell takes
-# the nearest one of any flavour, and fails on its distance.
-proc take_spare { name type flavour target } {
-  set best [lindex [best_spare $type $flavour $target $::reach] 0]
+# A cell takes the spare of its planned flavour or a faster one that lies nearest its target among
+# those within the reach of each of its loads (the pins that it takes over, and the spares or targets
+# of the new cells that it drives), since only the distance to the loads is bounded and a target
+# drawn toward far inputs can lie beyond it. Where there is none, it takes the nearest such spare
+# within the reach of its target. Where there is none either, it takes a slower spare within the
+# reach, so that its paths are still timed, and the mapping fails on the flavour; a far spare of the
+# planned flavour would cost more on the wire than the flavour gains. Where the reach holds no spare
+# of the type at all, the cell takes the nearest one of any flavour, and fails on its distance.
+proc take_spare { name type flavour target { loads {} } } {
+  set best {}
+  if { [llength $loads] } {
+    set best [lindex [best_spare $type $flavour $target 1e18 $loads] 0]
+  }
+  if { $best eq {} } {
+    set best [lindex [best_spare $type $flavour $target $::reach] 0]
+  }
   if { $best eq {} } {
     set best [lindex [best_spare $type R $target $::reach] 0]
     if { $best ne {} && $flavour ne "R" } {
@@ -725,6 +743,27 @@ proc neighbours { name } {
   }
   return $points
 }
+# The points of a gate's loads: the pins that it takes over, and the spares or targets of the new
+# cells that it drives. A repeater has none, since its distance to its loads is not bounded.
+proc load_targets { name } {
+  set cell [dict get $::cells $name]
+  if { [dict get $cell group] eq "repeater" } {
+    return {}
+  }
+  set points {}
+  foreach iterm [dict get $cell moved] {
+    lappend points [center [$iterm getInst]]
+  }
+  dict for { other other_cell } $::cells {
+    foreach { pin source } [dict get $other_cell resolved] {
+      if { [lindex $source 0] eq "new" && [lindex $source 1] eq $name } {
+        lappend points [expr { [dict exists $::assigned $other] ? [lindex [dict get $::assigned $other] 3]
+                               : [dict get $::targets $other] }]
+      }
+    }
+  }
+  return $points
+}
 set targets [dict create]
 dict for { name cell } $cells {
   if { [dict exists $assigned $name] } {
@@ -787,7 +826,7 @@ while { [llength $waiting] } {
   set waiting [lsearch -all -inline -not -exact $waiting $next]
   set cell [dict get $cells $next]
   dict set home_points $next [dict get $targets $next]
-  set taken [take_spare $next [dict get $cell type] [dict get $cell flavour] [dict get $targets $next]]
+  set taken [take_spare $next [dict get $cell type] [dict get $cell flavour] [dict get $targets $next] [load_targets $next]]
   if { $taken ne {} } {
     dict set assigned $next $taken
     dict set targets $next [lindex $taken 3]
