@@ -184,3 +184,8 @@ The full table is ``build/reports/trial_mapping.rpt``. Some of its rows, from th
 Distances are in um, from the cell to the farthest driver of its inputs and to its farthest load. A
 region is the one of the layout's spare settings whose unit lies nearest, within 20 um, and the core
 otherwise.
+
+Later
+-----
+
+Run 029 changed the mapping's choice of spares: a gate now takes, among the spares of its flavour or faster within 20 um of each of its loads, the one nearest its target. On B's Vt recovery database the mapping then ends with five saturation cells beyond 20 um of a load (bytes 2, 6 and 7) in place of seven, and every new path keeps both reserves.

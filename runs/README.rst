@@ -430,6 +430,16 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - 0
      - 13,816 cells
      - as run 027
+   * - 029
+     - layout B, second pass, not released (branch ``layout-b-second``)
+     - final
+     - +10.7
+     - 0
+     - +10.4
+     - 0 to 17
+     - 0
+     - n/r
+     - n/r
 
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
@@ -462,6 +472,7 @@ Each run that decided something has a record under its number:
 - Run 026: trial mapping of release 1.4 onto B's spare cells
 - Run 027: release 1.3 layout B, with spare cells
 - Run 028: release 1.3 sign-off runs and DRC of B
+- Run 029: layout B, a second pass that was not released
 
 Run 007
 -------
