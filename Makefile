@@ -236,10 +236,11 @@ id-version-check:
 
 # DRC of the windows that no drawing of the sign-off check reaches
 # signoff/drc_unreached.txt lists them, as scripts/drc_cover.py wrote it from the drawings and screens
-# of run 028. The rules that sign-off leaves unjudged are read from a passing drawing of the ECO's
-# layout, by default that of the release run. On B the clips over SRAM edges show markers of judged
-# rules (M4.W.3 at the abstract pins, and gate and well rules of cells cut by the clip) that no
-# drawing of the command shows, so the target stays out of make signoff until they are read.
+# of runs 028 and 030. The rules that sign-off leaves unjudged are read from a passing drawing of the
+# ECO's layout, by default that of the release run, which make signoff runs first. Each clip holds
+# every shape that touches it whole, and the tap cells within 15 um; the SRAMs are abstracts in the
+# GDS, so a marker within one of their pins on its own layer is the abstract's, as the macros' LEF
+# files give the pins.
 DRC_UNREACHED = signoff/drc_unreached.txt
 DRC_UNJUDGED_FROM ?= $(BUILD)/signoff/release-dds_vt
 DRC_WINDOWS ?= $(shell grep -v '^\#' $(DRC_UNREACHED))
@@ -248,7 +249,7 @@ drc-unreached:
 	@test -n "$(DRC_WINDOWS)" || { echo "drc-unreached: no window listed in $(DRC_UNREACHED)"; exit 1; }
 	$(PYTHON_EXE) scripts/clip_drc.py --def $(ECO)/dds_vt.def --gds $(ECO_RESULTS)/6_final.gds \
 	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --windows $(DRC_WINDOWS) --out $(BUILD)/drc_unreached \
-	  --unjudged-from $(DRC_UNJUDGED_FROM)
+	  --macro-lef $(call flow_var,ADDITIONAL_LEFS) --unjudged-from $(DRC_UNJUDGED_FROM)
 
 # Map of the global router's overflow over the die
 congestion-map:
@@ -443,7 +444,7 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS = dds dds_vt
 SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check spare-check id-version-check vt-mix eco-check scan-sim xprop \
-  random-start gate-duty handoff-check
+  random-start gate-duty handoff-check drc-unreached
 SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
 signoff-build:
 	$(MAKE) --no-print-directory final eco eco-gds handoff

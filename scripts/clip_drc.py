@@ -8,6 +8,11 @@ the window of a rule that sign-off judges. With --unjudged-from, rules whose mar
 violation list of a passing sign-off DRC drawing (one with 0 judged markers) are taken as rules that
 sign-off does not judge: their markers are counted and printed, and do not fail.
 
+The clip holds every shape that touches the window's box and margin whole, so that no shape is cut
+at its edge, and the tap cells near it. The SRAMs stand in the GDS as empty abstracts, and the
+router's wires end on their pins; with --macro-lef, a marker of a layer that lies within a macro's
+pin on that layer, as the LEF places it, is the abstract's own and is counted apart.
+
 It judges only the windows that it is given, and only what the deck flags in a clip: shapes beyond
 the clip's margin are not seen.
 """
@@ -15,6 +20,7 @@ the clip's margin are not seen.
 import argparse
 import json
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -25,6 +31,7 @@ import klayout.rdb as krdb
 from drc_cover import Grid, die_area
 
 MARGIN_UM = 2.0  # the clip reaches this far past the judged window
+TAP_REACH_UM = 15.0  # tap cells this far from the clip come with it
 
 
 def fail(message):
@@ -41,22 +48,83 @@ def read_layout(gds):
 
 
 def clip(layout, top, box, out):
-    """Write a flat clip of the top cell's box to its own GDS."""
+    """Write a flat clip of the top cell's box to its own GDS.
+
+    Every shape that touches the box is written whole, so that no shape is cut at the clip's edge,
+    and so is every tap cell within TAP_REACH_UM of the box, so that the wells in the box keep their
+    taps. The clip is flat, so that each marker of the deck lies in the top cell: a report database
+    keeps only one placement of a cell that holds markers.
+    """
     dbu_box = kdb.DBox(*box).to_itype(layout.dbu)
-    clipped = layout.cell(layout.clip(top.cell_index(), dbu_box))
-    # Flat, so that each marker of the deck lies in the top cell: a report database keeps only one
-    # placement of a cell that holds markers.
-    clipped.flatten(-1, False)
-    options = kdb.SaveLayoutOptions()
-    options.select_cell(clipped.cell_index())
-    layout.write(str(out), options)
-    clipped.delete()
-    check = kdb.Layout()
-    check.read(str(out))
-    if len(check.top_cells()) != 1 or len(list(check.each_cell())) != 1:
-        fail(f"the clip {out} has {len(check.top_cells())} top cells and {len(list(check.each_cell()))} cells")
-    check.top_cells()[0].name = top.name
-    check.write(str(out))
+    reach = kdb.DBox(*box).enlarged(TAP_REACH_UM, TAP_REACH_UM).to_itype(layout.dbu)
+    part = kdb.Layout()
+    part.dbu = layout.dbu
+    cell = part.create_cell(top.name)
+    taps = top.begin_instances_rec_touching(reach)
+    taps.targets = "TAPCELL*"
+    placed = [(found.inst_cell(), found.trans() * found.inst_trans()) for found in taps.each()]
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes = cell.shapes(part.layer(info.layer, info.datatype))
+        shapes.insert(kdb.Region(top.begin_shapes_rec_touching(index, dbu_box)))
+        for tap, trans in placed:
+            shapes.insert(kdb.Region(tap.begin_shapes_rec(index)).transformed(trans))
+    part.write(str(out))
+    return len(placed)
+
+
+def read_pins(lefs):
+    """Pin rectangles of each macro of the LEF files, by layer, in um in the macro's own frame."""
+    pins, sizes = {}, {}
+    for path in lefs:
+        macro = layer = None
+        in_pin = False
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, in_pin = words[1], False
+                pins[macro] = []
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                in_pin = True
+            elif words[0] == "OBS":
+                in_pin = False
+            elif words[0] == "LAYER" and in_pin:
+                layer = words[1]
+            elif words[0] == "RECT" and in_pin and macro:
+                try:
+                    pins[macro].append((layer, tuple(float(v) for v in words[1:5])))
+                except ValueError:
+                    fail(f"{path}: unread RECT line '{line.strip()}'")
+    return pins, sizes
+
+
+def placed_pins(text, units, pins, sizes):
+    """Pin rectangles of every placed macro of the DEF, as (layer, box in um)."""
+    placed = []
+    for match in re.finditer(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+        name, master, x, y, orient = match.groups()
+        if master not in pins:
+            continue
+        x, y = int(x) / units, int(y) / units
+        width, height = sizes[master]
+        if orient not in ("N", "FN", "S", "FS"):
+            fail(f"{name} stands in orientation {orient}, which is not read")
+        for layer, (x0, y0, x1, y1) in pins[master]:
+            if orient in ("FN", "S"):
+                x0, x1 = width - x1, width - x0
+            if orient in ("S", "FS"):
+                y0, y1 = height - y1, height - y0
+            placed.append((layer, (x + x0, y + y0, x + x1, y + y1)))
+    return placed
+
+
+def inside(inner, outer, slack=0.001):
+    return (inner[0] >= outer[0] - slack and inner[1] >= outer[1] - slack and inner[2] <= outer[2] + slack
+            and inner[3] <= outer[3] + slack)
 
 
 def run_deck(deck, gds, report, log):
@@ -73,7 +141,16 @@ def markers(report):
     database.load(str(report))
     found = []
     for item in database.each_item():
-        rule = database.category_by_id(item.category_id()).name()
+        category = database.category_by_id(item.category_id())
+        # The deck gives one rule (M1.S.2) a blank name and its name only in its description, and
+        # writes some names twice and runs their description into them, such as
+        # "LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner spacing ..."
+        rule = (category.name().strip() or category.description).split(" :")[0].strip()
+        half = len(rule) // 2
+        if len(rule) % 2 == 0 and rule[:half] * 2 == rule:
+            rule = rule[:half]
+        if not rule:
+            fail(f"{report}: a marker's rule has neither a name nor a description")
         cell = database.cell_by_id(item.cell_id())
         if cell is None or list(cell.each_reference()):
             fail(f"{report}: a marker of {rule} lies outside the top cell")
@@ -128,6 +205,9 @@ def main():
     parser.add_argument("--deck", required=True, help="the flow's KLayout DRC deck for the kit")
     parser.add_argument("--windows", nargs="+", required=True, help="grid windows to judge, as COLUMN,ROW")
     parser.add_argument("--out", required=True, help="folder for the clips, reports and logs")
+    parser.add_argument("--macro-lef", nargs="+", default=[],
+                        help="LEF files of the macros that the GDS holds as abstracts; a marker of a layer that lies "
+                             "within one of their pins on that layer is the abstract's own, and is not judged")
     parser.add_argument("--unjudged-from", nargs="+", default=[],
                         help="output folders of passing sign-off DRC drawings, whose listed rules are not judged")
     args = parser.parse_args()
@@ -137,7 +217,12 @@ def main():
             fail(f"no file {path}")
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    _, die = die_area(open(args.design).read())
+    design = open(args.design).read()
+    units, die = die_area(design)
+    pins, sizes = read_pins(args.macro_lef)
+    abstract_pins = placed_pins(design, units, pins, sizes)
+    if args.macro_lef:
+        print(f"clip_drc: {len(abstract_pins)} pin shapes of {len(pins)} macros from {len(args.macro_lef)} LEF files")
     grid = Grid(die)
     windows = []
     for text in args.windows:
@@ -158,17 +243,21 @@ def main():
     for index, window in enumerate(windows):
         box = (window[0] - MARGIN_UM, window[1] - MARGIN_UM, window[2] + MARGIN_UM, window[3] + MARGIN_UM)
         clip_gds = out / f"w{index}.gds"
-        clip(layout, top, box, clip_gds)
+        taps = clip(layout, top, box, clip_gds)
         start = time.time()
         report = out / f"w{index}.lyrdb"
         run_deck(args.deck, clip_gds, report, out / f"w{index}.log")
-        inside = [(rule, marker) for rule, marker in markers(report) if overlaps(marker, window)]
-        judged = [(rule, marker) for rule, marker in inside if rule not in unjudged]
+        found = [(rule, marker) for rule, marker in markers(report) if overlaps(marker, window)]
+        own = [(rule, marker) for rule, marker in found
+               if any(rule.startswith(layer + ".") and inside(marker, pin) for layer, pin in abstract_pins)]
+        inside_window = [item for item in found if item not in own]
+        judged = [(rule, marker) for rule, marker in inside_window if rule not in unjudged]
         for rule, marker in judged[:20]:
             print(f"clip_drc: window {args.windows[index]}: marker {rule} at "
                   f"({marker[0]:.3f}, {marker[1]:.3f}; {marker[2]:.3f}, {marker[3]:.3f})")
         print(f"clip_drc: window {args.windows[index]}: {'FAIL' if judged else 'PASS'}, {len(judged)} judged markers, "
-              f"{len(inside) - len(judged)} markers of rules that sign-off does not judge, {time.time() - start:.0f} s")
+              f"{len(inside_window) - len(judged)} markers of rules that sign-off does not judge, {len(own)} within "
+              f"the macros' abstract pins, {taps} tap cells, {time.time() - start:.0f} s")
         failed |= bool(judged)
     print(f"clip_drc: {'FAIL' if failed else 'PASS'} on {len(windows)} windows")
     return 1 if failed else 0
