@@ -18,7 +18,7 @@ final, run 027               100,489 48.5%   35.7%   15.9%
 Vt recovery ECO, run 027     100,489 77.9%   14.0%   8.1%
 ============================ ======= ======= ======= =======
 
-The figures come from the whole sign-off runs of B (run 028) and the flow's reports (run 027). The hand-off views are built from B's Vt recovery database (``make handoff``), and ``make handoff-check`` read them back in the release build of run 028. B is not yet signed off at the release bars.
+The figures come from the whole sign-off runs of B (run 028) and the flow's reports (run 027). The hand-off views are built from B's Vt recovery database (``make handoff``), and ``make handoff-check`` read them back in the release builds of runs 028 and 030. B is signed off at the release bars by run 030.
 
 If you still need release 1.2, 1.1 or 1.0, build it from its commit (c36adfd, 4cff4db or 4b572e9). Release 1.2 is the ReLU ECO of run 023 on release 1.1's Vt recovery ECO, and release 1.1 gated the clock pin of every SRAM (see SRAM clock gates).
 
