@@ -74,8 +74,9 @@ def clip(layout, top, box, out):
 
 
 def read_pins(lefs):
-    """Pin rectangles of each macro of the LEF files, by layer, in um in the macro's own frame."""
-    pins, sizes = {}, {}
+    """Pin rectangles of each block macro (CLASS BLOCK) of the LEF files, by layer, in um in the macro's
+    own frame. Standard cells (CLASS CORE and the rest) are drawn in the GDS and are left out."""
+    pins, sizes, classes = {}, {}, {}
     for path in lefs:
         macro = layer = None
         in_pin = False
@@ -86,6 +87,8 @@ def read_pins(lefs):
             if words[0] == "MACRO":
                 macro, in_pin = words[1], False
                 pins[macro] = []
+            elif words[0] == "CLASS" and macro and not in_pin and macro not in classes:
+                classes[macro] = words[1].rstrip(";")
             elif words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -99,7 +102,8 @@ def read_pins(lefs):
                     pins[macro].append((layer, tuple(float(v) for v in words[1:5])))
                 except ValueError:
                     fail(f"{path}: unread RECT line '{line.strip()}'")
-    return pins, sizes
+    blocks = {macro for macro in pins if classes.get(macro) == "BLOCK"}
+    return {macro: pins[macro] for macro in blocks}, {macro: sizes[macro] for macro in blocks}
 
 
 def placed_pins(text, units, pins, sizes):
@@ -222,7 +226,8 @@ def main():
     pins, sizes = read_pins(args.macro_lef)
     abstract_pins = placed_pins(design, units, pins, sizes)
     if args.macro_lef:
-        print(f"clip_drc: {len(abstract_pins)} pin shapes of {len(pins)} macros from {len(args.macro_lef)} LEF files")
+        print(f"clip_drc: {len(abstract_pins)} pin shapes of {len(pins)} block macros ({' '.join(sorted(pins))}) "
+              f"from {len(args.macro_lef)} LEF files")
     grid = Grid(die)
     windows = []
     for text in args.windows:
