@@ -243,13 +243,16 @@ id-version-check:
 # files give the pins.
 DRC_UNREACHED = signoff/drc_unreached.txt
 DRC_UNJUDGED_FROM ?= $(BUILD)/signoff/release-dds_vt
+# The rules of stock markers that the passing drawings of runs 028 and 030 list, since one drawing
+# lists only those that its own windows hold (the release run's lacks V4.M5.AUX.2 and GATE.S.1)
+DRC_UNJUDGED_FILE = signoff/drc_unjudged.txt
 DRC_WINDOWS ?= $(shell grep -v '^\#' $(DRC_UNREACHED))
 drc-unreached:
 	$(call require_current,$(STAMPS)/eco_gds.done)
 	@test -n "$(DRC_WINDOWS)" || { echo "drc-unreached: no window listed in $(DRC_UNREACHED)"; exit 1; }
 	$(PYTHON_EXE) scripts/clip_drc.py --def $(ECO)/dds_vt.def --gds $(ECO_RESULTS)/6_final.gds \
 	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --windows $(DRC_WINDOWS) --out $(BUILD)/drc_unreached \
-	  --macro-lef $(call flow_var,ADDITIONAL_LEFS) --unjudged-from $(DRC_UNJUDGED_FROM)
+	  --macro-lef $(call flow_var,ADDITIONAL_LEFS) --unjudged-from $(DRC_UNJUDGED_FROM) --unjudged-file $(DRC_UNJUDGED_FILE)
 
 # Map of the global router's overflow over the die
 congestion-map:

@@ -214,6 +214,8 @@ def main():
                              "within one of their pins on that layer is the abstract's own, and is not judged")
     parser.add_argument("--unjudged-from", nargs="+", default=[],
                         help="output folders of passing sign-off DRC drawings, whose listed rules are not judged")
+    parser.add_argument("--unjudged-file", help="file of rules not judged, one a line, as --write-unjudged writes it")
+    parser.add_argument("--write-unjudged", help="write the rules not judged to this file, and judge no window")
     args = parser.parse_args()
 
     for path in (args.design, args.gds, args.deck):
@@ -243,6 +245,21 @@ def main():
     if args.unjudged_from:
         print(f"clip_drc: {len(unjudged)} rules not judged, from the violation lists of {len(args.unjudged_from)} "
               f"passing sign-off drawings: {' '.join(sorted(unjudged))}")
+    if args.unjudged_file:
+        listed = {line.strip() for line in open(args.unjudged_file) if line.strip() and not line.startswith("#")}
+        if not listed:
+            fail(f"{args.unjudged_file} lists no rule")
+        print(f"clip_drc: {len(listed - unjudged)} more rules not judged, from {args.unjudged_file}")
+        unjudged |= listed
+    if args.write_unjudged:
+        if not args.unjudged_from:
+            fail("--write-unjudged needs passing drawings (--unjudged-from)")
+        with open(args.write_unjudged, "w") as handle:
+            handle.write(f"# DRC rules that sign-off does not judge, as they stand in the violation lists of passing\n"
+                         f"# drawings; written by scripts/clip_drc.py --write-unjudged from {len(args.unjudged_from)} drawings\n")
+            handle.write("".join(f"{rule}\n" for rule in sorted(unjudged)))
+        print(f"clip_drc: wrote {len(unjudged)} rules to {args.write_unjudged}")
+        return 0
     layout, top = read_layout(args.gds)
     failed = False
     for index, window in enumerate(windows):
