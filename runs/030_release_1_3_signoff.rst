@@ -36,7 +36,7 @@ DRC
 
 Release 1.3's DRC stands on the command's drawings, each of which judges 79 of the die's 392 windows, and on the project's stand-in for the windows that no drawing reaches.
 
-- Drawings. Run 028's drawings (the default, and seeds 13, 10 and 19) and seed 11, drawn in this run, each passed with 0 judged markers; together they pass 245 windows. Seed 21 passed as well, also with 0 judged markers, which brings the windows passed to 265 of the 341 reached.
+- Drawings. Run 028's drawings (the default, and seeds 13, 10 and 19) and seeds 11, 21 and 23, drawn in this run with three threads each, each passed with 0 judged markers; together they pass 278 of the 341 windows that the command reaches (``scripts/drc_cover.py``). They took 38, 35 and 33 minutes.
 - Screens. As the tool row asked, seeds 41 to 48 were screened by their window files as well: 49 seeds (the default and 1 to 48) reach 341 windows, 9 more than 41 seeds, and 51 stay unreached, 39 of them mostly over SRAMs, 5 partly and 7 at the die's edges and beside the offset buffers (``signoff/drc_unreached.txt``, written by ``scripts/drc_cover.py``). The row stays in ``signoff/pending``.
 - Stand-in. ``scripts/clip_drc.py`` now takes every shape that touches a clip whole, with the tap cells within 15 um, counts a marker within an SRAM abstract's pin on its own layer apart (the SRAMs are empty abstracts in the GDS, and the router's wires end on their pins), and reads rule names as the deck writes them. On B's Vt recovery GDS it passed on all 60 windows of run 028's list, and on the 51 of the new list::
 
@@ -52,7 +52,9 @@ Release 1.3's DRC stands on the command's drawings, each of which judges 79 of t
   ``LIG.LISD.S.7LIG.LISD.S.7 : ...``, the deck's own way of writing LIG.LISD.S.7, which the drawings
   list and sign-off does not judge; with the change both passed.
 
-  On the same GDS with a 12 nm M4 square added in window 6,12 (``tests/faults/gds_square.py``) it failed there with 3 judged markers of M4.W.5. It joined ``make signoff``'s own checks after this run's ``make signoff`` started, so it ran beside it, on the same layout, with the rules left unjudged read from the passing drawings of seeds 13, 10, 19 and 11.
+  On the same GDS with a 12 nm M4 square added in window 6,12 (``tests/faults/gds_square.py``) it failed there with 3 judged markers of M4.W.5. These runs read the rules left unjudged from the passing drawings of seeds 13, 10, 19 and 11.
+
+  The stand-in joined ``make signoff``'s own checks after this run's ``make signoff`` started, so it ran after it, as ``make drc-unreached`` on the release build. With the rules of the release run's drawing alone it failed in windows 27,9 to 27,12, over the parameter SRAM at the east edge, on 102 markers of V4.M5.AUX.2, a stock rule that four other passing drawings list and the release run's windows do not hold: one drawing lists only the stock rules that its own windows hold. The rules of all eight passing drawings of B now stand in ``signoff/drc_unjudged.txt`` (14 rules, written by ``clip_drc.py --write-unjudged``), which the target reads besides the release run's drawing. At commit a13275b, ``make drc-unreached`` on the release build then ended ``clip_drc: PASS on 51 windows``, each with 0 judged markers, in 23 minutes.
 
 Not met or not run
 ------------------
@@ -60,5 +62,10 @@ Not met or not run
 - Setup keeps +4.9 ps at SS, 0.1 ps under the specification's 5 ps reserve, on ``scan_in[0]`` to ``act_writer.port_data[64]/SI`` in functional mode. Sign-off's bar is met; the reserve is not.
 - Global routing ends with 24 tracks over, 20 after the repairs (run 027). Run 029's second pass was not released.
 - The trial mapping of release 1.4 leaves five cells beyond 20 um of a load (run 029), and its two faults stay outside the configuration.
-- DRC: drawings pass 265 of the 341 windows that 49 seeds reach; seed 23 was started and stopped unfinished. 76 reached windows wait for a drawing. The 51 unreached ones stand in the tool row, with the stand-in passing.
+- DRC: drawings pass 278 of the 341 windows that 49 seeds reach; 63 reached windows wait for a drawing. The 51 unreached ones stand in the tool row, with the stand-in passing.
 - ``make drc-unreached`` joined ``make signoff`` after this run, so this run's summary does not list it.
+
+CI
+--
+
+``.ci/run`` passed 17 of 17 steps on commit 50e0c31 in 22 minutes, from a clean clone with an empty ``HOME``; later commits change the DRC stand-in and the records, which CI does not run.
