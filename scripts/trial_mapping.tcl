@@ -833,6 +833,186 @@ while { [llength $waiting] } {
   }
 }
 
+# Mend the distances that the order of assignment left
+# Gates take their spares one at a time, each against the targets of the gates that it drives, so a
+# gate whose load takes its spare later can end beyond the reach of it: on B, five saturation gates lay
+# 26 to 34 um from a load. A gate that lies beyond the reach of a point bounded at it (a load, where its
+# own distance is bounded, or a gate that drives it and whose distance is) moves to a spare from which
+# every such point lies within the reach, of a type that can stand in for it and of its flavour or
+# faster. The spare may be free, or another gate's, where that gate then finds a free spare, or the
+# moving gate's own, from which its points lie within the reach in turn. Of these the move that shifts
+# the two gates least is taken, a stand-in type counting the reach more, and the spares left go back to
+# the pool. The rounds end when no gate moves, and the distances are checked below as before.
+proc bounded { name } {
+  return [expr { [dict get $::cells $name group] ni {wire repeater} }]
+}
+proc bounded_points { name } {
+  set points {}
+  if { [bounded $name] } {
+    foreach iterm [dict get $::cells $name moved] {
+      lappend points [center [$iterm getInst]]
+    }
+  }
+  dict for { other cell } $::cells {
+    if { ![dict exists $::assigned $other] } {
+      continue
+    }
+    foreach { pin source } [dict get $cell resolved] {
+      if { $source eq [list new $name] && [bounded $name] } {
+        lappend points [lindex [dict get $::assigned $other] 3]
+        break
+      }
+    }
+  }
+  foreach { pin source } [dict get $::cells $name resolved] {
+    lassign $source kind other
+    if { $kind eq "new" && [dict exists $::assigned $other] && [bounded $other] } {
+      lappend points [lindex [dict get $::assigned $other] 3]
+    }
+  }
+  return $points
+}
+proc beyond_reach { point points } {
+  foreach other $points {
+    if { [distance $point $other] > $::reach } {
+      return 1
+    }
+  }
+  return 0
+}
+proc fits_at { name point } {
+  return [expr { ![beyond_reach $point [bounded_points $name]] }]
+}
+# Whether a spare of a type and flavour can take a cell, and at what cost beyond its distance
+proc stand_in_cost { name spare_type spare_flavour } {
+  set cell [dict get $::cells $name]
+  if { $spare_type ni [dict get $::stand_ins [dict get $cell type]] \
+         || [dict get $::flavour_rank $spare_flavour] < [dict get $::flavour_rank [dict get $cell flavour]] } {
+    return ""
+  }
+  return [expr { $spare_type eq [dict get $cell type] ? 0 : $::reach }]
+}
+# The free spare nearest a point that takes a cell where all of its bounded points lie within reach
+proc free_spare_for { name near } {
+  set best {}
+  set best_cost 1e18
+  dict for { spare_type entries } $::pool {
+    set index 0
+    foreach entry $entries {
+      lassign $entry inst spare_flavour point
+      set extra [stand_in_cost $name $spare_type $spare_flavour]
+      if { $extra ne "" && [fits_at $name $point] } {
+        set cost [expr { [distance $point $near] + $extra }]
+        if { $cost < $best_cost } {
+          set best_cost $cost
+          set best [list $spare_type $index $entry]
+        }
+      }
+      incr index
+    }
+  }
+  return [list $best $best_cost]
+}
+proc take_from_pool { choice } {
+  lassign $choice spare_type index entry
+  dict set ::pool $spare_type [lreplace [dict get $::pool $spare_type] $index $index]
+  return [list [lindex $entry 0] $spare_type [lindex $entry 1] [lindex $entry 2]]
+}
+proc give_to_pool { taken } {
+  lassign $taken inst spare_type spare_flavour point
+  dict lappend ::pool $spare_type [list $inst $spare_flavour $point]
+}
+set mended 0
+for { set round 0 } { $round < 20 } { incr round } {
+  set moves 0
+  foreach name $gate_names {
+    if { ![dict exists $assigned $name] } {
+      continue
+    }
+    set own [dict get $assigned $name]
+    set point [lindex $own 3]
+    if { [fits_at $name $point] } {
+      continue
+    }
+    # A free spare
+    lassign [free_spare_for $name $point] best best_cost
+    set plan [expr { $best eq {} ? {} : [list free $best] }]
+    # Another gate's spare, that gate moving to a free one or to this gate's
+    foreach other $gate_names {
+      if { $other eq $name || ![dict exists $assigned $other] } {
+        continue
+      }
+      set theirs [dict get $assigned $other]
+      lassign $theirs other_inst other_type other_flavour other_point
+      set extra [stand_in_cost $name $other_type $other_flavour]
+      if { $extra eq "" } {
+        continue
+      }
+      dict set assigned $name $theirs
+      if { [fits_at $name $other_point] } {
+        set cost [expr { [distance $other_point $point] + $extra }]
+        if { $cost < $best_cost } {
+          set swap_extra [stand_in_cost $other [lindex $own 1] [lindex $own 2]]
+          dict set assigned $other $own
+          if { $swap_extra ne "" && [fits_at $other $point] && [fits_at $name $other_point] } {
+            set swap_cost [expr { $cost + [distance $point $other_point] + $swap_extra }]
+            if { $swap_cost < $best_cost } {
+              set best_cost $swap_cost
+              set plan [list swap $other]
+            }
+          }
+          dict set assigned $other $theirs
+          lassign [free_spare_for $other $other_point] refuge refuge_cost
+          if { $refuge ne {} } {
+            set refuge_point [lindex $refuge 2 2]
+            dict set assigned $other [list [lindex $refuge 2 0] [lindex $refuge 0] [lindex $refuge 2 1] $refuge_point]
+            if { [fits_at $name $other_point] && $cost + $refuge_cost < $best_cost } {
+              set best_cost [expr { $cost + $refuge_cost }]
+              set plan [list displace $other $refuge]
+            }
+            dict set assigned $other $theirs
+          }
+        }
+      }
+      dict set assigned $name $own
+    }
+    if { $plan eq {} } {
+      continue
+    }
+    switch [lindex $plan 0] {
+      free {
+        give_to_pool $own
+        dict set assigned $name [take_from_pool [lindex $plan 1]]
+      }
+      swap {
+        set other [lindex $plan 1]
+        dict set assigned $name [dict get $assigned $other]
+        dict set assigned $other $own
+      }
+      displace {
+        lassign $plan kind other refuge
+        dict set assigned $name [dict get $assigned $other]
+        dict set assigned $other [take_from_pool $refuge]
+        give_to_pool $own
+      }
+    }
+    dict set targets $name [lindex [dict get $assigned $name] 3]
+    set note [expr { [lindex $plan 0] eq "free" ? "" : ", [lindex $plan 0] [lindex $plan 1] to\
+      [plain [[lindex [dict get $assigned [lindex $plan 1]] 0] getName]]" }]
+    if { [lindex $plan 0] ne "free" } {
+      dict set targets [lindex $plan 1] [lindex [dict get $assigned [lindex $plan 1]] 3]
+    }
+    puts "trial_mapping: $name moves from [plain [[lindex $own 0] getName]] to\
+      [plain [[lindex [dict get $assigned $name] 0] getName]]$note"
+    incr moves
+    incr mended
+  }
+  if { !$moves } {
+    break
+  }
+}
+puts "trial_mapping: $mended moves mended distances"
+
 # Repeat each long wire at its pitch along the route from its driver to its sink
 foreach { from to type flavour pitch } $repeated_wires {
   if { ![dict exists $assigned $from] || ![dict exists $assigned $to] } {
