@@ -44,7 +44,7 @@ $(call digest,place,flow/sram_ties.tcl flow/bank_regions.tcl flow/gpl_post.tcl f
   flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl flow/parasitics.tcl,Placement)
 $(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Clock tree)
 $(call digest,route,flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Routing)
-$(call digest,final,flow/final_pre.tcl,Finishing)
+$(call digest,final,flow/final_pre.tcl flow/port_setup.tcl flow/extract.tcl,Finishing)
 $(call digest,report,flow/report.tcl flow/unused_spare.tcl flow/parasitics.tcl flow/extract.tcl $(FUNC_SDC),Finishing)
 
 # Run a stage with its log and time
@@ -140,9 +140,22 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 	@touch $@
 
 # Final database, DEF for sign-off, and GDS
+# The finishing step writes the database; the setup of the input-port paths is then closed by Vt on
+# it (flow/port_setup.tcl), timed on an extraction of its DEF, and the GDS is streamed from the result.
 final: $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
+PORT_SETUP_SPEF := $(BUILD)/port_setup/6_final.spef
+# The finished database before the port setup swaps, on which the Vt recovery ECO recovers
+FINISHED_DB := $(RESULTS)/6_final_finished.odb
 $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sha
-	$(call run_stage,final,$(FLOW) do-finish do-gds)
+	$(call run_stage,final,$(FLOW) do-finish)
+	@cp $(RESULTS)/6_final.odb $(FINISHED_DB)
+	@mkdir -p $(dir $(PORT_SETUP_SPEF))
+	$(call extract,$(RESULTS)/6_final.def,$(PORT_SETUP_SPEF),port_setup_extract)
+	$(call run_stage,port_setup,$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/port_setup.tcl RUN_LOG_NAME_STEM=6_port_setup \
+	  CORNERS=slow PORT_SETUP_SPEF=$(PORT_SETUP_SPEF) PORT_SETUP_DB=$(RESULTS)/6_final.odb PORT_SETUP_FINISHED=1 \
+	  PORT_SETUP_DEF=$(RESULTS)/6_final.def PORT_SETUP_NETLIST=$(RESULTS)/6_final.v)
+	@grep "^port_setup: " $(LOGS)/port_setup.log | tee $(REPORTS)/port_setup.rpt
+	$(call run_stage,gds,$(FLOW) do-gds)
 	@cp $(RESULTS)/6_final.def $(DEFS)/final.def
 	@python3 scripts/vt_mix.py --stage final $(DEFS)/final.def | tee $(REPORTS)/final_vt.rpt
 	@touch $@
@@ -153,14 +166,18 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sha
 # The stamp, not the SPEF, is the prerequisite of later steps, so that a copy of the build without its
 # large files still reads as current.
 FINAL_SPEF := $(RESULTS)/6_final_rcx.spef
+# $(1) DEF, $(2) SPEF, $(3) log name
+define extract
+	@echo "== $(3): started $$(date +%T)"
+	@EXTRACT_LEFS="$(LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2).part \
+	  PLATFORM_DIR=$(call flow_var,PLATFORM_DIR) RCX_RULES=$(call flow_var,RCX_RULES) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl > $(LOGS)/$(3).log 2>&1 \
+	  || { echo "== $(3) failed, see $(LOGS)/$(3).log"; tail -5 $(LOGS)/$(3).log; exit 1; }
+	@mv $(2).part $(2)
+endef
 $(call digest,extract,flow/extract.tcl,)
 $(STAMPS)/extract.done: $(STAMPS)/final.done $(STAMPS)/extract.sha
-	@echo "== final extraction: started $$(date +%T)"
-	@EXTRACT_LEFS="$(LEFS)" EXTRACT_DEF=$(DEFS)/final.def EXTRACT_SPEF=$(FINAL_SPEF).part \
-	  PLATFORM_DIR=$(call flow_var,PLATFORM_DIR) RCX_RULES=$(call flow_var,RCX_RULES) \
-	  openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl > $(LOGS)/final_extract.log 2>&1 \
-	  || { echo "== final extraction failed, see $(LOGS)/final_extract.log"; tail -5 $(LOGS)/final_extract.log; exit 1; }
-	@mv $(FINAL_SPEF).part $(FINAL_SPEF)
+	$(call extract,$(DEFS)/final.def,$(FINAL_SPEF),final_extract)
 	@touch $@
 
 # Report of the final database, which the flow gate and the final check read
@@ -345,17 +362,24 @@ ECO_THREADS ?= 4
 ECO_SETUP_MARGIN = 10
 
 # Swap at the slow corner, then time hold at the fast one on the result
-# Each corner has a session of its own, as in the stage reports. The ECO changes no wire, so the final
-# extraction serves the result too.
-$(call digest,eco,eco/vt_recovery.tcl flow/unused_spare.tcl flow/report.tcl $(FUNC_SDC),)
+# Each corner has a session of its own, as in the stage reports. The ECO recovers on the finished
+# database as it stood before the port setup swaps, which then follow on its result as on the
+# finished one (flow/port_setup.tcl). Neither changes a wire, so the final extraction serves the
+# result too.
+$(call digest,eco,eco/vt_recovery.tcl flow/port_setup.tcl flow/unused_spare.tcl flow/report.tcl $(FUNC_SDC),)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(FINISHED) $(STAMPS)/eco.sha
 	@mkdir -p $(ECO)
 	$(call run_stage,eco,$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/vt_recovery.tcl RUN_LOG_NAME_STEM=7_eco_vt \
-	  CORNERS=slow NUM_CORES=$(ECO_THREADS) ECO_DIR=$(ECO) ECO_SPEF=$(FINAL_SPEF) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	  CORNERS=slow NUM_CORES=$(ECO_THREADS) ECO_DB=$(FINISHED_DB) ECO_DIR=$(ECO) ECO_SPEF=$(FINAL_SPEF) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	$(call run_stage,eco_port_setup,$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/port_setup.tcl RUN_LOG_NAME_STEM=7_eco_port_setup \
+	  CORNERS=slow PORT_SETUP_SPEF=$(FINAL_SPEF) PORT_SETUP_DB=$(ECO)/dds_vt.odb PORT_SETUP_FINISHED=0 \
+	  PORT_SETUP_DEF=$(ECO)/dds_vt.def PORT_SETUP_NETLIST=$(ECO)/dds_vt.v)
 	$(call run_stage,eco_fast,$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=7_eco_fast \
 	  CORNERS=fast REPORT_PART=timing REPORT_STAGE=6_final REPORT_DB=$(ECO)/dds_vt.odb REPORT_SPEF=$(FINAL_SPEF))
-	@{ grep "^vt_recovery: " $(LOGS)/eco.log; grep "^report: fast " $(LOGS)/eco_fast.log | sed 's/^report:/vt_recovery: after:/'; } \
+	@{ grep "^vt_recovery: " $(LOGS)/eco.log; grep "^port_setup: " $(LOGS)/eco_port_setup.log; \
+	   grep "^report: fast " $(LOGS)/eco_fast.log | sed 's/^report:/vt_recovery: after:/'; } \
 	  | tee $(REPORTS)/eco_timing.rpt
 	@awk '/^vt_recovery: after: fast min worst slack/ { found = 1; if ($$7 < $(FINAL_HOLD_FLOOR)) bad = 1 } \
 	  END { if (!found || bad) { print "eco: fast hold is missing or under $(FINAL_HOLD_FLOOR) ps"; exit 1 } }' \
@@ -447,10 +471,10 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS = dds dds_vt
 SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check spare-check id-version-check vt-mix eco-check scan-sim xprop \
-  random-start gate-duty handoff-check drc-unreached
+  random-start gate-duty handoff-check drc-unreached trial-mapping
 SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
 signoff-build:
-	$(MAKE) --no-print-directory final eco eco-gds handoff
+	$(MAKE) --no-print-directory final eco eco-gds handoff symsat-count
 
 signoff:
 	@mkdir -p $(LOGS)

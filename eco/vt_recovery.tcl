@@ -2,7 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# ECO_DB is the finished database before the port setup swaps, which follow on this ECO's result.
+read_db $::env(ECO_DB)
 set eco_dir $::env(ECO_DIR)
 
 # Time the closed layout on its extracted wires

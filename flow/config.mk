@@ -159,3 +159,7 @@ export M6_ADJUSTMENT = 0.15
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
+# Slack at the slow corner (ps) that each input-port path reaches by Vt after finishing: the setup
+# reserve plus what a session of the flow can read above sign-off on input paths, the Vt recovery
+# ECO's setup margin (flow/port_setup.tcl).
+export PORT_SETUP_TARGET = 10
