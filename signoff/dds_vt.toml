@@ -35,3 +35,23 @@ max = 0
 [[goal]]
 figure = "leakage_power_mw"
 max = 2.63
+
+# Faults of the trial mapping of release 1.4, which reads this layout's DEF: the east spares made RVT
+# only, and the south-west spares removed
+[[fault]]
+name = "spares_east_rvt"
+build = "python3 tests/faults/spares_east_rvt.py"
+command = "make trial-mapping"
+says = "spare of LVT or faster left for sat_"
+needs = ["build/eco/dds_vt.def", "build/flow/results/asap7/dds/base/6_final_rcx.spef", "build/synth/dds.v",
+         "build/symsat/synth/dds.v"]
+release = true
+
+[[fault]]
+name = "spares_region_removed"
+build = "python3 tests/faults/spares_region_removed.py"
+command = "make trial-mapping"
+says = "from a load; it belongs in the axil region"
+needs = ["build/eco/dds_vt.def", "build/flow/results/asap7/dds/base/6_final_rcx.spef", "build/synth/dds.v",
+         "build/symsat/synth/dds.v"]
+release = true
