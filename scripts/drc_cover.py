@@ -8,6 +8,12 @@ window), counts the windows that finished drawings passed together, and lists th
 no drawing reached, with the macros under each. Drawings stopped once their window files were written
 (screens) count toward the windows that a seed reaches, never toward the windows passed. With
 --require-all it exits 1 while a window that some drawing reached is not passed by a finished one.
+
+Drawings made on an earlier GDS of the layout (--carried, with --carry-from that GDS and --carry-to
+the one judged) count toward the windows passed only where the two files hold the same geometry: the
+two are compared cell by cell with KLayout's layout comparison, every cell of the library must match,
+and a window of an earlier drawing counts where no instance or shape of the top cell that differs
+lies within CARRY_MARGIN_UM of its grid window.
 """
 
 import argparse
@@ -21,6 +27,7 @@ import klayout.db as kdb
 
 WINDOW_UM = 10.0  # the nominal window size of the sign-off DRC check
 HALO_UM = 0.85  # how far a drawn window's cut vias may reach past its grid window
+CARRY_MARGIN_UM = 2.0  # how near a difference between two GDS files keeps a window from being carried
 # GDS layers of V1 to V8 in the platform's layer map. A window's GDS cuts these near its edges (up to
 # 0.81 um past the grid window in the 711 windows of the drawings of runs 022 to 024, each of which
 # this placed on exactly one grid window), while it keeps wires, cells and V0 whole, so the box of
@@ -143,6 +150,63 @@ def macros(text, units, sizes):
     return found
 
 
+def gds_differences(earlier, later):
+    """Boxes, in um, of the top cell's instances and shapes that differ between two GDS files.
+
+    Fails where a cell other than the top one differs, since each of its instances would then differ."""
+    layouts = []
+    for path in (earlier, later):
+        layout = kdb.Layout()
+        layout.read(str(path))
+        if len(layout.top_cells()) != 1:
+            fail(f"{path} has {len(layout.top_cells())} top cells")
+        layouts.append(layout)
+    first, second = layouts
+    top_names = (first.top_cell().name, second.top_cell().name)
+    state = {"cell": None, "layout": None}
+    boxes = []
+    other_cells = set()
+
+    def begin_cell(cell_a, cell_b):
+        state["cell"] = (cell_a.name if cell_a else None, cell_b.name if cell_b else None)
+
+    def in_top():
+        if state["cell"] == top_names:
+            return True
+        other_cells.add(str(state["cell"]))
+        return False
+
+    def instance(layout):
+        def record(array, _properties):
+            if in_top():
+                box = array.bbox(layout)
+                boxes.append((box.left * layout.dbu, box.bottom * layout.dbu, box.right * layout.dbu, box.top * layout.dbu))
+        return record
+
+    def shape(layout):
+        def record(item, *_rest):
+            if in_top():
+                box = item.bbox()
+                boxes.append((box.left * layout.dbu, box.bottom * layout.dbu, box.right * layout.dbu, box.top * layout.dbu))
+        return record
+
+    diff = kdb.LayoutDiff()
+    diff.on_begin_cell = begin_cell
+    diff.on_instance_in_a_only = instance(first)
+    diff.on_instance_in_b_only = instance(second)
+    for kind in ("polygon", "path", "box", "edge", "text"):
+        setattr(diff, f"on_{kind}_in_a_only", shape(first))
+        setattr(diff, f"on_{kind}_in_b_only", shape(second))
+    diff.on_cell_in_a_only = lambda cell: None
+    diff.on_cell_in_b_only = lambda cell: None
+    same = diff.compare(first, second, kdb.LayoutDiff.Verbose)
+    if other_cells:
+        fail(f"cells other than the top one differ between {earlier} and {later}: {', '.join(sorted(other_cells))}")
+    if not same and not boxes:
+        fail(f"{earlier} and {later} differ, but in no instance or shape of the top cell")
+    return boxes
+
+
 def overlap(box, other):
     return max(0.0, min(box[2], other[2]) - max(box[0], other[0])) * max(0.0, min(box[3], other[3]) - max(box[1], other[1]))
 
@@ -153,13 +217,18 @@ def main():
     parser.add_argument("--macro-lef", nargs="*", default=[], help="LEF files of the macros, for their sizes")
     parser.add_argument("--runs", nargs="*", default=[], help="output folders of finished signoff run --only drc")
     parser.add_argument("--screens", nargs="*", default=[], help="output folders of drawings stopped after their window files")
+    parser.add_argument("--carried", nargs="*", default=[], help="output folders of finished drawings of the earlier GDS")
+    parser.add_argument("--carry-from", help="the earlier GDS that the carried drawings read")
+    parser.add_argument("--carry-to", help="the GDS judged, which the other drawings read")
     parser.add_argument("--windows-only", action="store_true", help="list each drawing's windows")
     parser.add_argument("--write-unreached", help="file to write the windows that no drawing reached to, as COLUMN,ROW")
     parser.add_argument("--require-all", action="store_true",
                         help="exit 1 unless every window that a drawing reached is passed by a finished drawing")
     args = parser.parse_args()
-    if not args.runs and not args.screens:
+    if not args.runs and not args.screens and not args.carried:
         fail("no drawing given")
+    if args.carried and not (args.carry_from and args.carry_to):
+        fail("carried drawings need --carry-from and --carry-to")
 
     text = open(args.design).read()
     units, die = die_area(text)
@@ -168,9 +237,19 @@ def main():
     print(f"drc_cover: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, grid of {grid.columns} x {grid.rows} "
           f"windows of {grid.pitch_x:.3f} x {grid.pitch_y:.3f} um, {len(blocks)} macros")
 
+    changed = set()
+    if args.carried:
+        differences = gds_differences(args.carry_from, args.carry_to)
+        for box in differences:
+            changed |= grid.touched((box[0] - CARRY_MARGIN_UM, box[1] - CARRY_MARGIN_UM,
+                                     box[2] + CARRY_MARGIN_UM, box[3] + CARRY_MARGIN_UM))
+        print(f"drc_cover: {len(differences)} instances and shapes of the top cell differ between {args.carry_from} and "
+              f"{args.carry_to}; windows within {CARRY_MARGIN_UM} um of them: "
+              + (" ".join(f"{c},{r}" for c, r in sorted(changed)) or "none"))
+
     reached = set()
     passed = set()
-    for kind, folders in (("run", args.runs), ("screen", args.screens)):
+    for kind, folders in (("run", args.runs), ("carried", args.carried), ("screen", args.screens)):
         for run in map(pathlib.Path, folders):
             if not (run / "drc").is_dir():
                 fail(f"{run} holds no DRC drawing")
@@ -182,13 +261,15 @@ def main():
                 fail(f"{run.name}: {len(boxes)} window boxes fall on {len(windows)} grid windows")
             new = windows - reached
             reached |= windows
-            if kind == "run":
+            if kind in ("run", "carried"):
                 status, violations = drawing_verdict(run)
                 if status == "unfinished":
                     fail(f"{run.name} has no verdict; give an unfinished drawing as a screen")
                 verdict = f"{status}, {violations} judged markers"
+                if kind == "carried":
+                    verdict = f"carried from {pathlib.Path(args.carry_from).name}, {verdict}, {len(windows & changed)} windows changed"
                 if status.lower() == "pass" and violations == 0:
-                    passed |= windows
+                    passed |= windows - changed if kind == "carried" else windows
             else:
                 verdict = "screen"
             print(f"drc_cover: {run.name}: {verdict}, {len(windows)} windows, {len(new)} not reached before, "
