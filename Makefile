@@ -251,25 +251,44 @@ id-version-check:
 	$(call require_current,$(FINISHED))
 	python3 scripts/check_id_version.py --netlist $(RESULTS)/6_final.v
 
-# DRC of the windows that no drawing of the sign-off check reaches
-# signoff/drc_unreached.txt lists them, as scripts/drc_cover.py wrote it from the drawings and screens
-# of runs 028 and 030. The rules that sign-off leaves unjudged are read from a passing drawing of the
-# ECO's layout, by default that of the release run, which make signoff runs first. Each clip holds
-# every shape that touches it whole, and the tap cells within 15 um; the SRAMs are abstracts in the
-# GDS, so a marker within one of their pins on its own layer is the abstract's, as the macros' LEF
-# files give the pins.
-DRC_UNREACHED = signoff/drc_unreached.txt
+# DRC of the windows that no drawing of the sign-off check has passed
+# signoff/drc_unreached.txt lists the windows that no drawing or screen of the check reached, and
+# signoff/drc_undrawn.txt those that screens reached but no finished drawing of the released layout
+# passed, besides the release run's own windows; scripts/drc_cover.py wrote both from the drawings
+# and screens of runs 028 to 031. The rules that sign-off leaves unjudged are read from a passing
+# drawing of the ECO's layout, by default that of the release run, which make signoff runs first. Each
+# clip holds every shape that touches it whole, and the tap cells within 15 um; the SRAMs are
+# abstracts in the GDS, so a marker within one of their pins on its own layer is the abstract's, as
+# the macros' LEF files give the pins. The windows are split among DRC_CLIP_JOBS processes.
 DRC_UNJUDGED_FROM ?= $(BUILD)/signoff/release-dds_vt
 # The rules of stock markers that the passing drawings of runs 028 and 030 list, since one drawing
 # lists only those that its own windows hold (the release run's lacks V4.M5.AUX.2 and GATE.S.1)
 DRC_UNJUDGED_FILE = signoff/drc_unjudged.txt
-DRC_WINDOWS ?= $(shell grep -v '^\#' $(DRC_UNREACHED))
-drc-unreached:
+DRC_CLIP_JOBS ?= 4
+# $(1) list of windows, $(2) output folder
+define clip_windows
 	$(call require_current,$(STAMPS)/eco_gds.done)
-	@test -n "$(DRC_WINDOWS)" || { echo "drc-unreached: no window listed in $(DRC_UNREACHED)"; exit 1; }
-	$(PYTHON_EXE) scripts/clip_drc.py --def $(ECO)/dds_vt.def --gds $(ECO_RESULTS)/6_final.gds \
-	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --windows $(DRC_WINDOWS) --out $(BUILD)/drc_unreached \
-	  --macro-lef $(call flow_var,ADDITIONAL_LEFS) --unjudged-from $(DRC_UNJUDGED_FROM) --unjudged-file $(DRC_UNJUDGED_FILE)
+	@windows=$$(grep -v '^#' $(1)); test -n "$$windows" || { echo "$(1) lists no window"; exit 1; }; \
+	rm -rf $(2); mkdir -p $(2); set -- $$windows; count=$$#; \
+	per=$$(( (count + $(DRC_CLIP_JOBS) - 1) / $(DRC_CLIP_JOBS) )); pids=""; part=0; \
+	while [ $$# -gt 0 ]; do \
+	  part=$$((part + 1)); take=$$(( $$# < per ? $$# : per )); chunk=""; \
+	  for index in $$(seq 1 $$take); do chunk="$$chunk $$1"; shift; done; \
+	  $(PYTHON_EXE) scripts/clip_drc.py --def $(ECO)/dds_vt.def --gds $(ECO_RESULTS)/6_final.gds \
+	    --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --windows $$chunk --out $(2)/part$$part \
+	    --macro-lef $(call flow_var,ADDITIONAL_LEFS) --unjudged-from $(DRC_UNJUDGED_FROM) \
+	    --unjudged-file $(DRC_UNJUDGED_FILE) > $(2)/part$$part.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	cat $(2)/part*.log | grep "^clip_drc: "; \
+	done_count=$$(cat $(2)/part*.log | grep -c "^clip_drc: window .*: PASS"); \
+	echo "clip_drc: $$done_count of $$count windows of $(1) passed in $$part processes"; \
+	test $$failed -eq 0 -a $$done_count -eq $$count
+endef
+drc-unreached:
+	$(call clip_windows,signoff/drc_unreached.txt,$(BUILD)/drc_unreached)
+drc-undrawn:
+	$(call clip_windows,signoff/drc_undrawn.txt,$(BUILD)/drc_undrawn)
 
 # Map of the global router's overflow over the die
 congestion-map:
@@ -329,7 +348,7 @@ gate-duty:
 # Continuous integration
 # Every step runs even after a failure, so that the closing line counts them all.
 CI_STEPS = model-test function final flow-gate equivalence early floorplan-check final-check spare-check id-version-check vt-mix \
-  scan-sim xprop random-start gate-duty eco eco-check
+  scan-sim xprop random-start gate-duty eco eco-check trial-mapping
 ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/ci_times.txt
@@ -471,7 +490,7 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS = dds dds_vt
 SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check spare-check id-version-check vt-mix eco-check scan-sim xprop \
-  random-start gate-duty handoff-check drc-unreached trial-mapping
+  random-start gate-duty handoff-check drc-unreached drc-undrawn trial-mapping
 SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
 signoff-build:
 	$(MAKE) --no-print-directory final eco eco-gds handoff symsat-count

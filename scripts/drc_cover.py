@@ -222,6 +222,8 @@ def main():
     parser.add_argument("--carry-to", help="the GDS judged, which the other drawings read")
     parser.add_argument("--windows-only", action="store_true", help="list each drawing's windows")
     parser.add_argument("--write-unreached", help="file to write the windows that no drawing reached to, as COLUMN,ROW")
+    parser.add_argument("--write-undrawn", help="file to write the windows that a drawing reached and none passed to, as COLUMN,ROW")
+    parser.add_argument("--release-screen", help="screen of the release run's own drawing, whose windows --write-undrawn leaves out")
     parser.add_argument("--require-all", action="store_true",
                         help="exit 1 unless every window that a drawing reached is passed by a finished drawing")
     args = parser.parse_args()
@@ -295,6 +297,21 @@ def main():
             for column, row in sorted(every - reached):
                 handle.write(f"{column},{row}\n")
         print(f"drc_cover: wrote {len(every - reached)} windows to {args.write_unreached}")
+    if args.write_undrawn:
+        release = set()
+        if args.release_screen:
+            release = {grid.place(box, name) for name, box in window_boxes(pathlib.Path(args.release_screen) / "drc")}
+            if len(release) == 0:
+                fail(f"{args.release_screen} holds no window")
+        undrawn = reached - passed - release
+        with open(args.write_undrawn, "w") as handle:
+            handle.write(f"# Windows of the {grid.columns} x {grid.rows} DRC grid that a drawing reached and no finished drawing passed, "
+                         "as COLUMN,ROW\n")
+            handle.write(f"# Written by scripts/drc_cover.py from {len(args.runs) + len(args.carried)} drawings and "
+                         f"{len(args.screens)} screens, leaving out the {len(release)} windows of the release run's drawing\n")
+            for column, row in sorted(undrawn):
+                handle.write(f"{column},{row}\n")
+        print(f"drc_cover: wrote {len(undrawn)} windows to {args.write_undrawn}")
     if args.require_all and (reached - passed):
         print("drc_cover: FAIL: a window that a drawing reached is not passed by a finished drawing")
         return 1
