@@ -141,7 +141,7 @@ The plan was reviewed by reading the requirements and the plan alone, looking fo
      - A trial mapping that checks only distance passes RVT spares for release 1.4's saturation gates. Release 1.2's ReLU path missed setup at SS by 70.7 ps in RVT with its cells beside their registers and needed SLVT and LVT, and a metal change can neither resize nor swap a cell, so the miss would first show after B is released.
      - high
      - The spare groups beside the result registers and the output FIFO carry SLVT gates, and those beside the AXI4-Lite slave LVT and SLVT gates, all counted in the Vt mix. The trial mapping passes only when every new path keeps the 5 ps setup and 4 ps hold reserves with the spares' own flavours.
-     - the trial mapping's slack table at SS and FF (``make trial-mapping``, runs 026 and 029), and the fault ``spares_east_rvt``, with the east spares made RVT, which makes it fail; the fault is run by hand while the mapping still fails on B on distance (five cells, run 029), since sign-off counts a fault only where its command passes on the clean copy
+     - the trial mapping's slack table at SS and FF (``make trial-mapping``, runs 026, 029 and 031), which passes on B from run 031, and the sign-off fault ``spares_east_rvt``, with the east spares made RVT, which makes it fail (run 031)
    * - DR-27
      - The trial mapping times B's placement, but release 1.4 starts from B's Vt recovery database, whose swaps stop at 10 ps of setup slack. The cones that release 1.4 lengthens are left near 10 ps, and its added levels fail although the mapping passed.
      - high
@@ -161,4 +161,4 @@ The plan was reviewed by reading the requirements and the plan alone, looking fo
      - The sketch of release 1.4 counts about 45 cells, but release 1.2's change of the same kind took 107 (input cone copies, read decode, repeaters), and with two-input gates and QN-only flops the -128 detect alone takes 56 to 64. A pool sized from the sketch holds about half of what the change needs.
      - medium
      - Release 1.4's RTL patch is written and synthesized during release 1.3, and its change list, mapped onto the spare types with cones, repeaters and inverters, sets the pool's mix and density.
-     - ``make symsat-synth`` and ``make symsat-count`` (78 cells of changed logic) against the trial mapping's table of 95 mapped cells (run 026); its counts of the spares that each region lacks within reach of the loads (run 029)
+     - ``make symsat-synth`` and ``make symsat-count`` (78 cells of changed logic) against the trial mapping's table of 95 mapped cells (run 026); its counts of the spares that each region lacks within reach of the loads (run 029); the mapping on B with every gate within 20 um of its loads, and the sign-off fault ``spares_region_removed`` (run 031)

@@ -316,6 +316,8 @@ From release 1.3 the layout holds groups of spare cells, so that a late change c
 
 Each core group has two SDFHx1 flops, two each of INVx1, NAND2x1 and NOR2x1, one each of AOI22x1, OAI22x1, XOR2x1 and BUFx4, and a TIEHIx1 and a TIELOx1, all RVT. The groups beside the requantizer's result registers, the output FIFO's head and the AXI4-Lite slave carry faster gates, because a change in metal can neither resize nor swap a cell, and the saturation of release 1.4 adds four gate levels between the result registers and the FIFO. Their mix and density come from the trial mapping of release 1.4 (run 026): its saturation takes four NAND2, two NOR2, two INV and an AOI22 a byte, within 20 um of their loads, and its retimed copy of SYMSAT an SLVT flop, inverter and repeater beside the result registers.
 
+The trial mapping (``make trial-mapping``) takes the change list of release 1.4 onto B's unused spares: each flop by its distance to the clock net that it joins, then each gate, the one nearest a spare first, the spare nearest its target among those of its flavour or faster within 20 um of each of its loads. Gates whose loads take their spares later can end beyond the reach of them, so a mending pass then moves each gate that lies more than 20 um from a point bounded at it, a load or a gate that drives it, to a spare from which every such point lies within 20 um: a free one, or another gate's where that gate can move to a free one or to the first gate's. On B it moves five saturation gates, and the mapping passes (run 031). It fails where a new path loses the 5 ps setup or 4 ps hold reserve, where a gate lies over 20 um from a load (repeaters aside) or where a type of the needed flavour runs out, and sign-off sees it fail with the east spares made RVT and with the south-west spares removed.
+
 ============== ========================== ====== =========================================================================
 Region         Found by                   Groups Cells of a group
 ============== ========================== ====== =========================================================================
@@ -375,11 +377,14 @@ Sign-off must find at least these reserves on the closed layout and on the ECO:
 =========== ====== ==========================================================================
 Reserve     Value  Kept by
 =========== ====== ==========================================================================
-setup at SS 5 ps   the ECO's setup margin of 10 ps, and a floor of 6 ps on the final report
+setup at SS 5 ps   the ECO's setup margin of 10 ps, the port setup step's 10 ps on input paths,
+                   and a floor of 6 ps on the final report
 hold at FF  4 ps   a floor of 6 ps on the final report and on the ECO's hold at FF
 =========== ====== ==========================================================================
 
 Each figure comes from the gap between the flow's slack and sign-off's in run 016 (Daydream-DDS runs), over sign-off's 20 worst endpoints of each mode and about 2,300 more. The final report reads setup at most 0.9 ps and hold at most 1.5 ps above sign-off's slack, so its floors are the reserves plus 1 and 2 ps. The ECO's own timing reads setup up to 4.5 ps above sign-off's on input paths, whose budgets count from a register that the two timers can pick apart after the swaps, so a swap must leave 10 ps. Hold repair times the router's own wires, which read hold at the SRAM write pins up to 4.6 ps above sign-off's, so it keeps a margin of 10 ps: the 4 ps reserve, the 4.6 ps of the router's wires and the 1.5 ps that the final report can read above sign-off. With a margin of 5 ps the first pass of run 017 ended at +4.7 ps of hold in the final report, under its floor.
+
+The final report can read more than that above sign-off on an input path too, since each picks the register nearest the mean clock arrival on its own timing: on B, ``scan_in[0]`` to ``act_writer.port_data[64]/SI`` read +7.6 ps there and +4.9 ps at sign-off (run 030). So once the database is finished, the port setup step (``flow/port_setup.tcl``) times it on the extraction of its DEF, at SS in a session of its own, and swaps the RVT buffers on each input-port path under the ECO's margin of 10 ps to LVT, from the port on, until the path reaches it. An LVT buffer has the RVT one's footprint and pins, so no wire changes. The step runs again on the Vt recovery ECO's result, which recovers on the database as finished before the swaps: recovering after them changed 3,669 of the ECO's choices, because a higher worst slack raises the floor of slack that it keeps. On B the step swaps one hold buffer of that path, the two layouts differ from run 027's in that cell alone, and sign-off's setup at SS rises from +4.9 ps (run 031).
 
 
 Vt
