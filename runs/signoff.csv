@@ -8,7 +8,7 @@ dds,exceptions,2
 dds,hold_slack_ns,0.009231
 dds,period_ns,0.68
 dds,power_mw,107.366
-dds,setup_slack_ns,0.004912
+dds,setup_slack_ns,0.010595
 dds,synth_cells,86252
 dds,timed_endpoints,53534
 dds,wire_length_um,672669
@@ -21,7 +21,7 @@ dds-vt,exceptions,2
 dds-vt,hold_slack_ns,0.009231
 dds-vt,period_ns,0.68
 dds-vt,power_mw,106.578
-dds-vt,setup_slack_ns,0.004912
+dds-vt,setup_slack_ns,0.007842
 dds-vt,synth_cells,86252
 dds-vt,timed_endpoints,53534
 dds-vt,wire_length_um,672669
