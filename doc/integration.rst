@@ -7,7 +7,7 @@ Release 1.3 is revision B, the base layout of run 027 (commit 79ddae6) with the 
 
 - It holds 1,450 spare cells in 99 groups for later changes in metal alone (see Spare cells).
 - Each ID version bit comes from a tie cell of its own (see ID version cells).
-- Setup at SS is +4.9 ps at sign-off (+8.2 ps in release 1.2) on a scan input path in functional mode, 0.1 ps under the 5 ps reserve, and hold at FF +9.2 ps (+8.3 ps). The port budgets are unchanged, and the `clk` port registers lie within 21.4 ps of their mean arrival at SS.
+- Setup at SS is +7.8 ps at sign-off (+8.2 ps in release 1.2), and hold at FF +9.2 ps (+8.3 ps). A scan input path in functional mode had read +4.9 ps, under the 5 ps reserve, until one hold buffer on it was made LVT after finishing (run 031); it now reads +12.4 ps. The port budgets are unchanged, and the `clk` port registers lie within 21.4 ps of their mean arrival at SS.
 - Power at TT on the workload is 106.58 mW (105.80 mW in release 1.2) and leakage 2.590 mW (2.581 mW), the spares included. The static IR drop is 1.07% on VSS and 0.63% on VDD at TT (0.86% worst rail in release 1.2).
 - Utilization of the core is 64.7% with the spares and 64.2% without them (63.8% in release 1.2). The clock insertion at the `clk` registers is about 48 ps longer at SS (mean 390.0 ps on the final report, against 342.4 ps in run 021), because the tree's skew is now bounded at 20 ps.
 
@@ -40,7 +40,7 @@ core           65     two SDFHx1, INVx1, NAND2x1 and NOR2x1, one AOI22x1, OAI22x
 
 Every input of a spare, the flop's clock, data, scan input and scan enable included, is tied to its group's TIELO output, and every output is open. The TIEHI output is left open for a change that needs a constant one. Every spare and each group's tie net is under dont_touch. A spare draws leakage and no clock power, and it counts in the Vt mix and the leakage above.
 
-To use a spare in a metal change, lift dont_touch from the spare and from its group's tie net, take its inputs off the tie net and connect them, and connect its output. Nothing is placed, moved or resized. A spare flop joins the clock net of the register whose value it follows, found by query, and the chain of a neighbouring scan flop and ``scan_en``, by changes of connection alone. The project's checks tell an unused spare by its connections, so a spare that you wire in is checked as any cell. Release 1.4, symmetric saturation under CONFIG bit 10, is planned this way, and its trial mapping onto these spares (run 026) keeps both timing reserves on every new path, but seven of its 72 saturation cells lie 26 to 40 um from a load, over the 20 um that it allows.
+To use a spare in a metal change, lift dont_touch from the spare and from its group's tie net, take its inputs off the tie net and connect them, and connect its output. Nothing is placed, moved or resized. A spare flop joins the clock net of the register whose value it follows, found by query, and the chain of a neighbouring scan flop and ``scan_en``, by changes of connection alone. The project's checks tell an unused spare by its connections, so a spare that you wire in is checked as any cell. Release 1.4, symmetric saturation under CONFIG bit 10, is planned this way, and its trial mapping onto these spares (``make trial-mapping``, run 031) puts each of its 96 cells on a spare within 20 um of its loads and keeps both timing reserves on every new path: +51.5 ps of setup at SS through the saturation, and +6.0 ps of hold at FF at the least.
 
 ID version cells
 ----------------
@@ -265,18 +265,18 @@ BUFx2 is BUFx2_ASAP7_75t_R. The scan budgets hold in functional mode, where the 
 
 Hold at the input ports depends on your drivers' edges. With BUFx2 at every input, sign-off's worst hold at FF on the released layout is +8.3 ps, on a write-address path to bank 14 inside the block, so every input keeps at least that much (run 021, ECO). With ideal edges at every input and clock port, the views of the released layout gave +7.8 ps of hold at FF in functional mode on the flow's extraction (run 022, ECO). Drive the inputs with edges no faster than those of BUFx2, or time hold at chip level with your real drivers.
 
-The margins at sign-off are below. On the released layout the worst setup path at SS runs from `xbar.corner_pixel[390]` to `g_interp[1].interp.product[270]`, with 9.9 ps left, and the worst hold path at FF from `act_writer.write_addr[7]` to `waddr_in[0]` of bank 14, with 8.3 ps left. On the closed layout the worst setup path at SS runs from `xbar.corner_pixel[193]` to `g_interp[0].interp.product[399]`, and the worst hold path is the same.
+The margins at sign-off are below, from the whole runs with ``--record`` of run 031. On the released layout the worst setup path at SS runs from `mac.reload[3]` to `mac.g_slot[3].acc_q[11]`, with 7.8 ps left, and the worst hold path at FF from `axil_wdata[15]` to `slave.write_data[15]`, with 9.2 ps left. On the closed layout the worst setup path at SS runs from `act_data[31]` to `act_writer.port_data[31]`, and the worst hold path is the same.
 
 ============ ====== ============================= =============================
-Mode         Corner Setup / hold (ps), run 021    Setup / hold (ps), run 021,
-                                                  ECO (release)
+Mode         Corner Setup / hold (ps), B closed   Setup / hold (ps), B Vt
+                                                  recovery ECO (release)
 ============ ====== ============================= =============================
-func         SS     +13.3 / +11.1                 +9.9 / +11.0
-func         TT     +117.5 / +14.9                +114.2 / +14.7
-func         FF     +175.8 / +8.3                 +174.1 / +8.3
-shift        SS     +2,183 / +11.1                +2,183 / +11.0
-shift        TT     +2,283 / +14.9                +2,283 / +14.7
-shift        FF     +2,339 / +8.3                 +2,338 / +8.3
+func         SS     +10.6 / +20.6                 +7.8 / +20.5
+func         TT     +117.4 / +15.4                +117.4 / +15.4
+func         FF     +171.1 / +9.2                 +171.1 / +9.2
+shift        SS     +2,172 / +20.6                +2,172 / +20.5
+shift        TT     +2,277 / +15.4                +2,277 / +15.4
+shift        FF     +2,331 / +9.2                 +2,331 / +9.2
 ============ ====== ============================= =============================
 
 Resets

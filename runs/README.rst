@@ -1,7 +1,7 @@
 Daydream-DDS runs
 =================
 
-The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. The RTL of release 1.1 adds the SRAM clock gates and synthesizes to 86,519. Run 027, layout B of release 1.3, is the one that ``make final`` and ``make eco`` rebuild from the committed files, ``runs/signoff.csv`` holds its sign-off figures (run 028), and run 030 signs it off at the release bars. Releases 1.1 (run 021) and 1.2 (run 023, the ReLU ECO) are rebuilt from their commits. Release 1.0 (run 017) is rebuilt from tag ``v1.0``. The earlier runs are no longer kept, and their figures are those noted when they ran.
+The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. The RTL of release 1.1 adds the SRAM clock gates and synthesizes to 86,519. Run 027, layout B of release 1.3, with the port setup step's swap of one hold buffer (run 031), is the one that ``make final`` and ``make eco`` rebuild from the committed files, ``runs/signoff.csv`` holds its sign-off figures (run 031), and run 031 signs it off at the release bars; run 030 signed off run 027's layout before the swap. Releases 1.1 (run 021) and 1.2 (run 023, the ReLU ECO) are rebuilt from their commits. Release 1.0 (run 017) is rebuilt from tag ``v1.0``. The earlier runs are no longer kept, and their figures are those noted when they ran.
 
 .. list-table::
    :header-rows: 1
@@ -450,6 +450,16 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - 0
      - 13,816 cells
      - as run 027
+   * - 031
+     - release 1.3: port setup swap of one buffer, trial mapping mended, ``make signoff``
+     - whole sign-off runs
+     - +10.6, +7.8
+     - 0
+     - +9.2, +9.2
+     - 20
+     - 0
+     - 13,816 cells
+     - as run 027, one buffer RVT to LVT
 
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
