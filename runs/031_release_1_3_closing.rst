@@ -89,15 +89,17 @@ Seed    Minutes Windows new to the drawings
 103     32      2
 107     28      2
 111     27      2
+16      31      2
+53      31      2
 ======= ======= ===========================
 
-The last column counts the windows that none of the carried drawings, the default seed or the seeds before it in the table held. Seeds 70 to 111 were drawn after the window lists below were written, 101 to 111 while ``make signoff`` ran.
+The last column counts the windows that none of the carried drawings, the default seed or the seeds before it in the table held. Seeds 70 to 53 in the table were drawn after the window lists below were written, 101 to 53 while ``make signoff`` ran or after it.
 
-Seeds 25 and 6 were drawn on B in this run and passed with 0 judged markers in 33 minutes each. The release run's drawing of the default seed read a GDS that the layout comparison finds the same as this build's. Together, the twelve drawings on B with the swap, the release run's and the eight carried ones pass 346 of the 376 windows that screens reach, each drawing with 0 judged markers (``scripts/drc_cover.py``); 30 reached windows wait for drawings.
+Seeds 25 and 6 were drawn on B in this run and passed with 0 judged markers in 33 minutes each. The release run's drawing of the default seed read a GDS that the layout comparison finds the same as this build's. Together, the fourteen drawings on B with the swap, the release run's and the eight carried ones pass 350 of the 376 windows that screens reach, each drawing with 0 judged markers (``scripts/drc_cover.py``); 26 reached windows wait for drawings.
 
 Screens. As the tool row asked, seeds 49 to 112 were screened too (their window files kept as their via boxes alone, ``shrink`` in the run's scratch scripts). The reach grew with every batch: 113 seeds (the default and 1 to 112) reach 376 windows, 35 more than 49 seeds, and 16 stay unreached, 15 of them over or partly over SRAMs and one at the die's south edge (``signoff/drc_unreached.txt``). A seed draws 79 windows, and the windows over SRAMs come seldom, so each of the last windows that a seed reaches needs a drawing of its own: the greedy choice over these screens needs 33 more drawings for the 70 reached windows not yet passed when it was made.
 
-Stand-in. ``make drc-unreached`` now runs on the 16 unreached windows, and ``make drc-undrawn`` on the 53 reached windows that no finished drawing of B had passed when the list was written, after seed 54, and that the release run does not draw (``signoff/drc_undrawn.txt``); the drawings after it pass 23 of these, and the list was left as the release commit has it; both are the flow's KLayout deck on clips, as before, split among four processes, and both join ``make signoff``. On six windows with a 12 nm M4 square in window 6,12, ``make drc-undrawn`` failed (``5 of 6 windows ... passed``, exit 2).
+Stand-in. ``make drc-unreached`` now runs on the 16 unreached windows, and ``make drc-undrawn`` on the 53 reached windows that no finished drawing of B had passed when the list was written, after seed 54, and that the release run does not draw (``signoff/drc_undrawn.txt``); the drawings after it pass 27 of these, and the list was left as the release commit has it; both are the flow's KLayout deck on clips, as before, split among four processes, and both join ``make signoff``. On six windows with a 12 nm M4 square in window 6,12, ``make drc-undrawn`` failed (``5 of 6 windows ... passed``, exit 2).
 
 Sign-off
 --------
@@ -133,5 +135,5 @@ Not met or not run
 ------------------
 
 - Global routing still ends with 24 tracks over, 20 after the repairs: the placement and routes are run 027's. Run 029's changes that brought it to 0 to 17 tracks stand on branch ``layout-b-second``, with its clock limits unmet.
-- DRC: drawings pass 346 of the 376 windows that seeds reach. The other 30 wait for drawings, 27 more of about 30 minutes by the greedy choice over the screens, with the stand-in passing on them, and 16 windows are reached by no seed (tool row, stand-in passing).
+- DRC: drawings pass 350 of the 376 windows that seeds reach. The other 26 wait for drawings, 25 more of about 30 minutes by the greedy choice over the screens, with the stand-in passing on them, and 16 windows are reached by no seed (tool row, stand-in passing).
 - Screens stopped at seed 112; more seeds would reach more of the 16 windows, each needing a drawing of its own.
