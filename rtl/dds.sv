@@ -94,6 +94,7 @@ module dds
     .clk            (axi_clk),
     .rst_n          (axi_leaf_rst_n),
     .port_rst_n     (axi_port_rst_n),
+    .pin_rst_n      (axi_rst_n),
     .in_reset       (axi_in_reset),
     .scan_en        (scan_en),
     .axil_awvalid   (axil_awvalid),

@@ -6,6 +6,9 @@ module dds_axil
   input  logic          clk,
   input  logic          rst_n,
   input  logic          port_rst_n,
+  // Clear BVALID and RVALID on the unregistered pin as well, since AXI wants both low from the
+  // first edge that samples reset.
+  input  logic          pin_rst_n,
   input  logic          in_reset,
   input  logic          scan_en,
 
@@ -121,7 +124,7 @@ module dds_axil
       w_full <= w_full_next;
       axil_awready <= ~aw_full_next & ~bvalid_next & ~core_in_reset;
       axil_wready <= ~w_full_next & ~bvalid_next & ~core_in_reset;
-      axil_bvalid <= bvalid_next;
+      axil_bvalid <= bvalid_next & pin_rst_n;
       if (write_fire)
         axil_bresp <= (write_word > ID) ? SLVERR : OKAY;
     end
@@ -246,7 +249,7 @@ module dds_axil
       axil_rresp <= OKAY;
     end else begin
       axil_arready <= ~rvalid_next;
-      axil_rvalid <= rvalid_next;
+      axil_rvalid <= rvalid_next & pin_rst_n;
       if (ar_take)
         axil_rresp <= (read_word > ID) ? SLVERR : OKAY;
     end

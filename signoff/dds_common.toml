@@ -121,6 +121,14 @@ load_ff = 10
 [power]
 workload = "test=workload"
 
+# BVALID and RVALID low from the first edge of a configuration reset, with both responses waiting
+# and with each alone
+[[extra_bench]]
+top = "dds_axil_reset_tb"
+files = ["tests/axil_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=both", "+case=write", "+case=read"]
+
 # Outline fixed at the RTL freeze (Daydream-DDS specification, Outline)
 [[goal]]
 figure = "die_width_um"
