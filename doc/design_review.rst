@@ -15,7 +15,7 @@ The plan was reviewed by reading the requirements and the plan alone, looking fo
    * - DR-1
      - Stride 1, S = 2, a constant field spreading the taps four pixels apart. All nine taps of a pixel use banks 0, 1, 4 and 5 at nine addresses, and the same tap of the next pixel is nine samples behind, outside the eight-entry window. One grant per cycle gives 50% of peak against 60%.
      - high
-     - Taps of G = max(2, S) neighbouring pixels are issued interleaved from a prefetch register, with 2G accumulator slots. The reference model shows the 50% case only where every corner requests its bank, and 85% or more with interleaving at S = 1 to 3.
+     - Taps of G = max(2, S) neighbouring pixels are issued interleaved from a prefetch register, with 2G accumulator slots. The reference model shows the 50% case only where every corner requests its bank, and 75% or more with interleaving at S = 1 to 3.
      - bench run ``test=workload`` (smooth and dilation-4 fields at both strides); model figures
    * - DR-2
      - W = 30 at stride 1 gives 270 offsets per row, 67.5 words. Word 67 holds taps of two rows, so every second row reads its offsets two taps late.
@@ -45,8 +45,8 @@ The plan was reviewed by reading the requirements and the plan alone, looking fo
    * - DR-7
      - A reset tree of depth d keeps the stream readies high for d+1 edges after ``rst_n`` falls, and can raise ``act_ready`` before the writer leaves reset, so beats are lost. BVALID and RVALID stay high during ``axi_rst_n``.
      - medium
-     - Port handshake registers take their reset from the pin register and are released only after every tree stage. The interface gives the lags in edges.
-     - bench reset runs, checking the ports edge by edge and an access in the first cycle after each reset
+     - Port handshake registers take their reset from the pin register and are released only after every tree stage. BVALID and RVALID are also cleared while the ``axi_rst_n`` pin is low, so both are low from the first edge that samples it. The interface gives the lags in edges.
+     - bench reset runs, checking the ports edge by edge and an access in the first cycle after each reset; extra bench ``dds_axil_reset_tb`` (BVALID and RVALID low from edge 0 with responses waiting)
    * - DR-8
      - The south bank row covers the middle of the south edge, so the AXI4-Lite slave would land in the crossbar street with about 150 south pins over macros.
      - medium

@@ -8,7 +8,7 @@ Release 1.3 is revision B, the base layout of run 027 (commit 79ddae6) with the 
 - It holds 1,450 spare cells in 99 groups for later changes in metal alone (see Spare cells).
 - Each ID version bit comes from a tie cell of its own (see ID version cells).
 - Setup at SS is +7.8 ps at sign-off (+8.2 ps in release 1.2), and hold at FF +9.2 ps (+8.3 ps). A scan input path in functional mode had read +4.9 ps, under the 5 ps reserve, until one hold buffer on it was made LVT after finishing (run 031); it now reads +12.4 ps. The port budgets are unchanged, and the `clk` port registers lie within 21.4 ps of their mean arrival at SS.
-- Power at TT on the workload is 106.58 mW (105.80 mW in release 1.2) and leakage 2.590 mW (2.581 mW), the spares included. The static IR drop is 1.07% on VSS and 0.63% on VDD at TT (0.86% worst rail in release 1.2).
+- Power at TT on the workload is 106.58 mW (105.80 mW in release 1.2) and leakage 2.590 mW (2.581 mW), the spares included. The static IR drop at TT is 1.06% on the worst rail (run 031, 0.86% in release 1.2).
 - Utilization of the core is 64.7% with the spares and 64.2% without them (63.8% in release 1.2). The clock insertion at the `clk` registers is about 48 ps longer at SS (mean 390.0 ps on the final report, against 342.4 ps in run 021), because the tree's skew is now bounded at 20 ps.
 
 ============================ ======= ======= ======= =======
@@ -50,25 +50,25 @@ Each of ID bits 15:8 is driven by a tie cell of its own, ``slave.u_id_version.g_
 Views
 -----
 
-`make handoff` writes the views of the released layout into `build/handoff/`. It reads the ReLU ECO's database (`build/relu/eco/dds_relu.odb`) and its GDS, and runs `make relu-gds` first if they are out of date. `make handoff-vt` writes release 1.1's views, of the Vt recovery ECO, into `build/handoff_vt/`.
+`make handoff` writes the views of the released layout into `build/handoff/`. It reads the Vt recovery ECO's database (`build/eco/dds_vt.odb`) and its GDS, and runs `make eco` and `make eco-gds` first if they are out of date.
 
-=================================== ==================================== ===================================
-View                                File in `build/handoff/`             Size (run 024, ReLU ECO)
-=================================== ==================================== ===================================
-abstract                            `dds.lef`                            79 kB
-timing model at SS, TT and FF       `dds_slow.lib`, `dds_typical.lib`,   1.26 to 1.27 MB each
+=================================== ====================================
+View                                File in `build/handoff/`
+=================================== ====================================
+abstract                            `dds.lef`
+timing model at SS, TT and FF       `dds_slow.lib`, `dds_typical.lib`,
                                     `dds_fast.lib`
-netlist                             `dds.v`                              20.2 MB
-parasitics at SS, TT and FF         `dds_slow.spef`, `dds_typical.spef`, 112 MB each
+netlist                             `dds.v`
+parasitics at SS, TT and FF         `dds_slow.spef`, `dds_typical.spef`,
                                     `dds_fast.spef`
-constraints, functional mode        `dds_func.sdc`                       166 kB
-constraints, scan shift mode        `dds_shift.sdc`                      166 kB
-GDS                                 `dds.gds`                            128 MB
-=================================== ==================================== ===================================
+constraints, functional mode        `dds_func.sdc`
+constraints, scan shift mode        `dds_shift.sdc`
+GDS                                 `dds.gds`
+=================================== ====================================
 
-The views were rebuilt from the ReLU ECO's database by the release run of release 1.2 (run 024, on a clean checkout of tag ``v1.2``) and read back without a fault. The sizes above are those of that run's views.
+The release builds of runs 028, 030 and 031 wrote these views of B and read them back without a fault (``make handoff-check``). Their sizes are not on record.
 
-`make handoff-closed` writes the same views of the closed layout of run 021, before the ECO, into `build/handoff_closed/`. Use them only to compare the two layouts.
+`make handoff-closed` writes the same views of B's closed layout, before the ECO, into `build/handoff_closed/`. Use them only to compare the two layouts.
 
 Each view is rebuilt when a digest of its inputs' content changes (the hand-off script and both mode constraints), or when the ECO is redone. You can also rebuild them by hand as follows.
 
@@ -80,8 +80,8 @@ timing model and parasitics         one session a corner on the ECO's database: 
 abstract and netlist                in the SS session, by `write_abstract_lef` and `write_verilog`
 SDC of each mode                    one session a mode with all three corners on their parasitics, by
                                     `write_sdc`
-GDS                                 copied from `build/flow/results/asap7/dds/relu/6_final.gds`, which
-                                    `make relu-gds` streams from the ReLU ECO's DEF
+GDS                                 copied from `build/flow/results/asap7/dds/eco/6_final.gds`, which
+                                    `make eco-gds` streams from the ECO's DEF
 =================================== =====================================================================
 
 Note the following about the views:
@@ -137,21 +137,19 @@ IR drop and current
 
 The specification allows a static drop of 2% on each rail, at the typical corner with the workload's activity. That 2% is the block's whole budget, from its M9 pins to its cells. Drops of the levels add, so your grid must keep its own drop down to these M9 pins within a share that you set apart, outside the block's 2%.
 
-==================================== ================== ========================
-Figure, TT at 0.70 V, workload       Run 021            Run 021, ECO (release)
-==================================== ================== ========================
-power of the block                   106.4 mW           105.8 mW
-of which SRAMs                       55.3 mW            55.3 mW
-current drawn (power / 0.70 V)       152 mA             151 mA
-static drop on VDD                   6.05 mV (0.86%)    6.05 mV (0.86%)
-static drop on VSS                   5.58 mV (0.80%)    5.56 mV (0.79%)
-static drop at a bank, VDD / VSS     1.7 / 1.7 mV       1.7 / 1.7 mV
-budget                               14.0 mV (2%)       14.0 mV (2%)
-==================================== ================== ========================
+==================================== ======================== ========================
+Figure, TT at 0.70 V, workload       B, closed layout         B, Vt recovery ECO
+                                                              (release)
+==================================== ======================== ========================
+power of the block                   107.37 mW                106.58 mW
+current drawn (power / 0.70 V)       153 mA                   152 mA
+static drop, worst rail              1.07%                    1.06%
+budget                               14.0 mV (2%)             14.0 mV (2%)
+==================================== ======================== ========================
 
-The figures are sign-off's. In both runs the worst drop on each rail lies at a leaf buffer of the `clk` tree where a standard-cell row ends at a bank, on VDD beside bank 14 near the top of the south bank row, and on VSS beside bank 3 in the north bank row. The worst drop at a bank is on bank 14 for VDD and on bank 8 for VSS. The drop at a bank is taken at the SRAM macro itself. About 1.1 points of the budget are left on VDD. Release 1.0 drew 311 mA with 7.6 mV of drop (run 017, ECO), so release 1.1 asks less of your grid.
+The figures are sign-off's. The power comes from B's rows of ``runs/signoff.csv``, which run 031 wrote, and the drops from run 031. Run 028 gives B's worst drop as 7.46 mV, on VSS. About 0.9 points of the budget are left on the worst rail. B's run records do not give the drop on VDD, the drop at a bank or the place of the worst drop. In release 1.1 (run 021, ECO) the worst drop lay at leaf buffers of the `clk` tree where a standard-cell row ends at a bank, and the drop at a bank was 1.7 mV on each rail. Release 1.0 drew 311 mA with 7.6 mV of drop (run 017, ECO), so B asks about half that current of your grid.
 
-The analysis takes the SRAMs' power from their typical Liberty views and the specification's limits. Of the SRAMs' 55.3 mW (run 021), 26.7 mW is the fixed power that those limits give the 19 SRAMs (1.2 mW per bank and 2.5 mW per other SRAM), and their clock pins draw 25.8 mW, a figure that follows the duties of their gates.
+The analysis takes the SRAMs' power from their typical Liberty views and the specification's limits. The limits give the 19 SRAMs 26.7 mW of fixed power (1.2 mW per bank and 2.5 mW per other SRAM), and their clock pins draw power that follows the duties of their gates, 25.8 mW in release 1.1 (run 021).
 
 Clocks
 ------
@@ -199,17 +197,7 @@ reset                  not forced open (the SRAMs have no reset), so each gate f
                        enables as in functional mode
 ====================== ================================================================================
 
-The SRAM gates differ from the block's register gates, which are also enabled while their domain's reset is asserted. Each gate's clock pin joins the `clk` tree at a point that is earlier than the registers by the gate's delay, so each SRAM clock pin meets the mean arrival of the registers that drive its ports. The flow's final check holds every SRAM clock pin within 25 ps of that mean at SS and FF.
-
-====== ============== ================================ ================================
-Corner Largest        Latest pin                       Earliest pin
-       distance (ps)
-====== ============== ================================ ================================
-SS     14.2           `rclk` of bank 10, +14.2 ps      `rclk` of bank 9, -12.1 ps
-FF     12.3           `rclk` of bank 10, +12.3 ps      `rclk` of bank 9, -5.2 ps
-====== ============== ================================ ================================
-
-These are the final check's figures on the closed layout (run 021). The ECO changes no cell of the clock trees, so the released layout keeps them.
+The SRAM gates differ from the block's register gates, which are also enabled while their domain's reset is asserted. Each gate's clock pin joins the `clk` tree at a point that is earlier than the registers by the gate's delay, so each SRAM clock pin meets the mean arrival of the registers that drive its ports. The flow's final check holds every SRAM clock pin within 25 ps of that mean at SS and FF. On B's closed layout it puts every pin within 23.4 ps of its mean at SS and within 14.7 ps at FF (run 027). The Vt recovery ECO and the port setup step change no cell of the clock trees, so the released layout keeps these figures.
 
 The gates save power in proportion to the time that they stay closed. The kit's SRAM views charge the same energy on every clock edge, so a pin whose gate is open in a fraction d of the `clk` cycles draws about d x 3.96 mW. The duties below were counted on the workload run over 15,552 `clk` cycles (run 020), and the release run (run 022) counted the same.
 
@@ -223,18 +211,19 @@ parameter memory 1     0.2%                           0.01         4.0
 all 35 pins                                           25.7         138.5
 ================ ===== ============================== ============ ==============
 
-At sign-off the block's power on the workload compares as follows with release 1.0 (mW, TT).
+At sign-off the block's power on the workload compares as follows with releases 1.0 and 1.1 (mW, TT).
 
-=============== ============ ============== ============ ==============
-Figure          Run 017      Run 017, ECO   Run 021      Run 021, ECO
-                             (release 1.0)               (release 1.1)
-=============== ============ ============== ============ ==============
-total           218.6        218.0          106.4        105.8
-SRAMs           168.1        168.1          55.3         55.3
-leakage         2.60         2.55           2.64         2.58
-=============== ============ ============== ============ ==============
+=============== ============== ============== ============ ==============
+Figure          Release 1.0    Release 1.1    B, closed    B, Vt ECO
+                (run 017, ECO) (run 021, ECO) (run 031)    (release,
+                                                           run 031)
+=============== ============== ============== ============ ==============
+total           218.0          105.8          107.37       106.58
+SRAMs           168.1          55.3           not given    not given
+leakage         2.55           2.58           2.658        2.590
+=============== ============== ============== ============ ==============
 
-The 35 SRAM clock gates themselves draw 0.27 mW (run 021 and run 021, ECO).
+B's records do not give the SRAMs' power. In release 1.1 the 35 SRAM clock gates themselves drew 0.27 mW (run 021).
 
 A workload of your own may read the banks more or less often than the workload run, so scale the SRAM clock power with its duties. In shift mode every gate is open, so the SRAMs are clocked in every shift cycle as in release 1.0.
 
@@ -290,7 +279,7 @@ Reset                  Clock     Kind                     Minimum length   Budge
                                                           cycles
 ====================== ========= ======================== ================ ==========
 
-Each reset is registered at its pin, so you can drive it from a register of your reset controller on the same clock. Its budget is half a period for that reason. Either reset may be asserted alone or with the other, at any time. `rst_n` resets the core alone. It drops the running job, the output FIFO, the row buffer and the offsets, and keeps the parameter memory. `axi_rst_n` resets the AXI4-Lite slave and register file alone, and a running job finishes with its copy of the configuration. When both resets overlap during a job, the job is lost and STATUS afterwards shows no flag for it. The lags at the ports are in the Daydream-DDS interface, section Resets.
+Each reset is registered at its pin, so you can drive it from a register of your reset controller on the same clock. Its budget is half a period for that reason. Either reset may be asserted alone or with the other, at any time. `rst_n` resets the core alone. It drops the running job, the output FIFO, the row buffer and the offsets, and keeps the parameter memory. `axi_rst_n` resets the AXI4-Lite slave and register file alone, and a running job finishes with its copy of the configuration. When both resets overlap during a job, with the core reset's edge 0 no later than two `clk` edges after the first edge that samples `axi_rst_n` high, the job is lost and STATUS afterwards shows no flag for it. A core reset whose edge 0 comes later sets ABORTED. The lags at the ports are in the Daydream-DDS interface, section Resets.
 
 Result latency
 --------------
@@ -323,28 +312,20 @@ Estimates
 The kit has only a typical Liberty view of each SRAM. Every corner uses that view, with a derate of 10% on the SRAMs' cell delays in place of 5%. The following figures therefore rest on it and are estimates:
 
 - the SRAM paths inside the block at SS and FF, and any arc of the SS and FF models whose path passes through an SRAM,
-- the SRAMs' 55.3 mW of the block's 105.8 mW, and with it the current drawn and the IR drop above (run 021, ECO),
-- the SRAMs' leakage within the block's 2.58 mW at TT (run 021, ECO).
+- the SRAMs' share of the block's 106.58 mW (run 031), and with it the current drawn and the IR drop above,
+- the SRAMs' leakage within the block's 2.590 mW at TT (run 031).
 
 Vt
 --
 
 The block uses RVT, LVT and SLVT cells. The specification holds SLVT to 28% of cells or less after every stage, and asks for at least 35% RVT after the recovery ECO.
 
-============================ ======= ======= ======= =======
-Stage                        Cells   RVT     LVT     SLVT
-============================ ======= ======= ======= =======
-final, run 021               97,542  48.5%   37.6%   13.9%
-Vt recovery ECO, run 021     97,542  76.0%   16.4%   7.6%
-ReLU ECO, run 023            97,649  75.9%   16.5%   7.6%
-============================ ======= ======= ======= =======
-
-The ECO brings the standard cells' leakage at SS from 1,224.7 to 861.1 uW, as the flow reports it (run 021, ECO). At sign-off the block's leakage at TT falls from 2.64 mW (run 021) to 2.58 mW (run 021, ECO), under the 2.63 mW that sign-off asks of the ECO. The ReLU ECO's 107 cells, 74 of them LVT or SLVT on its sign path, leave it at 2.581 mW (run 023).
+The table at the top of these notes gives B's mix after the final stage and after the ECO (run 027). The ECO brings the standard cells' leakage at SS from 1,345.2 to 914.3 uW, as the flow reports it (run 027). At sign-off the block's leakage at TT falls from 2.658 mW on the closed layout to 2.590 mW on the ECO (run 031), under the 2.63 mW that sign-off asks of the ECO.
 
 Read-back of the views
 ----------------------
 
-`make handoff-check` reads each view of `build/handoff/` back once with tools other than the one that wrote it, and fails on a missing or unparsable view. It took 4.8 minutes in run 022.
+`make handoff-check` reads each view of `build/handoff/` back once with tools other than the one that wrote it, and fails on a missing or unparsable view. It took 4.8 minutes on release 1.1's views (run 022). Its time on B's views is not on record.
 
 =================== ======================= ===============================================================
 View                Read by                 Checked
@@ -362,11 +343,11 @@ GDS                 KLayout                 one top cell `dds` with the die's bo
                                             netlist's masters the netlist's instance count
 =================== ======================= ===============================================================
 
-The read-back passed on the views of the released layout in the release run (run 022, ECO), which the figures below and the slack under Timing come from. Each SPEF leaves out the drivers of outputs that drive nothing, which the extraction does not annotate, and the check accepts them.
+The read-back passed on the views of B's Vt recovery ECO in the release builds of runs 028, 030 and 031. Each SPEF leaves out the drivers of outputs that drive nothing, which the extraction does not annotate, and the check accepts them.
 
 The read-back does not check the following:
 
-- Timing. The read-back reports slack on the views but does not judge it. On the views, without port drivers and on the flow's extraction, sta can report less slack than sign-off does with BUFx2 at the ports. On the views of the released layout (run 022, ECO) it gave -7.8 ps of setup and +2.2 ps of hold at SS in functional mode, +7.8 ps of hold at FF in functional mode and +9.8 ps of hold at TT in shift mode, against sign-off's +9.9 ps of setup at SS and +8.3 ps of hold at FF on that layout. Sign-off alone judges timing, so time the views at chip level with your real drivers.
+- Timing. The read-back reports slack on the views but does not judge it. On the views, without port drivers and on the flow's extraction, sta can report less slack than sign-off does with BUFx2 at the ports. On release 1.1's views (run 022, ECO) it gave -7.8 ps of setup and +2.2 ps of hold at SS in functional mode, +7.8 ps of hold at FF in functional mode and +9.8 ps of hold at TT in shift mode, against sign-off's +9.9 ps of setup at SS and +8.3 ps of hold at FF on that layout. The slack that it reports on B's views is not on record. Sign-off alone judges timing, so time the views at chip level with your real drivers.
 - That a timing model equals the flat netlist at chip level, with real drivers and loads. Compare the two in your chip's timing before you rely on the models for hold.
 - The arcs' values, other than the order of the corners' clock-to-output.
 - That the LEF pins lie where the GDS and DEF have them, and antenna values, which the abstract does not carry.

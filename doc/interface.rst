@@ -171,40 +171,65 @@ JOB_CYCLES is cleared at the job's start edge and counts each later `clk` edge u
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-AWREADY and WREADY are independent, so address and data may arrive in either order or together. Each is high while its holding register is empty, no write response is waiting and the core is not in reset (CORE_RESET low). A write takes effect at the edge that raises BVALID, which is the first edge at which both address and data are held. BVALID stays high until BREADY, and no new address or data is accepted until then.
+AWREADY and WREADY are independent, so address and data may arrive in either order or together. Each is high while its holding register is empty, no write response is waiting and the core is not in reset (CORE_RESET low). A write takes effect at the edge that raises BVALID, which is the first edge at which both address and data are held. BVALID stays high until BREADY, and no new address or data is accepted until then. A write that takes effect at edge 0 of a configuration reset gets no response, because BVALID is held low from that edge (see Resets).
 
-ARREADY is high while no read response is waiting. The register is read at the accepting edge, and RVALID rises there. The read returns the values that the registers hold just before that edge, so a field or count that changes at the accepting edge shows only in the next read. Reads are served while the core is in reset, so a host can poll STATUS.
+ARREADY is high while no read response is waiting. The register is read at the accepting edge, and RVALID rises there, apart from a read accepted at edge 0 of a configuration reset, which gets no response. The read returns the values that the registers hold just before that edge, so a field or count that changes at the accepting edge shows only in the next read. Reads are served while the core is in reset, so a host can poll STATUS.
 
 Responses are OKAY (0) for every mapped address, read-only registers included (a write to them is ignored). An unmapped address gives SLVERR (2), reads return 0 and writes have no effect.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-================================================ =======================================================================
-Case                                             Outcome
-================================================ =======================================================================
-Read and write of one register at one edge       the read returns the value before the write
-START while BUSY                                 ignored, START_IGNORED is set, the running job is unchanged
-START at the edge that a job ends in the core    the job end is seen first: BUSY stays high for the new job, DONE is set
-START while CORE_RESET is high                   the start is dropped and ABORTED is set
-CONFIG written while BUSY                        stored for the next job; the running job keeps its copy
-RELU written while BUSY                          stored for the next job; the running job keeps the RELU that it started with
-RELU at a START                                  the slave takes RELU into its snapshot with the rest of CONFIG when it accepts the START, and the core copies the snapshot at the start edge
-W1C of DONE at the edge that sets DONE           DONE ends set
-STATUS read at the edge that sets DONE           the read returns BUSY high and DONE low for that job, and the next read shows DONE
-Core reset with a start pending                  the start is dropped and ABORTED is set
-Core reset during a job                          the job is dropped and ABORTED is set when the core reset is seen
-Configuration reset during a job                 the job goes on with its copy; DONE is set if it ends after the reset
-Configuration reset with RELU set                RELU reads 0 afterwards; a running job keeps its copy, ReLU included, to its end
-Core reset with RELU set                         RELU, its snapshot and the job's copy are kept, and the next job uses RELU as it was written
-Both resets overlapping during a job             the job is dropped, and afterwards BUSY, DONE and ABORTED read 0, so no flag records it
-Parameter beat during a job's parameter read     waits, `prm_ready` low
-Parameter write to the running job's group       stored; the running job keeps the parameters read at its start
-Offset beat between jobs or past the job's rows  waits, `prm_ready` low, until the next job starts
-Offset beat for a row whose buffer is busy       waits, `prm_ready` low
-Activation beat between jobs or past the job     waits, `act_ready` low, until the next job starts
-Activation row that would overwrite a needed row waits, `act_ready` low (rolling buffer)
-================================================ =======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Read and write of one register at one edge
+     - the read returns the value before the write
+   * - START while BUSY
+     - ignored, START_IGNORED is set, the running job is unchanged
+   * - START at the edge that a job ends in the core
+     - the job end is seen first: BUSY stays high for the new job, DONE is set
+   * - START while CORE_RESET is high
+     - the start is dropped and ABORTED is set
+   * - CONFIG written while BUSY
+     - stored for the next job; the running job keeps its copy
+   * - RELU written while BUSY
+     - stored for the next job; the running job keeps the RELU that it started with
+   * - RELU at a START
+     - the slave takes RELU into its snapshot with the rest of CONFIG when it accepts the START, and the core copies the snapshot at the start edge
+   * - W1C of DONE at the edge that sets DONE
+     - DONE ends set
+   * - W1C of ABORTED or START_IGNORED at the edge that sets it
+     - the flag ends set
+   * - STATUS read at the edge that sets DONE
+     - the read returns BUSY high and DONE low for that job, and the next read shows DONE
+   * - Core reset with a start pending
+     - the start is dropped and ABORTED is set
+   * - Core reset during a job
+     - the job is dropped and ABORTED is set when the core reset is seen
+   * - Configuration reset during a job
+     - the job goes on with its copy. DONE is set if the job's end edge comes at or after `axi_clk` edge 4 after the first edge that samples `axi_rst_n` high. A job that ends earlier sets no flag
+   * - Configuration reset with RELU set
+     - RELU reads 0 afterwards; a running job keeps its copy, ReLU included, to its end
+   * - Core reset with RELU set
+     - RELU, its snapshot and the job's copy are kept, and the next job uses RELU as it was written
+   * - Both resets overlapping during a job (the core reset's edge 0 no later than two `clk` edges after the first edge that samples `axi_rst_n` high)
+     - the job is dropped, and afterwards BUSY, DONE and ABORTED read 0, so no flag records it
+   * - Parameter beat during a job's parameter read
+     - waits, `prm_ready` low
+   * - Parameter write to the running job's group
+     - stored; the running job keeps the parameters read at its start
+   * - Offset beat between jobs or past the job's rows
+     - waits, `prm_ready` low, until the next job starts
+   * - Offset beat for a row whose buffer is busy
+     - waits, `prm_ready` low
+   * - Activation beat between jobs or past the job
+     - waits, `act_ready` low, until the next job starts
+   * - Activation row that would overwrite a needed row
+     - waits, `act_ready` low (rolling buffer)
 
 Resets
 ------
@@ -218,11 +243,12 @@ Event                                            Edge
 every core register in its reset state           from edge 3
 CORE_RESET seen high by the slave                by the second `axi_clk` edge after `clk` edge 1
 `act_ready`, `prm_ready` high at the earliest    edge 4 after the first edge that samples `rst_n` high
-AWREADY, WREADY, ARREADY, BVALID, RVALID low     from `axi_clk` edge 1
+BVALID, RVALID low                               from `axi_clk` edge 0
+AWREADY, WREADY, ARREADY low                     from `axi_clk` edge 1
 register file in its reset state                 from `axi_clk` edge 3
 AXI4-Lite readies high at the earliest           `axi_clk` edge 4 after the first edge that samples `axi_rst_n` high
 ================================================ ===================================================
 
 The minimum reset lengths are 16 `clk` cycles for `rst_n` and 8 `axi_clk` cycles for `axi_rst_n`. Either may be asserted alone or together with the other, at any time.
 
-A core reset drops the running job, the output FIFO, the row buffer contents and the offsets. It keeps the parameter memory contents. While the core is in reset the slave holds AWREADY and WREADY low and still serves reads. A configuration reset returns the register file to its defaults, RELU cleared, and leaves a running job to finish with its own copy of the configuration. A core reset leaves CONFIG as it is. A start accepted before the reset's first edge still reaches the core, because the core takes a start one `clk` cycle after the slave accepts it. Neither reset alone ever raises a start or a completion in the other domain.
+A core reset drops the running job, the output FIFO, the row buffer contents and the offsets. It keeps the parameter memory contents. While the core is in reset the slave holds AWREADY and WREADY low and still serves reads. A configuration reset returns the register file to its defaults, RELU cleared, and leaves a running job to finish with its own copy of the configuration. A core reset leaves CONFIG as it is. A start accepted at edge 0 of the configuration reset, or earlier, still reaches the core, because the core takes a start one `clk` cycle after the slave accepts it. Neither reset alone ever raises a start or a completion in the other domain.

@@ -63,7 +63,7 @@ Sequencer and issue order
 
 The sequencer walks the output image row by row. In each row it takes the pixels in groups of G = max(2, S) neighbours, from xo = 0; the last group of a row may be short. Within a group it issues the samples tap by tap, and within a tap pixel by pixel: pixel p tap 0, pixel p+1 tap 0, pixel p tap 1, and so on. Up to S samples leave the sequencer per cycle. The group's offsets are read into a prefetch register before its first sample is issued, and the next group's offsets are read while a group is issued.
 
-A pixel's first sample is issued only when an accumulator slot and an output FIFO credit are free. There are 2G accumulator slots. There are 4G FIFO credits and entries (eight at S = 2), so a credit covers a pixel from its first issue to its transfer at the east port.
+A pixel's first sample is issued only when an accumulator slot and an output FIFO credit are free. There are 2G accumulator slots. There are 4G FIFO credits and entries (eight at S = 2), so a credit covers a pixel from its first issue to its transfer at the east port. A stall at the east port therefore leaves between 4G - (G - 1) and 4G results waiting.
 
 A pixel keeps its slot until its last sample is granted, and the slot is free for reuse two edges later. The count of free slots takes in the last samples of the grant register at edge 1 (see Pipeline after the grant), so the first sample of the pixel that reuses the slot reaches the issue register at edge 2 at the earliest. A sample is granted at least four edges after it enters the issue register, and a pixel's last sample enters it at least floor(8g / S) cycles after the first, where g is the number of pixels in the pixel's group. With `out_ready` high from a job's start, and no earlier result waiting, result n + 2G of the job is therefore transferred at least 6 + floor(8g / S) cycles after result n, with g taken for the group of pixel n + 2G. At S = 2 this is 14 cycles, or 10 when that pixel is alone in a row's short group.
 
@@ -161,8 +161,8 @@ start taken    core to slave    toggle; the slave then clears its pending start
 done           core to slave    toggle
 busy           core to slave    level
 job end        core to slave    the condition that ends a job, read by the START decision alone
-core in reset  core to slave    level, high from the reset pin register through the tree's release
-slave in reset slave to core    level, high from the reset pin register through the tree's release
+core in reset  core to slave    level, the tree's in-reset register: high from edge 1 of the reset to edge 3 after the first edge that samples the pin high
+slave in reset slave to core    level, the tree's in-reset register: high from edge 1 of the reset to edge 3 after the first edge that samples the pin high
 counters       core to slave    JOB_CYCLES and JOB_PIXELS, read as levels
 ============== ================ =====================================================================
 
@@ -173,9 +173,9 @@ A receiver compares the sender's register with its copy directly, with no regist
 Resets
 ------
 
-Each reset is registered at its pin and fanned out by a pipelined tree of two more stages, and acts on its own domain alone. The port handshake registers take their reset from the pin register and are released only when every tree stage has left reset. The tree's in-reset level is a register that rises at edge 1 and falls at the edge at which the leaves first let the logic run, edge 3 after the first edge that samples the pin high. The lags are listed in the interface. The minimum lengths, 16 `clk` cycles for `rst_n` and 8 `axi_clk` cycles for `axi_rst_n`, cover the tree, the core-in-reset level's crossing to the slave, and the pipeline.
+Each reset is registered at its pin and fanned out by a pipelined tree of two more stages, and acts on its own domain alone. The port handshake registers take their reset from the pin register and are released only when every tree stage has left reset. Because an AXI4-Lite slave must drive BVALID and RVALID low during reset, those two registers are also cleared whenever the `axi_rst_n` pin is low, and fall at edge 0. The tree's in-reset level is a register that rises at edge 1 and falls at the edge at which the leaves first let the logic run, edge 3 after the first edge that samples the pin high. The lags are listed in the interface. The minimum lengths, 16 `clk` cycles for `rst_n` and 8 `axi_clk` cycles for `axi_rst_n`, cover the tree, the core-in-reset level's crossing to the slave, and the pipeline.
 
-When both resets overlap during a job, the core drops the job and clears its busy level at its edge 3. The configuration reset clears any ABORTED that the core reset set before the slave entered reset, and when the slave leaves reset the core is no longer busy and no start is pending. Nothing therefore records the dropped job, and STATUS reads its reset value, apart from CORE_RESET while the core is still in reset. A job that is running when both resets are asserted must be taken as lost.
+Both resets overlap during a job when the core reset's edge 0 comes no later than two `clk` edges after the first edge that samples `axi_rst_n` high, and from three edges on the core reset sets ABORTED. When they overlap, the core drops the job and clears its busy level at its edge 3. The configuration reset clears any ABORTED that the core reset set before the slave entered reset, and when the slave leaves reset the core is no longer busy and no start is pending. Nothing therefore records the dropped job, and STATUS reads its reset value, apart from CORE_RESET while the core is still in reset. A job that is running when both resets are asserted must be taken as lost.
 
 Clock gates
 -----------

@@ -12,9 +12,13 @@ TAPS = 9
 OFFSET_LIMIT = 128
 WINDOW_ENTRIES = 8
 
-# Pipeline after the grant cycle
+# Issue register and the two coordinate stages
+ISSUE_STAGES = 3
+
+# Pipeline after the grant, in edges from the end of the grant cycle
 # The result reaches out_data at edge 11 and transfers at edge 12 with out_ready high.
-# The sequencer sees the returned credit one cycle later.
+# The slot count takes a freed slot back at edge 1 and the credit count a credit at
+# edge 13, and the sequencer can use either from the next cycle on.
 SLOT_RETURN = 1
 TRANSFER_EDGE = 12
 CREDIT_RETURN = 13
@@ -295,10 +299,11 @@ def arbitrate(window, lanes):
     granted = []
     reads = {}
     older_all_granted = True
+    older_last = False
     for index, sample in enumerate(window):
         if len(granted) == lanes:
             break
-        grantable = older_all_granted or not sample.last
+        grantable = not sample.last or (older_all_granted and not older_last)
         if grantable:
             for bank, address in sample.reads:
                 if reads.get(bank, address) != address:
@@ -310,6 +315,7 @@ def arbitrate(window, lanes):
                 reads[bank] = address
         else:
             older_all_granted = False
+        older_last = older_last or sample.last
     return granted
 
 
@@ -347,6 +353,9 @@ def simulate(width, height, stride, lanes, offsets, interleave=True, edges=True)
         if index + 1 == len(groups) or groups[index + 1].row != row:
             released_at[row] = ready
         return ready
+
+    # issue register and coordinate stages, newest first
+    stages = [[] for _ in range(ISSUE_STAGES)]
 
     # window, slots and credits
     window = []
@@ -393,6 +402,10 @@ def simulate(width, height, stride, lanes, offsets, interleave=True, edges=True)
         if next_ready is None and next_group < len(groups) and cycle >= PARAM_READ_CYCLES:
             next_ready = read_group(next_group, cycle)
 
+        # The issue path moves only when the window has room for the last stage at the
+        # start of the cycle, so an entry granted in this cycle is refilled in the next.
+        advance = len(stages[-1]) <= WINDOW_ENTRIES - len(window)
+
         # grant from the window
         granted = arbitrate(window, lanes)
         for index in granted:
@@ -408,20 +421,26 @@ def simulate(width, height, stride, lanes, offsets, interleave=True, edges=True)
         window = [sample for index, sample in enumerate(window) if index not in granted_set]
 
         # return slots and credits
-        slot_free_at = [free for free in slot_free_at if free > cycle]
-        credit_free_at = [free for free in credit_free_at if free > cycle]
+        slot_free_at = [free for free in slot_free_at if free >= cycle]
+        credit_free_at = [free for free in credit_free_at if free >= cycle]
         slots_busy = len(open_pixels) + len(slot_free_at)
         credits_busy = len(open_pixels) + len(credit_free_at)
 
-        # issue into the free entries
-        issued = 0
-        while issued < lanes and len(window) < WINDOW_ENTRIES:
-            if current is None or position == len(current.samples):
-                if next_ready is None or next_ready > cycle:
-                    break
-                current, position = groups[next_group], 0
-                next_group += 1
-                next_ready = read_group(next_group, cycle) if next_group < len(groups) else None
+        # A group moves in at the start of a cycle, so its first samples never issue
+        # together with the last samples of the group before.
+        if (current is None or position == len(current.samples)) and next_ready is not None \
+                and next_ready <= cycle:
+            current, position = groups[next_group], 0
+            next_group += 1
+            next_ready = read_group(next_group, cycle) if next_group < len(groups) else None
+
+        if not advance:
+            continue
+        window += stages.pop()
+
+        # issue up to S samples of the current group
+        issued = []
+        while current is not None and len(issued) < lanes and position < len(current.samples):
             sample = current.samples[position]
 
             # hold the row until its input rows are written
@@ -435,9 +454,9 @@ def simulate(width, height, stride, lanes, offsets, interleave=True, edges=True)
                 credits_busy += 1
                 open_pixels.append(sample.pixel)
                 pixel_row[sample.pixel] = sample.row
-            window.append(sample)
+            issued.append(sample)
             position += 1
-            issued += 1
+        stages.insert(0, issued)
 
     # measure the rows after the first
     first_row_end = transfer_at[out_width - 1]
