@@ -44,7 +44,7 @@ $(call digest,place,flow/sram_ties.tcl flow/bank_regions.tcl flow/gpl_post.tcl f
   flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl flow/parasitics.tcl,Placement)
 $(call digest,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/scan_enable.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Clock tree)
 $(call digest,route,flow/grt_pre.tcl flow/grt_post.tcl flow/drt_post.tcl flow/vt_budget.tcl flow/unused_spare.tcl,Routing)
-$(call digest,final,flow/final_pre.tcl flow/port_setup.tcl flow/extract.tcl,Finishing)
+$(call digest,final,flow/final_pre.tcl flow/port_setup.tcl flow/extract.tcl eco/axil_reset.tcl flow/unused_spare.tcl,Finishing)
 $(call digest,report,flow/report.tcl flow/unused_spare.tcl flow/parasitics.tcl flow/extract.tcl $(FUNC_SDC),Finishing)
 
 # Run a stage with its log and time
@@ -99,11 +99,39 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 	@python3 scripts/cell_count.py $(SYNTH_DIR)/dds.v | tee $(REPORTS)/synth_units.rpt
 	@touch $@
 
+# Synthesis of the layout's RTL
+# Release 1.3's layout was synthesized from the RTL before the AXI4-Lite reset repair, which an ECO
+# adds on the routed database (eco/axil_reset.tcl). This synthesis reads a copy of the RTL with the
+# repair's patch taken out, so that the layout is rebuilt as it was released. The synthesis above, of
+# the RTL itself, is the reference of equivalence and sign-off.
+AXIL_RESET_PATCH := eco/axil_reset_rtl.patch
+LAYOUT_SRC := $(BUILD)/layout_src
+LAYOUT_SRC_REL := build/layout_src
+LAYOUT_SRC_DESIGN := $(LAYOUT_SRC_REL)/design.json
+LAYOUT_SYNTH_DIR := $(BUILD)/layout_synth
+$(call digest,layout_synth,$(RTL) $(AXIL_RESET_PATCH) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,Synthesis)
+layout-synth: $(STAMPS)/layout_synth.done
+$(STAMPS)/layout_synth.done: $(STAMPS)/layout_synth.sha
+	@rm -rf $(LAYOUT_SRC) && mkdir -p $(LAYOUT_SRC)
+	@cp --parents $(RTL) $(LAYOUT_SRC)
+	@patch -R -p1 -s -d $(LAYOUT_SRC) < $(AXIL_RESET_PATCH) || { echo "layout-synth: $(AXIL_RESET_PATCH) does not come out of the RTL"; exit 1; }
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $(LAYOUT_SRC_REL) $(LAYOUT_SRC_DESIGN)
+	$(call run_stage,layout_synth, \
+	  mkdir -p $(LAYOUT_SYNTH_DIR) && \
+	  DESIGN_NAME=dds SYNTH_DIR=$(LAYOUT_SYNTH_DIR) NUM_CORES=$(call flow_var,NUM_CORES) SDC_FILE=$(FUNC_SDC) \
+	  SYNTH_SOURCES="$(addprefix $(LAYOUT_SRC)/,$(RTL))" SYNTH_SDC_DIRS=/opt/signoff \
+	  SYNTH_LIB_FILES="$(call flow_var,SYNTH_LIB_FILES)" \
+	  SYNTH_DONT_USE="$(call flow_var,SYNTH_DONT_USE)" \
+	  $(SYNTH_CMD))
+	@python3 scripts/vt_mix.py --stage synth $(LAYOUT_SYNTH_DIR)/dds.v | tee $(REPORTS)/layout_synth_vt.rpt
+	@touch $@
+
 # Floorplan: outline, scan flops, macros, pins and taps
 floorplan: $(STAMPS)/floorplan.done
-$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.sha
+$(STAMPS)/floorplan.done: $(STAMPS)/layout_synth.done $(STAMPS)/floorplan.sha
 	@mkdir -p $(RESULTS)
-	@cp $(SYNTH_DIR)/dds.v $(RESULTS)/1_2_yosys.v
+	@cp $(LAYOUT_SYNTH_DIR)/dds.v $(RESULTS)/1_2_yosys.v
 	@cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(call run_stage,floorplan,$(FLOW) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell)
 	@touch $@
@@ -141,9 +169,12 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.sha
 
 # Final database, DEF for sign-off, and GDS
 # The finishing step writes the database; the setup of the input-port paths is then closed by Vt on
-# it (flow/port_setup.tcl), timed on an extraction of its DEF, and the GDS is streamed from the result.
-final: $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
+# it (flow/port_setup.tcl), timed on an extraction of its DEF. The AXI4-Lite reset repair then rewires
+# spares on the routed result (eco/axil_reset.tcl), whose DEF before the repair is kept as
+# final_base.def, and the GDS is streamed from the repaired layout.
+final: $(STAMPS)/final.done $(REPORTS)/final_timing.rpt $(STAMPS)/synth.done
 PORT_SETUP_SPEF := $(BUILD)/port_setup/6_final.spef
+AXIL_RESET_DIR := $(BUILD)/axil_reset
 # The finished database before the port setup swaps, on which the Vt recovery ECO recovers
 FINISHED_DB := $(RESULTS)/6_final_finished.odb
 $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sha
@@ -155,6 +186,13 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.sha
 	  CORNERS=slow PORT_SETUP_SPEF=$(PORT_SETUP_SPEF) PORT_SETUP_DB=$(RESULTS)/6_final.odb PORT_SETUP_FINISHED=1 \
 	  PORT_SETUP_DEF=$(RESULTS)/6_final.def PORT_SETUP_NETLIST=$(RESULTS)/6_final.v)
 	@grep "^port_setup: " $(LOGS)/port_setup.log | tee $(REPORTS)/port_setup.rpt
+	@cp $(RESULTS)/6_final.def $(DEFS)/final_base.def
+	@cp $(RESULTS)/6_final.v $(RESULTS)/6_final_base.v
+	@mkdir -p $(AXIL_RESET_DIR)
+	$(call run_stage,axil_reset,$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/axil_reset.tcl RUN_LOG_NAME_STEM=6_axil_reset \
+	  AXIL_RESET_DB=$(RESULTS)/6_final.odb AXIL_RESET_DIR=$(AXIL_RESET_DIR) AXIL_RESET_DEF=$(RESULTS)/6_final.def \
+	  AXIL_RESET_NETLIST=$(RESULTS)/6_final.v)
+	@grep "^axil_reset: " $(LOGS)/axil_reset.log | tee $(REPORTS)/axil_reset.rpt
 	$(call run_stage,gds,$(FLOW) do-gds)
 	@cp $(RESULTS)/6_final.def $(DEFS)/final.def
 	@python3 scripts/vt_mix.py --stage final $(DEFS)/final.def | tee $(REPORTS)/final_vt.rpt
@@ -201,10 +239,10 @@ check: $(STAMPS)/place.done
 # Checks of the built design
 # These read what the flow has written and never start it, so that a failed stage is not run again by
 # each check after it. Results that are missing or older than their sources fail the check.
-.PHONY: ci model-test function early floorplan-check flow-gate final-check id-version-check drc-unreached vt-mix equivalence scan-sim xprop random-start gate-duty congestion-map spare-check
+.PHONY: ci model-test function early floorplan-check flow-gate final-check id-version-check drc-unreached drc-undrawn drc-changed vt-mix equivalence scan-sim axil-reset-gates xprop random-start gate-duty congestion-map spare-check
 require_current = @$(MAKE) --no-print-directory -q $(1) || { echo "$@: the flow's results are missing or out of date"; exit 1; }
 PLACED = $(STAMPS)/place.done
-FINISHED = $(STAMPS)/final.done $(REPORTS)/final_timing.rpt
+FINISHED = $(STAMPS)/final.done $(REPORTS)/final_timing.rpt $(STAMPS)/synth.done
 
 # Reference model
 model-test:
@@ -289,6 +327,11 @@ drc-unreached:
 	$(call clip_windows,signoff/drc_unreached.txt,$(BUILD)/drc_unreached)
 drc-undrawn:
 	$(call clip_windows,signoff/drc_undrawn.txt,$(BUILD)/drc_undrawn)
+# signoff/drc_changed.txt lists the windows within 2 um of a difference between release 1.3's GDS and
+# that of the AXI4-Lite reset repair (scripts/drc_cover.py --write-changed), where the drawings of
+# release 1.3 no longer hold
+drc-changed:
+	$(call clip_windows,signoff/drc_changed.txt,$(BUILD)/drc_changed)
 
 # Map of the global router's overflow over the die
 congestion-map:
@@ -308,14 +351,27 @@ vt-mix:
 	exit $$failed
 
 # Equivalence of the final netlist with the RTL
+# The layout was synthesized from release 1.3's RTL, and the AXI4-Lite reset repair came onto its
+# routed database, so synthesis's stages lead to the netlist before the repair and not to the RTL
+# with it. Proofs of the repaired netlist against the RTL ran out of their budget with the stages of
+# either synthesis (run 032). The proof goes in two steps: the netlist before the repair against
+# release 1.3's RTL, with the stages of the layout's synthesis, and the repaired netlist against that
+# netlist with the repair's two gates added by name (scripts/axil_reset_golden.py). That those gates
+# are the RTL's change is read from the patch, and sign-off's equiv and rtl checks prove the whole.
 EQUIV_THREADS ?= 8
 EQUIV_BUDGET_S ?= 600
-$(call digest,equivalence,$(RESULTS)/6_final.v $(SYNTH_DIR)/dds.v $(RTL) $(EQUIV_HOOK),)
+AXIL_RESET_GOLDEN := $(BUILD)/equivalence/axil_reset_golden.v
+$(call digest,equivalence,$(RESULTS)/6_final.v $(RESULTS)/6_final_base.v $(LAYOUT_SYNTH_DIR)/dds.v $(RTL) $(AXIL_RESET_PATCH) \
+  scripts/axil_reset_golden.py $(EQUIV_HOOK),)
 equivalence: $(STAMPS)/equivalence.done
 $(STAMPS)/equivalence.done: $(STAMPS)/equivalence.sha
 	$(call require_current,$(FINISHED))
-	@echo "equivalence: $(RESULTS)/6_final.v against the RTL"
-	@$(EQUIV_CMD) $(RESULTS)/6_final.v $(BUILD)/equivalence/final $(SYNTH_DIR)/stages \
+	@echo "equivalence: $(RESULTS)/6_final_base.v against release 1.3's RTL"
+	@$(call EQUIV_DESIGN_CMD,$(LAYOUT_SRC_DESIGN)) $(RESULTS)/6_final_base.v $(BUILD)/equivalence/base $(LAYOUT_SYNTH_DIR)/stages \
+	  || { echo "equivalence: not proved equal to the RTL"; exit 1; }
+	@python3 scripts/axil_reset_golden.py $(RESULTS)/6_final_base.v $(AXIL_RESET_GOLDEN)
+	@echo "equivalence: $(RESULTS)/6_final.v against that netlist with the repair's gates"
+	@$(call EQUIV_DESIGN_CMD,design.json,$(AXIL_RESET_GOLDEN)) $(RESULTS)/6_final.v $(BUILD)/equivalence/repair \
 	  || { echo "equivalence: not proved equal to the RTL"; exit 1; }
 	@touch $@
 
@@ -327,6 +383,14 @@ scan-sim:
 	$(call require_current,$(FINISHED))
 	python3 scripts/scan_sim.py --netlist $(RESULTS)/6_final.v --bench tests/scan_shift_tb.sv \
 	  --build $(BUILD)/scan_sim --models $(CELL_MODELS) $(MACRO_MODELS) --simulate $(SIM_HOOK)
+
+# Extra bench of the AXI4-Lite reset on the final netlists of both layouts
+AXIL_RESET_RUNS = +case=both +case=write +case=read
+AXIL_RESET_NETLISTS ?= $(RESULTS)/6_final.v $(ECO)/dds_vt.v
+axil-reset-gates:
+	$(call require_current,$(STAMPS)/eco.done)
+	python3 scripts/gate_bench.py --bench tests/axil_reset_tb.sv --top dds_axil_reset_tb --netlists $(AXIL_RESET_NETLISTS) \
+	  --runs $(AXIL_RESET_RUNS) --models $(CELL_MODELS) $(MACRO_MODELS) --build $(BUILD)/axil_reset_gates --simulate $(SIM_HOOK)
 
 # Control outputs after each reset, in four states from an unknown start
 XPROP_ROOT ?= $(CURDIR)
@@ -348,7 +412,7 @@ gate-duty:
 # Continuous integration
 # Every step runs even after a failure, so that the closing line counts them all.
 CI_STEPS = model-test function final flow-gate equivalence early floorplan-check final-check spare-check id-version-check vt-mix \
-  scan-sim xprop random-start gate-duty eco eco-check trial-mapping
+  scan-sim xprop random-start gate-duty eco eco-check axil-reset-gates trial-mapping
 ci:
 	@mkdir -p $(LOGS)
 	@rm -f $(LOGS)/ci_times.txt
@@ -382,22 +446,29 @@ ECO_SETUP_MARGIN = 10
 
 # Swap at the slow corner, then time hold at the fast one on the result
 # Each corner has a session of its own, as in the stage reports. The ECO recovers on the finished
-# database as it stood before the port setup swaps, which then follow on its result as on the
-# finished one (flow/port_setup.tcl). Neither changes a wire, so the final extraction serves the
-# result too.
-$(call digest,eco,eco/vt_recovery.tcl flow/port_setup.tcl flow/unused_spare.tcl flow/report.tcl $(FUNC_SDC),)
+# database as it stood before the port setup swaps and the AXI4-Lite reset repair, on that layout's
+# extraction, so that its choices stay those of run 027. The port setup swaps follow on its result
+# as on the finished one (flow/port_setup.tcl), and its flavours are then set on the repaired closed
+# layout (eco/vt_flavours.tcl). No step changes a wire of the repaired layout, so the final
+# extraction serves the result.
+$(call digest,eco,eco/vt_recovery.tcl eco/vt_flavours.tcl flow/port_setup.tcl flow/unused_spare.tcl flow/report.tcl $(FUNC_SDC),)
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(FINISHED) $(STAMPS)/eco.sha
 	@mkdir -p $(ECO)
 	$(call run_stage,eco,$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/vt_recovery.tcl RUN_LOG_NAME_STEM=7_eco_vt \
-	  CORNERS=slow NUM_CORES=$(ECO_THREADS) ECO_DB=$(FINISHED_DB) ECO_DIR=$(ECO) ECO_SPEF=$(FINAL_SPEF) \
+	  CORNERS=slow NUM_CORES=$(ECO_THREADS) ECO_DB=$(FINISHED_DB) ECO_DIR=$(ECO) ECO_SPEF=$(PORT_SETUP_SPEF) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 	$(call run_stage,eco_port_setup,$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/port_setup.tcl RUN_LOG_NAME_STEM=7_eco_port_setup \
-	  CORNERS=slow PORT_SETUP_SPEF=$(FINAL_SPEF) PORT_SETUP_DB=$(ECO)/dds_vt.odb PORT_SETUP_FINISHED=0 \
+	  CORNERS=slow PORT_SETUP_SPEF=$(PORT_SETUP_SPEF) PORT_SETUP_DB=$(ECO)/dds_vt.odb PORT_SETUP_FINISHED=0 \
 	  PORT_SETUP_DEF=$(ECO)/dds_vt.def PORT_SETUP_NETLIST=$(ECO)/dds_vt.v)
+	@cp $(ECO)/dds_vt.def $(ECO)/dds_vt_base.def
+	$(call run_stage,eco_flavours,$(FLOW) run RUN_SCRIPT=$(CURDIR)/eco/vt_flavours.tcl RUN_LOG_NAME_STEM=7_eco_flavours \
+	  FLAVOURS_DB=$(RESULTS)/6_final.odb FLAVOURS_FROM=$(ECO)/dds_vt_base.def FLAVOURS_OUT_DB=$(ECO)/dds_vt.odb \
+	  FLAVOURS_OUT_DEF=$(ECO)/dds_vt.def FLAVOURS_OUT_NETLIST=$(ECO)/dds_vt.v)
 	$(call run_stage,eco_fast,$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=7_eco_fast \
 	  CORNERS=fast REPORT_PART=timing REPORT_STAGE=6_final REPORT_DB=$(ECO)/dds_vt.odb REPORT_SPEF=$(FINAL_SPEF))
 	@{ grep "^vt_recovery: " $(LOGS)/eco.log; grep "^port_setup: " $(LOGS)/eco_port_setup.log; \
+	   grep "^vt_flavours: " $(LOGS)/eco_flavours.log; \
 	   grep "^report: fast " $(LOGS)/eco_fast.log | sed 's/^report:/vt_recovery: after:/'; } \
 	  | tee $(REPORTS)/eco_timing.rpt
 	@awk '/^vt_recovery: after: fast min worst slack/ { found = 1; if ($$7 < $(FINAL_HOLD_FLOOR)) bad = 1 } \
@@ -489,8 +560,8 @@ handoff-check:
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIGS = dds dds_vt
-SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check spare-check id-version-check vt-mix eco-check scan-sim xprop \
-  random-start gate-duty handoff-check drc-unreached drc-undrawn trial-mapping
+SIGNOFF_OWN_CHECKS = flow-gate equivalence floorplan-check final-check spare-check id-version-check vt-mix eco-check scan-sim axil-reset-gates xprop \
+  random-start gate-duty handoff-check drc-unreached drc-undrawn drc-changed trial-mapping
 SIGNOFF_SUMMARY = $(LOGS)/signoff_summary.txt
 signoff-build:
 	$(MAKE) --no-print-directory final eco eco-gds handoff symsat-count

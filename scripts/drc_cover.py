@@ -220,6 +220,8 @@ def main():
     parser.add_argument("--carried", nargs="*", default=[], help="output folders of finished drawings of the earlier GDS")
     parser.add_argument("--carry-from", help="the earlier GDS that the carried drawings read")
     parser.add_argument("--carry-to", help="the GDS judged, which the other drawings read")
+    parser.add_argument("--write-changed", help="file to write the windows within CARRY_MARGIN_UM of a difference between "
+                        "--carry-from and --carry-to to, as COLUMN,ROW")
     parser.add_argument("--windows-only", action="store_true", help="list each drawing's windows")
     parser.add_argument("--write-unreached", help="file to write the windows that no drawing reached to, as COLUMN,ROW")
     parser.add_argument("--write-undrawn", help="file to write the windows that a drawing reached and none passed to, as COLUMN,ROW")
@@ -227,10 +229,10 @@ def main():
     parser.add_argument("--require-all", action="store_true",
                         help="exit 1 unless every window that a drawing reached is passed by a finished drawing")
     args = parser.parse_args()
-    if not args.runs and not args.screens and not args.carried:
+    if not args.runs and not args.screens and not args.carried and not args.write_changed:
         fail("no drawing given")
-    if args.carried and not (args.carry_from and args.carry_to):
-        fail("carried drawings need --carry-from and --carry-to")
+    if (args.carried or args.write_changed) and not (args.carry_from and args.carry_to):
+        fail("carried drawings and --write-changed need --carry-from and --carry-to")
 
     text = open(args.design).read()
     units, die = die_area(text)
@@ -240,7 +242,7 @@ def main():
           f"windows of {grid.pitch_x:.3f} x {grid.pitch_y:.3f} um, {len(blocks)} macros")
 
     changed = set()
-    if args.carried:
+    if args.carried or args.write_changed:
         differences = gds_differences(args.carry_from, args.carry_to)
         for box in differences:
             changed |= grid.touched((box[0] - CARRY_MARGIN_UM, box[1] - CARRY_MARGIN_UM,
@@ -248,6 +250,17 @@ def main():
         print(f"drc_cover: {len(differences)} instances and shapes of the top cell differ between {args.carry_from} and "
               f"{args.carry_to}; windows within {CARRY_MARGIN_UM} um of them: "
               + (" ".join(f"{c},{r}" for c, r in sorted(changed)) or "none"))
+
+    if args.write_changed:
+        with open(args.write_changed, "w") as handle:
+            handle.write(f"# Windows of the {grid.columns} x {grid.rows} DRC grid within {CARRY_MARGIN_UM} um of a difference between "
+                         f"{pathlib.Path(args.carry_from).name} and {pathlib.Path(args.carry_to).name}, as COLUMN,ROW\n")
+            handle.write("# Written by scripts/drc_cover.py --write-changed\n")
+            for column, row in sorted(changed):
+                handle.write(f"{column},{row}\n")
+        print(f"drc_cover: {len(changed)} changed windows written to {args.write_changed}")
+        if not args.runs and not args.screens and not args.carried:
+            return 0
 
     reached = set()
     passed = set()

@@ -99,6 +99,18 @@ name = "gate_changed"
 build = "python3 tests/faults/gate_changed.py"
 command = "make equivalence EQUIV_THREADS=4"
 says = "equivalence: not proved"
-needs = ["build/flow/results/asap7/dds/base/6_final.v", "build/synth/dds.v", "build/synth/stages/cells.v",
-         "build/synth/stages/adders.v", "build/synth/stages/mapped.v"]
+needs = ["build/flow/results/asap7/dds/base/6_final.v", "build/flow/results/asap7/dds/base/6_final_base.v",
+         "build/layout_synth/dds.v", "build/layout_synth/stages/adders.v",
+         "build/layout_synth/stages/cells.v", "build/layout_synth/stages/clean.v",
+         "build/layout_synth/stages/filled.v", "build/layout_synth/stages/gathered.v",
+         "build/layout_synth/stages/joined.v", "build/layout_synth/stages/mapped.v",
+         "build/layout_synth/stages/merged.v", "build/layout_synth/stages/picked.v",
+         "build/layout_synth/stages/read.v", "build/layout_synth/stages/sized.v",
+         "build/layout_synth/stages/sums.v", "build/layout_synth/stages/swept.v",
+         "build/layout_synth/stages/tidied.v", "build/layout_synth/stages/w1.v",
+         "build/layout_synth/stages/w3.v", "build/layout_synth/stages/w4.v",
+         "build/layout_synth/stages/w5.v", "build/layout_synth/stages/w6.v",
+         "build/layout_synth/stages/w7.v", "build/layout_synth/stages/w8.v",
+         "build/layout_synth/stages/w9.v", "build/layout_synth/stages/wa.v",
+         "build/layout_synth/stages/words.v"]
 release = true
