@@ -106,6 +106,11 @@ def keep_outs(design, sizes, pin_centres, halo_x, halo_y, reach):
     return boxes
 
 
+def within(mix, full):
+    """Whether a group's unused spares are a part of a region's group, the rest taken by changes."""
+    return all(full.get(key, 0) >= count for key, count in mix.items())
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
@@ -202,7 +207,7 @@ def main():
         group["centre"] = (sum(xs) / len(xs), sum(ys) / len(ys))
         group["region"] = None
     for region, (unit, wanted, mix) in regions.items():
-        candidates = [group for group in groups if group["region"] is None and group["mix"] == mix]
+        candidates = [group for group in groups if group["region"] is None and within(group["mix"], mix)]
         if unit is None:
             chosen = candidates
         else:
@@ -236,8 +241,12 @@ def main():
             f"{cell} {flavour} {found[(cell, flavour)]}" for cell, flavour in sorted(mix)))
         if wanted is not None:
             check(len(members) == wanted, f"{region}: {len(members)} groups, {wanted} in the settings")
-        check(found == expected, f"{region}: each group holds "
-              + ", ".join(f"{count} {cell} {flavour}" for (cell, flavour), count in sorted(mix.items())))
+        taken = expected - found
+        check(within(found, expected), f"{region}: each group holds "
+              + ", ".join(f"{count} {cell} {flavour}" for (cell, flavour), count in sorted(mix.items()))
+              + " less the spares that changes have taken")
+        print(f"check_spares: {region}: spares taken by changes: "
+              + (", ".join(f"{cell} {flavour} {count}" for (cell, flavour), count in sorted(taken.items())) or "none"))
     spares = sum(total.values())
     share = 100.0 * spares / len(placed_cells)
     target = float(config["SPARE_SHARE"])
