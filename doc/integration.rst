@@ -3,24 +3,24 @@ Daydream-DDS integration notes
 
 Daydream-DDS is one flat ASAP7 macro, `dds`, of 272.16 x 136.08 um with 19 SRAMs. It runs on `clk` at 680 ps and on `axi_clk` at 1360 ps, takes activations and offsets on the west edge, sends results on the east edge and has its AXI4-Lite slave, clocks, resets and scan on the south edge. The Daydream-DDS specification and the Daydream-DDS interface give its function, ports and registers.
 
-Release 1.3 is revision B, the base layout of run 027 (commit 79ddae6) with the Vt recovery ECO on it, and its Vt recovery database is the one that these notes and the hand-off views describe. Its function at every port is release 1.2's: CONFIG bit 9 (RELU) turns on a ReLU of each INT8 result for the next job, and ID reads 0x0DD5_0202 (version 2). The Daydream-DDS interface gives the registers. The outline, the pin positions, budgets and behaviour, the pipeline latency, the macro places, the bank order and the power grid are those of release 1.2, and B was laid out afresh from the RTL. What you can see of B at integration:
+Release 1.3.1 is revision B, the base layout of run 027, with the AXI4-Lite reset repair made in metal and the Vt recovery ECO on it, and its Vt recovery database is the one that these notes and the hand-off views describe. Its function at every port is release 1.2's, except that BVALID and RVALID are low from the first `axi_clk` edge that samples `axi_rst_n` low (see Resets): CONFIG bit 9 (RELU) turns on a ReLU of each INT8 result for the next job, and ID reads 0x0DD5_0202 (version 2). The Daydream-DDS interface gives the registers. The outline, the pin positions, budgets and behaviour, the pipeline latency, the macro places, the bank order and the power grid are those of release 1.2, and B was laid out afresh from the RTL. What you can see of B at integration:
 
-- It holds 1,450 spare cells in 99 groups for later changes in metal alone (see Spare cells).
+- It holds 1,450 spare cells in 99 groups for later changes in metal alone, four of which the AXI4-Lite reset repair uses (see Spare cells).
 - Each ID version bit comes from a tie cell of its own (see ID version cells).
-- Setup at SS is +7.8 ps at sign-off (+8.2 ps in release 1.2), and hold at FF +9.2 ps (+8.3 ps). A scan input path in functional mode had read +4.9 ps, under the 5 ps reserve, until one hold buffer on it was made LVT after finishing (run 031); it now reads +12.4 ps. The port budgets are unchanged, and the `clk` port registers lie within 21.4 ps of their mean arrival at SS.
-- Power at TT on the workload is 106.58 mW (105.80 mW in release 1.2) and leakage 2.590 mW (2.581 mW), the spares included. The static IR drop at TT is 1.06% on the worst rail (run 031, 0.86% in release 1.2).
-- Utilization of the core is 64.7% with the spares and 64.2% without them (63.8% in release 1.2). The clock insertion at the `clk` registers is about 48 ps longer at SS (mean 390.0 ps on the final report, against 342.4 ps in run 021), because the tree's skew is now bounded at 20 ps.
+- Setup at SS is +7.8 ps at sign-off (+8.2 ps in release 1.2), and hold at FF +8.9 ps (+8.3 ps). The port budgets are unchanged, and the `clk` port registers lie within 21.4 ps of their mean arrival at SS.
+- Power at TT on the workload is 106.58 mW (105.80 mW in release 1.2) and leakage 2.590 mW (2.581 mW), the spares included. The static IR drop at TT is 1.06% on the worst rail (0.86% in release 1.2).
+- Utilization of the core is 64.7% with the spares and 64.2% without them (63.8% in release 1.2). The mean clock arrival at the registers is 45.5 ps later for `clk` and 53.7 ps later for `axi_clk` at SS than in release 1.2, because the tree's skew is now bounded at 20 ps (see Clocks).
 
 ============================ ======= ======= ======= =======
 Stage                        Cells   RVT     LVT     SLVT
 ============================ ======= ======= ======= =======
-final, run 027               100,489 48.5%   35.7%   15.9%
-Vt recovery ECO, run 027     100,489 77.9%   14.0%   8.1%
+final, run 032               100,489 48.5%   35.7%   15.9%
+Vt recovery ECO, run 032     100,489 77.9%   14.0%   8.1%
 ============================ ======= ======= ======= =======
 
-The figures come from the whole sign-off runs of B (run 028) and the flow's reports (run 027). The hand-off views are built from B's Vt recovery database (``make handoff``), and ``make handoff-check`` read them back in the release builds of runs 028 and 030. B is signed off at the release bars by run 030.
+The figures come from the release runs of release 1.3.1 (run 032), which signed it off at the release bars, and the flow's reports of the same build. The hand-off views are built from the Vt recovery database (``make handoff``), and ``make handoff-check`` read them back in that build.
 
-If you still need release 1.2, 1.1 or 1.0, build it from its commit (c36adfd, 4cff4db or 4b572e9). Release 1.2 is the ReLU ECO of run 023 on release 1.1's Vt recovery ECO, and release 1.1 gated the clock pin of every SRAM (see SRAM clock gates).
+If you still need release 1.3, 1.2, 1.1 or 1.0, build it from its commit (30a5280, c36adfd, 4cff4db or 4b572e9). Release 1.2 is the ReLU ECO of run 023 on release 1.1's Vt recovery ECO, and release 1.1 gated the clock pin of every SRAM (see SRAM clock gates).
 
 Spare cells
 -----------
@@ -138,7 +138,7 @@ IR drop and current
 The specification allows a static drop of 2% on each rail, at the typical corner with the workload's activity. That 2% is the block's whole budget, from its M9 pins to its cells. Drops of the levels add, so your grid must keep its own drop down to these M9 pins within a share that you set apart, outside the block's 2%.
 
 ==================================== ======================== ========================
-Figure, TT at 0.70 V, workload       B, closed layout         B, Vt recovery ECO
+Figure, TT at 0.70 V, workload       Closed layout            Vt recovery ECO
                                                               (release)
 ==================================== ======================== ========================
 power of the block                   107.37 mW                106.58 mW
@@ -147,7 +147,7 @@ static drop, worst rail              1.07%                    1.06%
 budget                               14.0 mV (2%)             14.0 mV (2%)
 ==================================== ======================== ========================
 
-The figures are sign-off's. The power comes from B's rows of ``runs/signoff.csv``, which run 031 wrote, and the drops from run 031. Run 028 gives B's worst drop as 7.46 mV, on VSS. About 0.9 points of the budget are left on the worst rail. B's run records do not give the drop on VDD, the drop at a bank or the place of the worst drop. In release 1.1 (run 021, ECO) the worst drop lay at leaf buffers of the `clk` tree where a standard-cell row ends at a bank, and the drop at a bank was 1.7 mV on each rail. Release 1.0 drew 311 mA with 7.6 mV of drop (run 017, ECO), so B asks about half that current of your grid.
+The figures are sign-off's, from the release runs of release 1.3.1 (run 032). The worst drop is 7.46 mV on the closed layout and 7.44 mV on the Vt recovery ECO. About 0.9 points of the budget are left on the worst rail. The run records of B do not give the drop on VDD, the drop at a bank or the place of the worst drop. In release 1.1 (run 021, ECO) the worst drop lay at leaf buffers of the `clk` tree where a standard-cell row ends at a bank, and the drop at a bank was 1.7 mV on each rail. Release 1.0 drew 311 mA with 7.6 mV of drop (run 017, ECO), so B asks about half that current of your grid.
 
 The analysis takes the SRAMs' power from their typical Liberty views and the specification's limits. The limits give the 19 SRAMs 26.7 mW of fixed power (1.2 mW per bank and 2.5 mW per other SRAM), and their clock pins draw power that follows the duties of their gates, 25.8 mW in release 1.1 (run 021).
 
@@ -156,15 +156,15 @@ Clocks
 
 `clk` and `axi_clk` must come from one root. `axi_clk` is `clk` divided by two, with rising edges aligned at the pins. The block times the two together and has no synchronizer, so every crossing inside it is a register-to-register path of one `clk` period. Any phase error between the two pins goes straight into those paths.
 
-The insertion at the 12,291 registers of `clk` and the 134 of `axi_clk` is below, as sign-off gives it on release 1.1's layout (run 021, ECO). Sign-off takes each register's arrival midway between early and late, on its own extraction and with BUFx2 at each clock port, and leaves out the SRAM clock pins. The closed layout of run 021 has the same clock trees, because the ECO swaps no clock buffer, clock gate or register. On release 1.2's ReLU ECO (run 023), whose five new registers join existing clock nets, sign-off gives the same `clk` means to 0.1 ps and `axi_clk` means of 334.9, 231.7 and 172.9 ps at SS, TT and FF, 0.3 to 0.5 ps later; its worst port register skew (16.7 ps, `clk` at SS) and clock slew (26.4 ps) are unchanged. The minima and maxima below were not read again for run 023. The timing models carry the insertion without the port driver's delay, because the views' constraints put no driver on the clock ports.
+The insertion at the 12,293 registers of `clk` and the 137 of `axi_clk` is below, as sign-off gives it on the Vt recovery ECO of release 1.3.1 (run 032). Sign-off takes each register's arrival midway between early and late, on its own extraction and with BUFx2 at each clock port, and leaves out the SRAM clock pins. The timing models carry the insertion without the port driver's delay, because the views' constraints put no driver on the clock ports.
 
 ====== ============================== ==============================
 Corner `clk` insertion (ps)           `axi_clk` insertion (ps)
        min / mean / max               min / mean / max
 ====== ============================== ==============================
-SS     303.8 / 316.0 / 347.7          333.6 / 334.4 / 334.9
-TT     218.0 / 227.7 / 248.8          229.9 / 231.4 / 232.3
-FF     167.4 / 177.1 / 192.3          170.8 / 172.6 / 173.6
+SS     346.9 / 361.5 / 407.1          386.8 / 388.1 / 390.3
+TT     248.8 / 259.2 / 287.0          268.2 / 269.3 / 271.2
+FF     188.3 / 200.5 / 221.7          200.4 / 201.4 / 203.0
 ====== ============================== ==============================
 
 Your clock latency
@@ -176,12 +176,12 @@ The port budgets count from the block's mean clock arrival at its registers, so 
 Corner Mean `clk`   Your `clk`       `clk` port     Mean `axi_clk` Your `axi_clk`   `axi_clk` port
        arrival      insertion        skew           arrival        insertion        skew
 ====== ============ ================ ============== ============== ================ ================
-SS     316.0 ps     286 to 346 ps    16.7 ps        334.4 ps       305 to 364 ps    0.5 ps
-TT     227.7 ps     198 to 257 ps    13.7 ps        231.4 ps       202 to 261 ps    0.9 ps
-FF     177.1 ps     148 to 207 ps    12.5 ps        172.6 ps       143 to 202 ps    1.0 ps
+SS     361.5 ps     332 to 392 ps    21.4 ps        388.1 ps       358 to 418 ps    2.3 ps
+TT     259.2 ps     229 to 289 ps    16.2 ps        269.3 ps       239 to 299 ps    1.9 ps
+FF     200.5 ps     170 to 230 ps    13.2 ps        201.4 ps       171 to 231 ps    1.6 ps
 ====== ============ ================ ============== ============== ================ ================
 
-The skew at the port registers (387 of `clk` and 79 of `axi_clk`) is the largest distance of a port register's arrival from its clock's mean. The figures are sign-off's, and run 021 and run 021, ECO give the same. The worst clock slew at a register is 26.4 ps at TT (run 021, ECO). The `clk` means lie within 0.3 ps of release 1.0's and the `axi_clk` means 3.3 to 7.6 ps earlier (run 017, ECO), so check your `axi_clk` insertion against this table even if it met release 1.0's.
+The skew at the port registers (385 of `clk` and 80 of `axi_clk`) is the largest distance of a port register's arrival from its clock's mean. The figures are sign-off's (run 032), and ``scripts/clock_figures.py`` writes both tables from a sign-off run. The worst clock slew at a register is 32.3 ps at TT. The means are 45.5 ps (`clk`) and 53.7 ps (`axi_clk`) later than release 1.2's at SS (316.0 and 334.4 ps, run 023), because the tree's skew is now bounded, so check your insertion against this table even if it met an earlier release's.
 
 SRAM clock gates
 ----------------
@@ -214,9 +214,9 @@ all 35 pins                                           25.7         138.5
 At sign-off the block's power on the workload compares as follows with releases 1.0 and 1.1 (mW, TT).
 
 =============== ============== ============== ============ ==============
-Figure          Release 1.0    Release 1.1    B, closed    B, Vt ECO
-                (run 017, ECO) (run 021, ECO) (run 031)    (release,
-                                                           run 031)
+Figure          Release 1.0    Release 1.1    1.3.1,       1.3.1, Vt ECO
+                (run 017, ECO) (run 021, ECO) closed       (release,
+                                              (run 032)    run 032)
 =============== ============== ============== ============ ==============
 total           218.0          105.8          107.37       106.58
 SRAMs           168.1          55.3           not given    not given
@@ -252,20 +252,20 @@ Ports                                      Clock     Budget        Driver      L
 
 BUFx2 is BUFx2_ASAP7_75t_R. The scan budgets hold in functional mode, where the scan ports idle. In shift mode the scan ports have 2500 ps, and every other port keeps its functional budget.
 
-Hold at the input ports depends on your drivers' edges. With BUFx2 at every input, sign-off's worst hold at FF on the released layout is +8.3 ps, on a write-address path to bank 14 inside the block, so every input keeps at least that much (run 021, ECO). With ideal edges at every input and clock port, the views of the released layout gave +7.8 ps of hold at FF in functional mode on the flow's extraction (run 022, ECO). Drive the inputs with edges no faster than those of BUFx2, or time hold at chip level with your real drivers.
+Hold at the input ports depends on your drivers' edges. With BUFx2 at every input, sign-off's worst hold at FF on the released layout is +8.9 ps, from `axil_wdata[15]` to its write-data holding register, so every input keeps at least that much (run 032). With ideal edges at every input and clock port, release 1.1's views gave +7.8 ps of hold at FF in functional mode on the flow's extraction (run 022); this figure was not taken again on B's views. Drive the inputs with edges no faster than those of BUFx2, or time hold at chip level with your real drivers.
 
-The margins at sign-off are below, from the whole runs with ``--record`` of run 031. On the released layout the worst setup path at SS runs from `mac.reload[3]` to `mac.g_slot[3].acc_q[11]`, with 7.8 ps left, and the worst hold path at FF from `axil_wdata[15]` to `slave.write_data[15]`, with 9.2 ps left. On the closed layout the worst setup path at SS runs from `act_data[31]` to `act_writer.port_data[31]`, and the worst hold path is the same.
+The margins at sign-off are below, from the release runs of release 1.3.1 (run 032). On the released layout the worst setup path at SS runs from `mac.reload[3]` to `mac.g_slot[3].acc_q[11]`, with 7.8 ps left, and the worst hold path at FF from `axil_wdata[15]` to `slave.write_data[15]`, with 8.9 ps left. On the closed layout the worst setup path at SS runs from `act_data[31]` to `act_writer.port_data[31]`, and the worst hold path is the same.
 
 ============ ====== ============================= =============================
-Mode         Corner Setup / hold (ps), B closed   Setup / hold (ps), B Vt
-                                                  recovery ECO (release)
+Mode         Corner Setup / hold (ps), closed     Setup / hold (ps), Vt
+                    layout                        recovery ECO (release)
 ============ ====== ============================= =============================
-func         SS     +10.6 / +20.6                 +7.8 / +20.5
+func         SS     +10.6 / +20.6                 +7.8 / +20.4
 func         TT     +117.4 / +15.4                +117.4 / +15.4
-func         FF     +171.1 / +9.2                 +171.1 / +9.2
-shift        SS     +2,172 / +20.6                +2,172 / +20.5
+func         FF     +171.1 / +8.9                 +171.1 / +8.9
+shift        SS     +2,172 / +20.6                +2,172 / +20.4
 shift        TT     +2,277 / +15.4                +2,277 / +15.4
-shift        FF     +2,331 / +9.2                 +2,331 / +9.2
+shift        FF     +2,331 / +8.9                 +2,331 / +8.9
 ============ ====== ============================= =============================
 
 Resets
@@ -279,7 +279,7 @@ Reset                  Clock     Kind                     Minimum length   Budge
                                                           cycles
 ====================== ========= ======================== ================ ==========
 
-Each reset is registered at its pin, so you can drive it from a register of your reset controller on the same clock. Its budget is half a period for that reason. Either reset may be asserted alone or with the other, at any time. `rst_n` resets the core alone. It drops the running job, the output FIFO, the row buffer and the offsets, and keeps the parameter memory. `axi_rst_n` resets the AXI4-Lite slave and register file alone, and a running job finishes with its copy of the configuration. When both resets overlap during a job, with the core reset's edge 0 no later than two `clk` edges after the first edge that samples `axi_rst_n` high, the job is lost and STATUS afterwards shows no flag for it. A core reset whose edge 0 comes later sets ABORTED. The lags at the ports are in the Daydream-DDS interface, section Resets.
+Each reset is registered at its pin, so you can drive it from a register of your reset controller on the same clock. Its budget is half a period for that reason. Either reset may be asserted alone or with the other, at any time. `rst_n` resets the core alone. It drops the running job, the output FIFO, the row buffer and the offsets, and keeps the parameter memory. `axi_rst_n` resets the AXI4-Lite slave and register file alone, and a running job finishes with its copy of the configuration. BVALID and RVALID are low from the first `axi_clk` edge that samples `axi_rst_n` low, so a response that was waiting is dropped, and a write or read that the slave takes at that edge gets no response. When both resets overlap during a job, with the core reset's edge 0 no later than two `clk` edges after the first edge that samples `axi_rst_n` high, the job is lost and STATUS afterwards shows no flag for it. A core reset whose edge 0 comes later sets ABORTED. The lags at the ports are in the Daydream-DDS interface, section Resets.
 
 Result latency
 --------------
@@ -312,8 +312,8 @@ Estimates
 The kit has only a typical Liberty view of each SRAM. Every corner uses that view, with a derate of 10% on the SRAMs' cell delays in place of 5%. The following figures therefore rest on it and are estimates:
 
 - the SRAM paths inside the block at SS and FF, and any arc of the SS and FF models whose path passes through an SRAM,
-- the SRAMs' share of the block's 106.58 mW (run 031), and with it the current drawn and the IR drop above,
-- the SRAMs' leakage within the block's 2.590 mW at TT (run 031).
+- the SRAMs' share of the block's 106.58 mW (run 032), and with it the current drawn and the IR drop above,
+- the SRAMs' leakage within the block's 2.590 mW at TT (run 032).
 
 Vt
 --

@@ -292,22 +292,20 @@ The margin is kept for the SRAMs. The kit gives their models in one typical view
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-In run 021 the `clk` tree drives 12,291 registers through 544 leaf buffers in up to seven levels, and the final report puts their insertion at SS at 329.4 to 377.7 ps, with a mean of 342.4 ps. The `axi_clk` tree drives 134 registers at 358.5 to 360.0 ps (mean 359.1 ps). Buffers at the `axi_clk` root bring its mean within about 12 ps of the `clk` tree's as the trees are built, as decided in run 003. Run 021 needed two, and after hold repair and routing the two means lie 16.7 ps apart (26.3 ps in run 017). With extracted wires, sign-off puts the mean arrivals at the registers and the skew at the port registers as follows (run 021).
+The `clk` tree drives 12,293 registers, and the `axi_clk` tree 137. Buffers at the `axi_clk` root bring its mean near the `clk` tree's as the trees are built, as decided in run 003. The tree builder's skew is bounded at 20 ps, because unbounded it spent up to a tenth of the period on skew, and on the first layouts of release 1.3 a port register came 50 ps after the port registers' mean arrival, against the 30 ps that Timing budget allows. With extracted wires, sign-off puts the insertion at the registers, their mean arrival and the skew at the port registers as follows (Vt recovery ECO of release 1.3.1, run 032).
 
-====== ============== ================== ================== =====================
-Corner `clk` mean     `axi_clk` mean     `clk` port skew    `axi_clk` port skew
-       arrival (ps)   arrival (ps)       (ps)               (ps)
-====== ============== ================== ================== =====================
-SS     316.0          334.4              16.7               0.5
-TT     227.7          231.4              13.7               0.9
-FF     177.1          172.6              12.5               1.0
-====== ============== ================== ================== =====================
+====== ============================== ============================== ================== =====================
+Corner `clk` insertion (ps)           `axi_clk` insertion (ps)       `clk` port skew    `axi_clk` port skew
+       min / mean / max               min / mean / max               (ps)               (ps)
+====== ============================== ============================== ================== =====================
+SS     346.9 / 361.5 / 407.1          386.8 / 388.1 / 390.3          21.4               2.3
+TT     248.8 / 259.2 / 287.0          268.2 / 269.3 / 271.2          16.2               1.9
+FF     188.3 / 200.5 / 221.7          200.4 / 201.4 / 203.0          13.2               1.6
+====== ============================== ============================== ================== =====================
 
-The port budgets count from these means, so the insertion itself costs no budget. The margin is in the skew at the port registers (387 of `clk` and 79 of `axi_clk`), which is the largest distance of a port register's arrival from its clock's mean. It is at most 16.7 ps for `clk` and 1.0 ps for `axi_clk` over the three corners, against the 30 ps allowed. The `clk` means are within 0.3 ps of run 017's, and the `axi_clk` means 3.3 to 7.6 ps earlier. The Daydream-DDS integration notes give the arrivals that the neighbours must match.
+The port budgets count from the means, so the insertion itself costs no budget. The margin is in the skew at the port registers (385 of `clk` and 80 of `axi_clk`), which is the largest distance of a port register's arrival from its clock's mean. It is at most 21.4 ps for `clk` and 2.3 ps for `axi_clk` over the three corners, against the 30 ps allowed. The Daydream-DDS integration notes give the arrivals that the neighbours must match.
 
-From release 1.3 the tree builder's skew is bounded at 20 ps, because unbounded it spent up to a tenth of the period on skew, and on B's first layouts a port register came 50 ps after the port registers' mean arrival, against the 30 ps that Timing budget allows. On B (run 027) the final report puts the `clk` registers at 374.3 to 442.4 ps, with a mean of 390.0 ps, and the 385 `clk` port registers within 28.0 ps of their mean of 387.6 ps.
-
-The SRAM gates are taken off the clock net while the tree is built. Each gate's clock pin is then joined to the `clk` tree at a point that is earlier than the registers by the gate's measured delay, so that the SRAM clock pin meets the mean clock arrival of the registers that drive its ports. A late SRAM clock costs hold at FF at the 136 write-side pins of each bank, where the view asks 50 ps of hold, derated by 10%. The final check reports each SRAM clock pin's arrival against that mean at SS and FF, and fails when a pin lies more than 25 ps from it. In run 021, with the SLVT gates, every pin lies within 14.2 ps of its mean at SS (from -12.1 ps at the `rclk` of bank 9 to +14.2 ps at that of bank 10) and within 12.3 ps at FF.
+The SRAM gates are taken off the clock net while the tree is built. Each gate's clock pin is then joined to the `clk` tree at a point that is earlier than the registers by the gate's measured delay, so that the SRAM clock pin meets the mean clock arrival of the registers that drive its ports. A late SRAM clock costs hold at FF at the 136 write-side pins of each bank, where the view asks 50 ps of hold, derated by 10%. The final check reports each SRAM clock pin's arrival against that mean at SS and FF, and fails when a pin lies more than 25 ps from it. On release 1.3.1's layout the final report puts every pin within 22.7 ps of its mean at SS and within 14.3 ps at FF, both at the `wclk` of bank 10 (run 032).
 
 Spare cells
 ~~~~~~~~~~~
@@ -335,7 +333,7 @@ Each region takes in turn its number of free points nearest the placed cells who
 
 A spare is named ``spare_<group>_<cell>_<copy>``, such as ``spare_17_nand2_0``. Every input, the flop's clock, data, scan input and scan enable included, is tied to its group's TIELO output, and every output is left without a net. The TIEHI output is left open for a change that needs a constant one. Every spare and the tie nets are under dont_touch, and a change that uses a spare first lifts dont_touch from the spare and its group's tie net, since odb refuses to take a pin off a dont_touch net. The repairs after placement took the SLVT spare flops to RVT while they were free, so the flops are kept too, except during the clock tree step, which frees the unused spare flops for the tree builder (it stops on a dont_touch flop) and keeps them again after the tree. Each spare flop's clock pin is tied to its group's TIELO output, so the tree builder never sees it as a sink, and ``make spare-check`` confirms on the final layout that no spare was resized or removed.
 
-Every check tells an unused spare by its connections, never by its name: each input on a net that a tie cell drives, and no output loaded. An unused spare flop is on no chain, draws no clock power and is timed in neither mode, and the SLVT budget and the Vt recovery ECO leave the flavours of unused spares as placed. The flow gate passes the unclocked clock pins of unused spare flops and judges any other unclocked register pin, and the floorplan, final and scan shift checks count the unused spare flops against those placed. A spare flop that a change connects to a clock is no longer unused and is checked as any register: it must be on a chain and under ``scan_en``.
+Every check tells an unused spare by its connections, never by its name: each input on a net that a tie cell drives, and no output loaded. A group may therefore lack the spares that a change has taken, and ``make spare-check`` lists them by region (from release 1.3.1, two NAND2x1 and two INVx1 of core group 14). An unused spare flop is on no chain, draws no clock power and is timed in neither mode, and the SLVT budget and the Vt recovery ECO leave the flavours of unused spares as placed. The flow gate passes the unclocked clock pins of unused spare flops and judges any other unclocked register pin, and the floorplan, final and scan shift checks count the unused spare flops against those placed. A spare flop that a change connects to a clock is no longer unused and is checked as any register: it must be on a chain and under ``scan_en``.
 
 Timing budget
 -------------
@@ -443,12 +441,23 @@ The RTL was reopened a second time for release 1.3, revision B, to take release 
 
 ID stays 0x0DD5_0202, because nothing at the ports differs from release 1.2, and the testbench is release 1.2's, held unchanged. The outline stays as fixed. The RTL is frozen again at commit d779eaf, which release 1.3 builds unchanged.
 
+The RTL was reopened a third time for release 1.3.1, because a test failed: with a write or read response waiting, BVALID and RVALID stayed high in the first `axi_clk` cycle of a configuration reset, where an AXI4-Lite slave must drive both low. The change is limited to one point: `dds_axil` takes the `axi_rst_n` pin, and the next state of `axil_bvalid` and `axil_rvalid` is ANDed with it (see Release 1.3.1 below). ID stays 0x0DD5_0202, the testbench is held unchanged, and the extra bench ``tests/axil_reset_tb.sv`` checks the change. The RTL is frozen again at commit a03d0d0. Release 1.3.1's layout is release 1.3's, synthesized from the RTL before this change (``eco/axil_reset_rtl.patch`` taken out of a copy), with the change made in metal.
+
 ID version cells
 ~~~~~~~~~~~~~~~~
 
 Each of ID bits 15:8 comes from a tie cell of its own, a TIEHIx1 for a one and a TIELOx1 for a zero, instantiated in `dds_id_version` as ``slave.u_id_version.g_bit[N].g_one.tie`` or ``slave.u_id_version.g_bit[N].g_zero.tie`` for version bit N (ID bit N + 8). Synthesis keeps the RTL's tie cells under dont_touch, so none is shared or folded into the read multiplexer, and each drives one gate input of its bit's read path. The floorplan marks the eight cells dont_touch before the tie repair, which would otherwise replace each with a copy beside its load, and stops when it does not find all eight. A later version is set in metal by moving the bit's gate input from its cell to the tie of the other kind, such as a spare group's tie-high.
 
 After a freeze an RTL change needs a reason from a sign-off or run report, a design review finding or a failing test, and the commit that makes it names that reason. A change that is asked for as an ECO leaves the frozen RTL and flow scripts as they are and stands as a patch in ``eco/`` that the ECO applies to a copy.
+
+Release 1.3.1: AXI4-Lite reset repair
+-------------------------------------
+
+Release 1.3.1 is release 1.3's layout with BVALID and RVALID cleared while the `axi_rst_n` pin is low, so that both are low from the first `axi_clk` edge that samples the pin low. The change is made in metal on the routed database, after the port setup step (``eco/axil_reset.tcl``). Each of the two registers gets its present D through a NAND2x1 with the net at the D pin of the reset pin register and an INVx1, all four the nearest RVT spares, of core group 14, 17.6 to 20.7 um from the registers. The gates take the pin's net after its port buffer and hold buffers, so the new paths start with the pin register's hold delay. Setup has about half an `axi_clk` period, so the slave's LVT and SLVT spares stay free for changes that need them.
+
+The eight nets whose pins change are routed again under incremental global routing, and no cell is added, removed or moved, as sign-off's frozen check of the closed layout against release 1.3's confirms. The Vt recovery ECO recovers on release 1.3's finished database and extraction, so its swaps are release 1.3's, and ``eco/vt_flavours.tcl`` sets them on the repaired layout. The two layouts therefore differ in cell flavours alone. The new paths keep 33.9 and 35.8 ps of hold at FF (run 032).
+
+The layout's netlist before the repair is proved against release 1.3's RTL, and the repaired netlist against that netlist with the two gates added at the registers' D pins (``make equivalence``), while sign-off's equiv and rtl checks compare the repaired netlist with the RTL as it stands. ``make axil-reset-gates`` runs the extra bench on both final netlists. The GDS differs from release 1.3's in three DRC windows (6,0 to 6,2), where ``make drc-changed`` runs the flow's deck on clips.
 
 Release 1.2: ReLU ECO
 ---------------------

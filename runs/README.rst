@@ -1,7 +1,7 @@
 Daydream-DDS runs
 =================
 
-The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. The RTL of release 1.1 adds the SRAM clock gates and synthesizes to 86,519. Run 027, layout B of release 1.3, with the port setup step's swap of one hold buffer (run 031), is the one that ``make final`` and ``make eco`` rebuild from the committed files, ``runs/signoff.csv`` holds its sign-off figures (run 031), and run 031 signs it off at the release bars; run 030 signed off run 027's layout before the swap. Releases 1.1 (run 021) and 1.2 (run 023, the ReLU ECO) are rebuilt from their commits. Release 1.0 (run 017) is rebuilt from tag ``v1.0``. The earlier runs are no longer kept, and their figures are those noted when they ran.
+The flow has run at full size on three versions of the RTL, all at S = 2. The first full RTL synthesized to 78,144 cells, a later one to 90,116 (run 007), and the RTL of run 008, which registers the east-port transfer, to 87,614. The frozen RTL of run 011 differs from it only in simulation-only assertion code and synthesizes to 87,595 with today's settings. The RTL of release 1.1 adds the SRAM clock gates and synthesizes to 86,519. Run 027, layout B of release 1.3, with the port setup step's swap of one hold buffer (run 031) and the AXI4-Lite reset repair in metal (run 032), is the one that ``make final`` and ``make eco`` rebuild from the committed files. ``runs/signoff.csv`` holds the sign-off figures of release 1.3 (run 031), against which run 032 signs off release 1.3.1 at the release bars; run 031 signed off release 1.3, and run 030 run 027's layout before the swap. Releases 1.1 (run 021) and 1.2 (run 023, the ReLU ECO) are rebuilt from their commits. Release 1.0 (run 017) is rebuilt from tag ``v1.0``. The earlier runs are no longer kept, and their figures are those noted when they ran.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +460,16 @@ The flow has run at full size on three versions of the RTL, all at S = 2. The fi
      - 0
      - 13,816 cells
      - as run 027, one buffer RVT to LVT
+   * - 032
+     - release 1.3.1: AXI4-Lite reset repair in the RTL and on four spares in metal, ``make signoff``
+     - whole sign-off runs
+     - +10.6, +7.8
+     - 0
+     - +8.9, +8.9
+     - 20
+     - 0
+     - 13,816 cells
+     - as run 031
 
 WNS and TNS are setup at SS in functional mode, and hold is the worst hold slack at FF. Before the clock tree they use ideal clocks, and the synthesis figure is an estimate that synthesis makes before any repair. The flow's stage reports estimate wires until routing and extract them from routing on. Overflow is the global router's overflow in tracks, and DRC the detailed router's violations, or at sign-off the routing rule check. Area is the instance area with the SRAMs (8,859 um²) as the flow reports it, and at sign-off the cell and SRAM area of the final DEF. n/r means not recorded, and no run has repeated it. An empty cell has no figure at that stage.
 
@@ -494,6 +504,8 @@ Each run that decided something has a record under its number:
 - Run 028: release 1.3 sign-off runs and DRC of B
 - Run 029: layout B, a second pass that was not released
 - Run 030: release 1.3 at the release bars, and DRC of B
+- Run 031: release 1.3 closing, the setup reserve and the trial mapping
+- Run 032: release 1.3.1, the AXI4-Lite reset repair
 
 Run 007
 -------
