@@ -197,9 +197,9 @@ reset                  not forced open (the SRAMs have no reset), so each gate f
                        enables as in functional mode
 ====================== ================================================================================
 
-The SRAM gates differ from the block's register gates, which are also enabled while their domain's reset is asserted. Each gate's clock pin joins the `clk` tree at a point that is earlier than the registers by the gate's delay, so each SRAM clock pin meets the mean arrival of the registers that drive its ports. The flow's final check holds every SRAM clock pin within 25 ps of that mean at SS and FF. On B's closed layout it puts every pin within 23.4 ps of its mean at SS and within 14.7 ps at FF (run 027). The Vt recovery ECO and the port setup step change no cell of the clock trees, so the released layout keeps these figures.
+The SRAM gates differ from the block's register gates, which are also enabled while their domain's reset is asserted. Each gate's clock pin joins the `clk` tree at a point that is earlier than the registers by the gate's delay, so each SRAM clock pin meets the mean arrival of the registers that drive its ports. The flow's final check holds every SRAM clock pin within 25 ps of that mean at SS and FF. On release 1.3.1's closed layout it puts every pin within 22.7 ps of its mean at SS and within 14.3 ps at FF, both at the `wclk` of bank 10 (run 032). The Vt recovery ECO, the port setup step and the AXI4-Lite reset repair change no cell of the clock trees, so the released layout keeps these figures.
 
-The gates save power in proportion to the time that they stay closed. The kit's SRAM views charge the same energy on every clock edge, so a pin whose gate is open in a fraction d of the `clk` cycles draws about d x 3.96 mW. The duties below were counted on the workload run over 15,552 `clk` cycles (run 020), and the release run (run 022) counted the same.
+The gates save power in proportion to the time that they stay closed. The kit's SRAM views charge the same energy on every clock edge, so a pin whose gate is open in a fraction d of the `clk` cycles draws about d x 3.96 mW. The duties below were counted on the workload run over 15,552 `clk` cycles (run 020), and the release run of release 1.3.1 (run 032) counted the same.
 
 ================ ===== ============================== ============ ==============
 Gate group       Gates Duty                           Power (mW)   Ungated (mW)
